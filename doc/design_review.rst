@@ -1,0 +1,85 @@
+Design review
+=============
+
+The plan was reviewed against the BELPER-FPE hand-off sheet by readers who had no part in
+it, working concrete cases through it. Each fault they could show is listed with its fix
+and the test or run that covers it. A second set of cases came from a later reading of the
+plan (C1 and C2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Procedure B follows A back to back. B's tones are in by cycle 290 but the solver
+       keeps A until about cycle 6,400, so B resolves 14,000 cycles or more after its last
+       tone. A testbench that times only the first procedure passes anyway.
+     - The ingest holds back the 288th distinct tone of a queued procedure until the solver
+       can take its slot.
+     - testbench run ``workload``: ``FIGURE solve_cycles`` is the worst of four procedures
+       back to back
+   * - R2
+     - high
+     - One strong path gives a near rank-one covariance. Normalising the largest entry to
+       full scale overflows ``2|a_01|`` in the first rotation, and the largest eigenvalue
+       tends to eight times the entries.
+     - Normalise on the trace to at most 2^17, with two guard bits in the CORDIC datapath.
+     - testbench run ``fullscale``; ``python3 -m model.check`` raises if a lane operand
+       leaves 20 bits
+   * - R3
+     - high
+     - Eighteen micro-rotations from ``i = 0`` reach only 99.9 degrees, so
+       ``a_pq = -200,000 + 40,000j`` gives ``|a_pq|`` of 73,732 instead of 203,961. With
+       ``a_qq < a_pp`` the half-angle input ``d + r`` cancels and convergence stalls.
+     - Quadrant step in every CORDIC; magnitude and half-angle passes on ``|d|`` with the
+       sign of ``d`` folded into the followers' invert flag.
+     - lane unit test over four quadrants; testbench run ``phases``; off-diagonal norm per
+       sweep printed by ``python3 -m model.check``
+   * - R4
+     - medium
+     - Both slots are taken and ``tone_ready`` comes from a flop. The first tone of a third
+       procedure arrives in the cycle after the second end word while ready is still high,
+       and has nowhere to go.
+     - Two-entry skid buffer at the input.
+     - testbench run ``backpressure`` (two seeds), which checks every word
+   * - R5
+     - medium
+     - A lane has 144 20-bit add/subtract units at 130 to 160 cells each without a
+       full-adder cell, so the block is 150,000 to 170,000 cells at four lanes.
+     - Estimates raised. Schedule, register-file ports and floorplan drawn for ``LANES``
+       from 2 to 4, chosen at the first synthesis.
+     - first-synthesis cell count per unit and the choice of ``LANES`` in ``runs/``
+   * - R6
+     - medium
+     - 2,192 complex lag products take about 2,200 cycles on one complex multiplier, not
+       1,300.
+     - Two complex multipliers.
+     - testbench run ``workload`` prints ``FIGURE cov_cycles`` from an all-zero procedure
+   * - R7
+     - medium
+     - Scan flops are swapped in after the floorplan and are 16 um2 larger, so 12,000 flops
+       push a 63% outline to 67%.
+     - The outline is sized from the cell area with scan flops counted.
+     - floorplan check in CI, which reports utilisation with the scan flops placed
+   * - C1
+     - high
+     - Model order 1, one noise-free path at delay phase 3.69 rad, window 0.75 to 1.33. The
+       seed at 3.14 rad wanders through ``|z|`` of 0.86 down to 0.24 and back to 0.81, ends
+       2.83 rad early and is no root, yet lies in the window and wins as the earliest path.
+     - A seed is accepted only if its last Newton step is at most 2,048 (Q1.18, about
+       0.0078). With no accepted seed the status is NO_PATH.
+     - testbench run ``near_anchor``; ``python3 -m model.check`` shows the rejected seeds
+   * - C2
+     - medium
+     - Delay is only known modulo 2 pi. With the key at the anchor, noise moves the direct
+       path to -0.01 rad. Read from 0 to 2 pi it becomes 6.27 rad and the reflection at
+       0.30 rad is reported. Read from -pi to pi, paths at 3.00 and 3.30 rad swap order.
+     - Delays are compared in ``[-G, 2 pi - G)`` with ``G`` = 1/32 turn, and a negative
+       delay gives distance 0.
+     - testbench run ``near_anchor``; ``python3 -m model.check``

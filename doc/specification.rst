@@ -1,0 +1,407 @@
+BELPER-FPE specification
+========================
+
+BELPER-FPE is the carrier-phase first-path estimator of the digital-key channel-sounding
+radio. It is one flat block, ``belper_fpe``, in IHP SG13G2 with one clock at 160 MHz. It
+takes a phase-based ranging procedure as a stream of 64-bit tone words, calibrates each
+tone into a per-path product, builds one 8x8 forward-backward covariance, diagonalises it
+with a Jacobi solver built from CORDIC rotator lanes, roots the root-MUSIC polynomial of
+the noise subspace and reports the earliest path as one 64-bit result word.
+
+The requirements are the BELPER-FPE hand-off sheet. This note is the plan of record: it
+fixes the arithmetic of every unit, the cycle budget, clocking, reset, test and the
+floorplan. What is seen at the ports is in the interface note (BELPER-FPE interface).
+The reference model under ``model/`` implements the arithmetic below bit for bit, and the
+testbench compares the RTL with it word for word.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   tone_* --> skid buffer --> packet decoder --> ingest --+--> raw SRAM x4 ----------+
+                                   |                      |                          |
+                                   +--> cal SRAM x2 <-----+--> product SRAM x4       |
+                                                                  |                  |
+               covariance builder <-------------------------------+                  |
+                     |                                                                |
+               matrix register file <--> sweep scheduler <--> rotator lanes           |
+                     |                                                                |
+               rooting engine --> first-path selector --> result output <-------------+
+                                                               |
+                                                            res_*
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - packet decoder
+     - ``fpe_pkt_dec``
+     - splits tones from configuration words, writes phasors, holds the settings
+   * - tone ingest
+     - ``fpe_ingest``
+     - skid buffer, raw and product writes, seen bitmap, slot fill
+   * - slot control
+     - ``fpe_ctrl``
+     - slot states and the solve sequence
+   * - covariance builder
+     - ``fpe_cov``
+     - lag products, saturating window sums, forward-backward average, normalisation
+   * - matrix register file
+     - ``fpe_mrf``
+     - covariance triangle and eigenvectors in flops
+   * - sweep scheduler
+     - ``fpe_sched``
+     - static cyclic parallel ordering on ``LANES`` lanes
+   * - rotator lane
+     - ``fpe_lane``, ``fpe_cordic``
+     - one vectoring leader steering three rotation followers
+   * - rooting engine
+     - ``fpe_root``
+     - signal subspace, polynomial coefficients, Newton from unit-circle seeds
+   * - first-path selector
+     - ``fpe_select``
+     - window test, earliest delay, distance, phase and quality
+   * - result output
+     - ``fpe_out``
+     - result word, raw readout, ``res_*`` handshake
+
+Number formats
+--------------
+
+Every datapath value is two's complement fixed point. Right shifts truncate toward minus
+infinity. Every stored result is rounded half up, written ``rnd(x, s) = (x + 2^(s-1)) >>> s``.
+``satN(x)`` clamps ``x`` to the signed ``N``-bit range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - tone I and Q (local, remote)
+     - 12-bit signed
+   * - calibration phasor
+     - 16+16 bits, Q1.15
+   * - calibrated product
+     - 16+16 bits
+   * - covariance accumulator
+     - 40-bit signed, saturating, real and imaginary parts
+   * - matrix and rotator operands
+     - 20-bit signed, trace at most 2^17
+   * - rotator datapath
+     - 22 bits (two guard bits at the top)
+   * - eigenvector entries
+     - 20-bit, Q1.18 (1.0 = 262,144)
+   * - polynomial coefficients
+     - 20-bit, Q4.15
+   * - Horner registers
+     - 32-bit, Q13.18, saturating
+   * - root estimate ``z``
+     - 20-bit, Q1.18
+   * - binary angle
+     - 20 bits per turn inside the selector, 16 bits per turn in the result
+
+Tone ingest
+-----------
+
+For each accepted tone of channel ``n`` and path ``p`` the ingest forms the conjugate
+product of local ``L = Li + jLq`` and remote ``R = Ri + jRq`` and applies the phasor
+``C = Ci + jCq`` of that channel and path::
+
+   Pr = Li*Ri + Lq*Rq            Pi = Lq*Ri - Li*Rq          (exact, 25 bits)
+   Qr = Pr*Ci - Pi*Cq            Qi = Pr*Cq + Pi*Ci          (exact, 42 bits)
+   xr = sat16(rnd(Qr, 24))       xi = sat16(rnd(Qi, 24))
+
+The product is written to the product SRAM of path ``p`` at address ``{slot, n}``, and the
+tone word as received to the raw SRAM of path ``p`` at the same address. The phasor is
+read from the calibration SRAM ``cal[p >> 1]`` at ``{p[0], n}``. The multipliers are 12x12
+and 25x16, each pipelined over two stages.
+
+Covariance builder
+------------------
+
+The builder reads ``x_p[n]`` (``n = 0..71``, ``p = 0..3``) of the solving slot and forms the
+lag products of each path in channel order on two complex 16x16 multipliers::
+
+   g[p,k][n] = x_p[n] * conj(x_p[n+k])      k = 0..7, n = 0..71-k
+
+Entry ``(i, j)`` of the smoothed covariance, with ``k = j - i``, sums the lag-``k`` products
+of the 65 windows that contain it::
+
+   R[i][j] = sum over p = 0..3, then n = i..i+64 (ascending) of g[p,k][n]
+
+The 36 sums are 40 bits wide for each part and saturate on every addition. Saturation makes
+the order of the additions part of the definition: path ascending, then channel ascending.
+The forward-backward average pairs entry ``(i, j)`` with ``(7-j, 7-i)``, which has the same
+lag::
+
+   U[i][j] = R[i][j] + R[7-j][7-i]            (exact, 41 bits)
+
+The factor of one half is folded into the normalisation. The trace ``T`` is the sum of the
+real diagonal of ``U``. A zero trace ends the procedure with status ZERO_COVARIANCE. Otherwise
+the shift ``s = bitlen(T) - 17`` brings the trace into ``[2^16, 2^17)``::
+
+   a[i][j] = sat20(rnd(U[i][j], s))      for s > 0
+   a[i][j] = sat20(U[i][j] << -s)        for s <= 0
+
+We normalise on the trace and not on the largest entry. A single strong path gives a
+near rank-one covariance whose largest eigenvalue is eight times its entries, and
+``2|a_pq|`` would overflow 20 bits in the first rotation if the largest entry were at full
+scale. With the trace at most ``2^17`` every eigenvalue fits, and so do ``2|a_pq|``,
+``K*r`` and ``|d| + r``, which reach at most twice the trace.
+
+The 2,192 complex lag products take about 1,100 cycles on the two multipliers, and the
+builder reads each product SRAM at most every second cycle through a two-word prefetch.
+
+CORDIC rotator
+--------------
+
+Every CORDIC uses 20-bit operands in a 22-bit datapath and 18 micro-rotations, two per
+pipeline stage. Eighteen micro-rotations from ``i = 0`` converge only within 99.9 degrees,
+so each CORDIC starts with a quadrant step.
+
+* Quadrant step. The leader sets ``q = (x < 0)`` and negates ``x`` and ``y`` when ``q`` is
+  set. A follower negates when the leader's ``q`` is set.
+* Micro-rotation ``i`` with direction bit ``d``::
+
+     d = 0:  x' = x + (y >>> i),  y' = y - (x >>> i)
+     d = 1:  x' = x - (y >>> i),  y' = y + (x >>> i)
+
+  The leader (vectoring) takes ``d = (y < 0)``. A follower (rotation) takes the leader's
+  ``d`` XOR its own invert flag, which rotates by the opposite angle.
+* Gain compensation multiplies by ``636752 = round(2^20 / 1.6467602581)`` in its own
+  stages: ``out = sat20(rnd(x * 636752, 20))``, for ``x`` and ``y``.
+
+The lane latency ``LANE_LATENCY`` is 13 cycles, register to register, in every lane and in
+the model. An operand presented at a lane's inputs in cycle ``t`` gives its result at the
+lane's outputs in cycle ``t + 13``. An assertion in every lane checks it.
+
+The leader holds its direction bits in one of four banks (two pair contexts times the
+phase and angle passes). A leader operand marked as steering overwrites its bank stage by
+stage as it passes. Followers run one stage behind the leader and read the held bits from
+registers, so a follower operation presented in cycle ``t + 1`` or later after a steering
+operand presented in cycle ``t`` uses the new bits. Each direction bit steers over a hundred
+add/subtract loads, so the held bits are registered separately for each follower and each
+adder group, with at most 32 loads on any flop.
+
+Jacobi eigensolver
+------------------
+
+The matrix register file holds the 8 real diagonal entries ``a[s]``, the 28 complex upper
+entries ``a[s][t]`` (``s < t``) and the 8x8 complex eigenvector matrix ``V``, all with
+20-bit parts, indexed by slot ``s = 0..7``. ``V`` starts as the identity. A sweep is seven
+rounds, and each round rotates the four disjoint slot pairs ``(0,1)``, ``(2,3)``, ``(4,5)``,
+``(6,7)``. Pair ``L`` is ``(p, q) = (2L, 2L+1)`` and is served by lane ``L mod LANES``.
+
+For each pair, from the matrix at the start of the round, with ``a = a[p][q]``,
+``alpha = a[p]``, ``beta = a[q]``, ``d = beta - alpha`` and ``sigma = +1`` for ``d >= 0``, else
+``-1``:
+
+#. Phase pass. The leader vectors ``(Re a, Im a)`` and steers bank PHI. Its output is ``|a|``.
+#. Magnitude pass. The leader vectors ``(|d|, 2|a|)``. Its output is ``r``.
+#. Half-angle pass. The leader vectors ``(sat20(|d| + r), 2|a|)`` and steers bank TH. This
+   gives the inner rotation with ``|theta|`` at most 45 degrees.
+#. Diagonal update: ``a[p] = sat20((alpha + beta - sigma*r + 1) >>> 1)``,
+   ``a[q] = sat20((alpha + beta + sigma*r + 1) >>> 1)`` and ``a[p][q] = 0``.
+
+Vectoring on ``d + r`` with a negative ``d`` would cancel to a few LSB and stall
+convergence. The half-angle pass works on ``|d|`` and folds the sign of ``d`` into the
+followers' invert flag instead.
+
+The followers then apply ``A' = J^H A J`` and ``V' = V J``, where ``J`` is block-diagonal
+with each pair's phase step and real rotation. Each follower operation rotates one
+2-vector of register-file entries and writes the gain-compensated result back to the
+same entries. Block ``A_LM`` (``L < M``) holds rows ``{2L, 2L+1}`` and columns ``{2M, 2M+1}``.
+The steps run in this order, each on the results of the previous one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - operands
+     - bank
+     - invert
+   * - S1 column phase
+     - ``(a[r][2M+1].re, .im)`` for rows ``r`` of every ``A_LM``, ``L < M``, and ``(V[r][2M+1].re, .im)`` for ``r = 0..7``
+     - PHI of ``M``
+     - 0
+   * - S2 row phase
+     - ``(a[2L+1][c].re, .im)`` for columns ``c`` of every ``A_LM``, ``M > L``
+     - PHI of ``L``
+     - 1
+   * - S3 column rotation
+     - ``(a[r][2M].re, a[r][2M+1].re)`` and the same for the imaginary parts, rows of every ``A_LM``, ``L < M``, and of ``V``
+     - TH of ``M``
+     - ``sigma_M = +1``
+   * - S4 row rotation
+     - ``(a[2L][c].re, a[2L+1][c].re)`` and the same for the imaginary parts, columns of every ``A_LM``, ``M > L``
+     - TH of ``L``
+     - ``sigma_L = +1``
+
+Each pair needs 42 follower operations per round, 14 on each of its three followers.
+Operations inside one step are independent, so the numbers do not depend on the cycle
+schedule, only on this step order.
+
+At the end of the round the contents move by the fixed permutation of the parallel
+ordering, ``PI = [0, 2, 4, 1, 6, 3, 7, 5]``: slot ``s`` takes the old contents of slot
+``PI[s]``, an upper entry whose slots swap order is conjugated, and ``V`` columns move
+alike. ``PI`` has order 7, so every pair meets once per sweep, and after each sweep the
+slots are back in index order. Each lane therefore reads and writes fixed register-file
+slots, and each follower's read mux selects only among the operands of its own schedule.
+After the configured number of sweeps (1 to 8) the diagonal holds the eigenvalues and the
+columns of ``V`` the eigenvectors.
+
+Rooting engine
+--------------
+
+The signal subspace is the ``M`` slots with the largest eigenvalues (model order ``M`` = 1 to
+3, ties to the lower slot). The noise projector ``P = I - sum v v^H`` gives the
+root-MUSIC polynomial through its diagonal sums::
+
+   s_k  = sum over signal slots m, i = 0..7-k, of V[i][m] * conj(V[i+k][m])    (exact)
+   c_0  = 8 * 2^36 - Re(s_0)          c_k = -s_k,   k = 1..7
+   cq_k = sat20(rnd(c_k, 21))                                        (Q4.15)
+   b[7+k] = cq_k                      b[7-k] = conj(cq_k)
+
+Newton runs on ``p(z) = sum b[m] z^m`` (degree 14) from 16 seeds on the unit circle,
+``z0 = (round(2^18 cos(2 pi s/16)), round(2^18 sin(2 pi s/16)))``, for six iterations each.
+``p`` and ``p'`` come from one Horner pass in Q13.18::
+
+   q = b[14] << 3;  r = 0
+   for m = 13 down to 0:
+       r = sat32(mulz(r, z) + q)
+       q = sat32(mulz(q, z) + (b[m] << 3))
+
+where ``mulz`` is the exact complex product with each part rounded by ``rnd(., 18)`` and
+saturated to 32 bits. The step ``delta = p / p'`` is formed by normalising ``p'`` to 16 bits::
+
+   mx  = max(|p'.re|, |p'.im|)             (mx = 0: zero derivative, the seed fails)
+   sh  = max(0, bitlen(mx) - 15)
+   d   = p' >>> sh                         n = sat24(p >>> sh)
+   num = n * conj(d)                       den = |d|^2
+   delta.c = sign(num.c) * min(2^19 - 1, (floor(|num.c| * 2^19 / den) + 1) >> 1)
+           = sign(num.c) * (2^19 - 1)      when |num.c| >= 2 * den
+
+The quotient takes a 21-bit restoring division. ``z - delta`` with either part at or beyond
+1.5 (393,216) marks the seed as diverged, and it keeps its last value and stops. After the
+sixth iteration a seed is accepted only if it has not failed and its last step,
+``max(|delta.re|, |delta.im|)``, is at most 2,048 (about 0.0078). A Newton end point that
+is no root, such as a seed that wanders across the disc and lands inside the magnitude
+window, moves by far more than that in its last step and is rejected.
+
+First-path selector
+-------------------
+
+For every accepted seed the selector vectors ``z`` on a CORDIC with the same quadrant step,
+micro-rotations and gain as the lanes, plus an angle accumulator in units of ``2^-20``
+turn (``ATAN[i] = round(2^20 atan(2^-i) / 2 pi)``, starting at half a turn when the
+quadrant step negates). This gives ``|z|`` and ``arg z`` (``a20``).
+
+* quality = ``(|z| + 8) >> 4``, Q2.14. The seed is in the window when ``lo <= quality <= hi``.
+* The delay angle is ``psi = -a20 mod 2^20``, read in the interval ``[-G, 2^20 - G)`` with the
+  guard ``G = 32768`` (1/32 turn, 4.7 m). A direct path that noise or calibration error
+  moves slightly below zero delay stays the earliest path.
+* The earliest path is the smallest ``psi`` among accepted seeds in the window (ties to the
+  lower seed). Its distance is 0 for ``psi <= 0``, else ``min(0xFFFF, (psi + 8) >> 4)`` in
+  units of 150 m / 65,536, and its phase is ``(a20 + 8) >>> 4`` as a signed 16-bit angle.
+* With no accepted seed in the window the status is NO_PATH.
+
+A root at delay phase ``psi`` corresponds to a distance of ``psi / 2 pi x 150 m``, because a
+channel spacing of 1 MHz gives a round-trip ambiguity of 150 m.
+
+Cycle budget
+------------
+
+The bound is 12,000 cycles from a procedure's last tone to its result word at four lanes,
+plus 1,000 for each lane removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - planned cycles (four lanes)
+   * - ingest drain and slot hand-over
+     - 20
+   * - covariance builder, normalisation and register-file load
+     - 1,300
+   * - Jacobi, 8 sweeps x 7 rounds
+     - 4,800
+   * - eigenvalue choice and noise-projector sums
+     - 300
+   * - Newton, 16 seeds x 6 iterations, seeds interleaved
+     - 3,000
+   * - selection, distance and phase, result word
+     - 200
+   * - SRAM collisions from the next procedure
+     - 300
+   * - total
+     - 9,920
+
+A procedure that arrives while the other slot is still being solved would wait for the
+whole earlier solve. The ingest therefore holds back the 288th distinct tone of a queued
+procedure until the solver can take its slot, so every procedure, queued or not, resolves
+within the bound counted from its last tone.
+
+Clocks, reset and test
+----------------------
+
+* One clock, ``clk``, from the south edge, 6.25 ns in the functional mode and 40 ns in scan
+  shift. Setup uncertainty 190 ps, hold 50 ps, 5% OCV, closed at slow (1.08 V, 125 C) with
+  hold also at fast.
+* Clock gates are ``sg13g2_slgcp_1`` behind ``fpe_clock_gate``, with the test enable on
+  ``scan_en``, on the register-file rows, the lanes, the covariance accumulators and the
+  rooting engine.
+* The SRAM clock pins are scheduled about 0.5 ns ahead of the flops, to give the read
+  registers margin. Address and data inputs have over 0.7 ns of negative setup, so this
+  costs nothing.
+* ``rst_n`` asserts asynchronously and releases through the two-flop synchroniser
+  ``fpe_rst_sync``, which is not scanned. Control flops have the asynchronous reset, and
+  datapath flops have none.
+* Scan uses ``sg13g2_sdfrbp`` flops, swapped in after the floorplan and stitched by
+  placement into 8 balanced chains on ``scan_in[7:0]`` and ``scan_out[7:0]``.
+
+Floorplan
+---------
+
+The block is a rectangle at 3:2 with the long edge west, facing the baseband, at a
+starting utilisation of 63% with the scan flops counted. Signals route on Metal1 to
+Metal5. The grid uses Metal5 and TopMetal1, with TopMetal1 straps as the supply pins, and
+Metal5 straps cross the SRAMs' Metal4 supply pins. TopMetal2 belongs to the chip.
+
+* A north band holds the ten SRAMs in two sandwiches with their pins facing a logic
+  channel. The raw channel holds the tone input registers, the packet decoder and the raw
+  write path, and the product channel holds the ingest multipliers and the covariance
+  front end.
+* The tone pins sit on the west edge beside the north band, with a west margin of at
+  least 40 um between macros and core edge for their escape routes.
+* The middle holds the covariance back end at the top and the register file and scheduler
+  in a central strip, with the lanes split to its west and east.
+* The south band holds the rooting engine, the selector and the result output at its west
+  end beside the result pins. The raw readout runs down the west side through two register
+  stages.
+
+The outline follows from the first synthesis and is derived in the flow notes.
+
+Timing plan
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - plan
+   * - SRAM read data to read register
+     - no logic, register at the pins, SRAM clock early
+   * - CORDIC stage
+     - two micro-rotations with prefix adders, about 4.5 ns at slow; quadrant, gain and
+       rounding stages filled to match, all stages of a lane within 0.94 ns of the longest
+   * - multipliers (12x12, 25x16, 16x16, 32x20)
+     - two or three pipeline stages
+   * - direction bits and scheduler selects
+     - registered and replicated, at most 32 loads per flop
+   * - tone input and result output
+     - one register at the pins on each side
+   * - raw readout and result path to the west edge
+     - registered hops of at most 1 mm

@@ -9,7 +9,7 @@ package fpe_pkg;
 
   // FORMATS
   localparam int OPW = 20;              // matrix and rotator operands
-  localparam int CORDIC_W = 22;         // rotator datapath with two guard bits
+  localparam int CORDIC_W = 22;         // rotator datapath, two guard bits below the LSB
   localparam int MICRO_ROTATIONS = 18;
   localparam int PRODUCT_W = 16;        // calibrated product parts
   localparam int ACC_W = 40;            // saturating covariance sums
@@ -18,7 +18,7 @@ package fpe_pkg;
   localparam int TONES = CHANNELS * PATHS;
 
   // CONSTANTS
-  localparam int GAIN_INV = 636752;     // round(2^20 / K), K = 1.64676
+  localparam int GAIN_INV = 636752;     // 2^20 / K rounded up to a multiple of 16
   localparam int ONE_Q18 = 262144;
 
   // RESULT STATUS

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Usage: tests/unit/cov/run.sh [--verilator] [--break] [COUNT] [SEED]
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=$root/build/unit_cov
+cd "$root"
+
+simulator=four-state
+breaking=()
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --verilator) simulator=verilator; shift ;;
+    --break) breaking=(--break); shift ;;
+    *) break ;;
+  esac
+done
+count=${1:-60}
+seed=${2:-1}
+mkdir -p "$build"
+
+# VECTORS
+python3 -m model.vectors cov "$count" "$seed" "$build/model_vectors.txt"
+python3 tests/unit/cov/vectors.py "$build/edge_vectors.txt" --seed "$seed" "${breaking[@]}"
+cat "$build/edge_vectors.txt" "$build/model_vectors.txt" > "$build/vectors.txt"
+
+sources=(
+  "$root/rtl/fpe_clock_gate.sv"
+  "$root/tb/models/sg13g2_slgcp_1.sv"
+  "$root/rtl/fpe_cov_column.sv"
+  "$root/rtl/fpe_cov_mul.sv"
+  "$root/rtl/fpe_cov_norm.sv"
+  "$root/rtl/fpe_cov.sv"
+  "$root/tests/unit/cov/cov_tb.sv"
+)
+
+# SIMULATION
+status=0
+if [ "$simulator" = verilator ]; then
+  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module cov_tb --Mdir "$build/obj" -o cov_tb "${sources[@]}" > "$build/build.log" 2>&1 \
+    || { grep -m 5 '%Error' "$build/build.log"; exit 1; }
+  timeout 900 "$build/obj/cov_tb" +verilator+seed+"$seed" +vectors="$build/vectors.txt" \
+    > "$build/run.log" 2>&1 || status=$?
+else
+  printf '%s\n' "${sources[@]}" > "$build/files.f"
+  timeout 900 tools/simulate cov_tb "$seed" "$build/files.f" +vectors="$build/vectors.txt" \
+    > "$build/run.log" 2>&1 || status=$?
+fi
+
+grep -E "FAIL|PROTOCOL|entry|ssert|rror|worst|passed" "$build/run.log" || true
+exit $status

@@ -1,0 +1,311 @@
+// First-path choice among the accepted Newton roots.
+module fpe_select
+  import fpe_pkg::*;
+(
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           scan_en,
+  input  logic           seed_valid,
+  input  logic [3:0]     seed_index,
+  input  logic [19:0]    seed_re,
+  input  logic [19:0]    seed_im,
+  input  logic           seed_ok,
+  input  logic           done,
+  input  logic [15:0]    window_lo,
+  input  logic [15:0]    window_hi,
+  output logic           sel_done,
+  output logic           sel_found,
+  output logic [15:0]    sel_distance,
+  output logic [15:0]    sel_phase,
+  output logic [15:0]    sel_quality,
+  output logic [4:0]     sel_count
+);
+
+  localparam int W = CORDIC_W;
+  localparam logic signed [20:0] GUARD = 21'sd32768;
+  localparam logic signed [20:0] TURN = 21'sd1048576;
+  localparam logic [19:0] HALF_TURN = 20'h80000;
+  localparam logic signed [11:0] GAIN_HIGH = 12'(GAIN_INV >> 10);
+  localparam logic signed [11:0] GAIN_LOW = 12'(GAIN_INV % 1024);
+
+  // Binary angle of atan(2^-i) in 2^-20 turn
+  function automatic logic [19:0] arctangent(input logic [4:0] i);
+    case (i)
+      5'd0:  return 20'd131072;
+      5'd1:  return 20'd77376;
+      5'd2:  return 20'd40884;
+      5'd3:  return 20'd20753;
+      5'd4:  return 20'd10417;
+      5'd5:  return 20'd5213;
+      5'd6:  return 20'd2607;
+      5'd7:  return 20'd1304;
+      5'd8:  return 20'd652;
+      5'd9:  return 20'd326;
+      5'd10: return 20'd163;
+      5'd11: return 20'd81;
+      5'd12: return 20'd41;
+      5'd13: return 20'd20;
+      5'd14: return 20'd10;
+      5'd15: return 20'd5;
+      5'd16: return 20'd3;
+      default: return 20'd1;
+    endcase
+  endfunction
+
+  // INPUT HOLD
+  // Failed seeds are dropped here. The rotator takes 18 cycles a seed and one more record can
+  // wait, so the root's spacing of 18 cycles never loses one. a_record_kept checks it.
+  logic        hold_valid;
+  logic [3:0]  hold_index;
+  logic [19:0] hold_re;
+  logic [19:0] hold_im;
+  logic        engine_busy;
+  logic [4:0]  rotation;
+  logic        engine_free;
+  logic        load;
+
+  assign engine_free = !engine_busy || (rotation == 5'(MICRO_ROTATIONS - 1));
+  assign load = hold_valid && engine_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else if (seed_valid && seed_ok) begin
+      hold_valid <= 1'b1;
+    end else if (load) begin
+      hold_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seed_valid && seed_ok) begin
+      hold_index <= seed_index;
+      hold_re <= seed_re;
+      hold_im <= seed_im;
+    end
+  end
+
+  // VECTORING ROTATOR
+  // One micro-rotation per cycle. The angle accumulator wraps modulo one turn.
+  logic signed [W-1:0] x;
+  logic signed [W-1:0] y;
+  logic [19:0]         angle;
+  logic [3:0]          engine_index;
+  logic signed [W-1:0] start_x;
+  logic signed [W-1:0] start_y;
+  logic signed [W-1:0] x_shifted;
+  logic signed [W-1:0] y_shifted;
+  logic signed [W-1:0] next_x;
+  logic signed [W-1:0] next_y;
+  logic [19:0]         next_angle;
+
+  assign start_x = W'($signed(hold_re));
+  assign start_y = W'($signed(hold_im));
+  assign x_shifted = x >>> rotation;
+  assign y_shifted = y >>> rotation;
+
+  always_comb begin
+    if (y[W-1]) begin
+      next_x = x - y_shifted;
+      next_y = y + x_shifted;
+      next_angle = angle - arctangent(rotation);
+    end else begin
+      next_x = x + y_shifted;
+      next_y = y - x_shifted;
+      next_angle = angle + arctangent(rotation);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_busy <= 1'b0;
+      rotation <= '0;
+    end else if (load) begin
+      engine_busy <= 1'b1;
+      rotation <= '0;
+    end else if (engine_busy) begin
+      rotation <= rotation + 5'd1;
+      if (rotation == 5'(MICRO_ROTATIONS - 1))
+        engine_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      x <= start_x[W-1] ? -start_x : start_x;
+      y <= start_x[W-1] ? -start_y : start_y;
+      angle <= start_x[W-1] ? HALF_TURN : 20'd0;
+      engine_index <= hold_index;
+    end else if (engine_busy) begin
+      x <= next_x;
+      y <= next_y;
+      angle <= next_angle;
+    end
+  end
+
+  // GAIN COMPENSATION
+  // The rotator result is registered first because a new seed may load the rotator at the
+  // same edge. The constant product is split at bit 10 of the gain to keep each stage short.
+  logic                 finished;
+  logic                 result_valid;
+  logic signed [W-1:0]  result_x;
+  logic [19:0]          result_angle;
+  logic [3:0]           result_index;
+  logic                 gain_valid;
+  logic signed [W+10:0] gain_high;
+  logic signed [W+10:0] gain_low;
+  logic [19:0]          gain_angle;
+  logic [3:0]           gain_index;
+
+  assign finished = engine_busy && (rotation == 5'(MICRO_ROTATIONS - 1));
+
+  always_ff @(posedge clk) begin
+    if (finished) begin
+      result_x <= next_x;
+      result_angle <= next_angle;
+      result_index <= engine_index;
+    end
+    gain_high <= result_x * GAIN_HIGH;
+    gain_low <= result_x * GAIN_LOW;
+    gain_angle <= result_angle;
+    gain_index <= result_index;
+  end
+
+  // MAGNITUDE AND DELAY ANGLE
+  logic signed [W+20:0] rounded;
+  logic                 magnitude_valid;
+  logic signed [19:0]   magnitude;
+  logic signed [20:0]   wrapped;
+  logic signed [20:0]   magnitude_delay;
+  logic [19:0]          magnitude_angle;
+  logic [3:0]           magnitude_index;
+
+  assign rounded = (((W + 21)'(gain_high) <<< 10) + (W + 21)'(gain_low) + (W + 21)'(524288)) >>> 20;
+  assign wrapped = {1'b0, 20'(-gain_angle)};
+
+  always_ff @(posedge clk) begin
+    if (rounded > (W + 21)'(524287))
+      magnitude <= 20'sh7FFFF;
+    else if (rounded < -(W + 21)'(524288))
+      magnitude <= -20'sh80000;
+    else
+      magnitude <= rounded[19:0];
+    magnitude_delay <= (wrapped >= TURN - GUARD) ? wrapped - TURN : wrapped;
+    magnitude_angle <= gain_angle;
+    magnitude_index <= gain_index;
+  end
+
+  // QUALITY
+  logic signed [20:0] quarter;
+  logic               measure_valid;
+  logic [15:0]        measure_quality;
+  logic signed [20:0] measure_delay;
+  logic [19:0]        measure_angle;
+  logic [3:0]         measure_index;
+
+  assign quarter = (21'(magnitude) + 21'sd8) >>> 4;
+
+  always_ff @(posedge clk) begin
+    measure_quality <= (quarter < 0) ? 16'd0 : (quarter > 21'sh0FFFF) ? 16'hFFFF : quarter[15:0];
+    measure_delay <= magnitude_delay;
+    measure_angle <= magnitude_angle;
+    measure_index <= magnitude_index;
+  end
+
+  // EARLIEST PATH
+  logic               in_window;
+  logic               earlier;
+  logic               best_valid;
+  logic signed [20:0] best_delay;
+  logic [19:0]        best_angle;
+  logic [15:0]        best_quality;
+  logic [3:0]         best_index;
+  logic [4:0]         count;
+  logic               done_pending;
+  logic               drained;
+
+  assign in_window = (measure_quality >= window_lo) && (measure_quality <= window_hi);
+  assign earlier = !best_valid || (measure_delay < best_delay)
+                || ((measure_delay == best_delay) && (measure_index < best_index));
+  assign drained = done_pending && !hold_valid && !engine_busy && !result_valid && !gain_valid
+                && !magnitude_valid && !measure_valid;
+
+  always_ff @(posedge clk) begin
+    if (measure_valid && in_window && earlier) begin
+      best_delay <= measure_delay;
+      best_angle <= measure_angle;
+      best_quality <= measure_quality;
+      best_index <= measure_index;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+      gain_valid <= 1'b0;
+      magnitude_valid <= 1'b0;
+      measure_valid <= 1'b0;
+      best_valid <= 1'b0;
+      count <= '0;
+      done_pending <= 1'b0;
+    end else begin
+      result_valid <= finished;
+      gain_valid <= result_valid;
+      magnitude_valid <= gain_valid;
+      measure_valid <= magnitude_valid;
+      if (drained) begin
+        best_valid <= 1'b0;
+        count <= '0;
+        done_pending <= 1'b0;
+      end else begin
+        if (measure_valid && in_window) begin
+          best_valid <= best_valid || earlier;
+          count <= count + 5'd1;
+        end
+        if (done)
+          done_pending <= 1'b1;
+      end
+    end
+  end
+
+  // RESULT
+  logic signed [20:0] phase_sum;
+  logic signed [20:0] distance_sum;
+  logic [16:0]        distance_scaled;
+
+  assign phase_sum = 21'($signed(best_angle)) + 21'sd8;
+  assign distance_sum = best_delay + 21'sd8;
+  assign distance_scaled = 17'(distance_sum >>> 4);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sel_done <= 1'b0;
+      sel_found <= 1'b0;
+      sel_count <= '0;
+    end else begin
+      sel_done <= drained;
+      if (drained) begin
+        sel_found <= best_valid;
+        sel_count <= count;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drained) begin
+      if (!best_valid) begin
+        sel_distance <= '0;
+        sel_phase <= '0;
+        sel_quality <= '0;
+      end else begin
+        sel_distance <= (best_delay <= 0) ? 16'd0 : distance_scaled[16] ? 16'hFFFF : distance_scaled[15:0];
+        sel_phase <= 16'(phase_sum >>> 4);
+        sel_quality <= best_quality;
+      end
+    end
+  end
+
+  // CHECKS
+  a_record_kept: assert property (@(posedge clk) disable iff (!rst_n) (seed_valid && seed_ok) |-> (!hold_valid || load));
+
+endmodule

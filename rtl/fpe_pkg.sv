@@ -2,7 +2,7 @@
 package fpe_pkg;
 
   // SIZING
-  localparam int LANES = 4;             // rotator lanes, 2 to 4
+  localparam int LANES = 2;             // rotator lanes, 2 to 4; see the first synthesis
   localparam int LANE_LATENCY = 13;     // lane input register to lane output register
   localparam int PAIRS = 4;             // disjoint slot pairs per round
   localparam int CONTEXTS = (PAIRS + LANES - 1) / LANES;

@@ -112,28 +112,42 @@ module fpe_lane
   end
 
   // CHECKS
-  // Every operand leaves exactly LANE_LATENCY cycles after it entered. Both directions are
-  // written as implications because $past is unknown in the first cycles of a run, and an
-  // unknown antecedent must not fail.
+  // Every operand leaves exactly LANE_LATENCY cycles after it entered. A reset flop counts
+  // the edges since reset release, and the latency checks look back only once LANE_LATENCY
+  // edges of known history exist. Before that the sampled past still holds the start state,
+  // and no result may leave the lane.
+  logic [3:0] history;                  // edges since reset release, up to LANE_LATENCY
+  logic       known;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history <= '0;
+    end else if (!known) begin
+      history <= history + 1'b1;
+    end
+  end
+
+  assign known = (history == 4'(LANE_LATENCY));
+
   lead_issued: assert property (
     @(posedge clk) disable iff (!rst_n)
-    $past(lead_valid, LANE_LATENCY) |-> lead_valid_out
+    known && $past(lead_valid, LANE_LATENCY) |-> lead_valid_out
   );
 
   lead_returned: assert property (
     @(posedge clk) disable iff (!rst_n)
-    lead_valid_out |-> $past(lead_valid, LANE_LATENCY)
+    lead_valid_out |-> known && $past(lead_valid, LANE_LATENCY)
   );
 
   for (genvar f = 0; f < 3; f++) begin : g_check
     follow_issued: assert property (
       @(posedge clk) disable iff (!rst_n)
-      $past(follow_valid[f], LANE_LATENCY) |-> follow_valid_out[f]
+      known && $past(follow_valid[f], LANE_LATENCY) |-> follow_valid_out[f]
     );
 
     follow_returned: assert property (
       @(posedge clk) disable iff (!rst_n)
-      follow_valid_out[f] |-> $past(follow_valid[f], LANE_LATENCY)
+      follow_valid_out[f] |-> known && $past(follow_valid[f], LANE_LATENCY)
     );
   end
 

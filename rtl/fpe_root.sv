@@ -107,12 +107,14 @@ module fpe_root (
 
   // ENGINE CLOCK
   // Every register below runs on the gated clock. The edge that clears busy still reaches
-  // them, so they stop in IDLE with no record pending.
+  // them, so they stop in IDLE with no record pending. The gate also opens while the reset
+  // is held. A reset that is already low at power-up has no falling edge, and a simulation
+  // then resets these flops only at a clock edge, which a closed gate would never give.
   logic engine_clk;
 
   fpe_clock_gate u_gate (
     .clk(clk),
-    .enable(busy),
+    .enable(busy | !rst_n),
     .test_enable(scan_en),
     .gated_clk(engine_clk)
   );

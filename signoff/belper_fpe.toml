@@ -1,0 +1,9 @@
+include = "signoff/belper_fpe.limits.toml"
+design = "design.json"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

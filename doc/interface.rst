@@ -185,12 +185,15 @@ other is being solved, reported and read out.
 ``tone_ready`` comes from a flop behind a two-entry skid buffer, so a word offered in the
 cycle where ``tone_ready`` falls is kept. ``tone_ready`` is 0 in reset, during the phasor
 initialisation after reset, and whenever the skid buffer is full. The skid buffer stops
-draining in two cases:
+draining when no slot is filling (both slots are queued, solving or reporting).
 
-* no slot is filling (both slots are queued, solving or reporting);
-* the filling slot holds 287 distinct tones and the other slot is queued or being solved.
-  The 288th distinct tone of a queued procedure is therefore accepted only when the solver
-  can take that slot.
+While the other slot is queued or being solved, ``tone_ready`` also falls as soon as the
+distinct tones of the filling slot, counted together with every word in the skid buffer
+and the word being accepted, reach 287, and the skid buffer stops draining at 287 distinct
+tones. The 288th distinct tone of a queued procedure is therefore accepted at the port only
+when the solver can take that slot. Near that count ``tone_ready`` can fall for words that
+turn out not to be new tones (a repeat, a configuration word), which costs a few cycles and
+never a word.
 
 Otherwise the block accepts one word per cycle. The solve time of a procedure is counted
 from the cycle in which its last tone word is accepted to the cycle in which its result

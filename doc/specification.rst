@@ -91,7 +91,7 @@ infinity. Every stored result is rounded half up, written ``rnd(x, s) = (x + 2^(
    * - matrix and rotator operands
      - 20-bit signed, trace at most 2^17
    * - rotator datapath
-     - 22 bits (two guard bits at the top)
+     - 22 bits, the operand times 4 (two guard bits below the LSB)
    * - eigenvector entries
      - 20-bit, Q1.18 (1.0 = 262,144)
    * - polynomial coefficients
@@ -158,9 +158,15 @@ builder reads each product SRAM at most every second cycle through a two-word pr
 CORDIC rotator
 --------------
 
-Every CORDIC uses 20-bit operands in a 22-bit datapath and 18 micro-rotations, two per
-pipeline stage. Eighteen micro-rotations from ``i = 0`` converge only within 99.9 degrees,
-so each CORDIC starts with a quadrant step.
+Every lane CORDIC uses 20-bit operands in a 22-bit datapath and 18 micro-rotations, two
+per pipeline stage. The operand enters the datapath shifted left by two, so the two guard
+bits sit below its LSB and the truncating shifts lose a quarter of an LSB at a time. The
+trace normalisation keeps every lane vector below ``2^19 / K`` in magnitude (at most
+``sqrt(2^36 + 2^34) = 2^18.16`` before the gain), so no guard bit is needed at the top.
+With the guard bits at the top instead, the off-diagonal norm of the model's test matrices
+stalled at 80 to 140 LSB. With them below the LSB it settles at 20 to 30 LSB
+(``python3 -m model.check``). Eighteen micro-rotations from ``i = 0`` converge only within
+99.9 degrees, so each CORDIC starts with a quadrant step.
 
 * Quadrant step. The leader sets ``q = (x < 0)`` and negates ``x`` and ``y`` when ``q`` is
   set. A follower negates when the leader's ``q`` is set.
@@ -171,8 +177,10 @@ so each CORDIC starts with a quadrant step.
 
   The leader (vectoring) takes ``d = (y < 0)``. A follower (rotation) takes the leader's
   ``d`` XOR its own invert flag, which rotates by the opposite angle.
-* Gain compensation multiplies by ``636752 = round(2^20 / 1.6467602581)`` in its own
-  stages: ``out = sat20(rnd(x * 636752, 20))``, for ``x`` and ``y``.
+* Gain compensation multiplies by ``636752`` in its own stages:
+  ``out = sat20(rnd(x22 * 636752, 22))``, for ``x`` and ``y``. The constant is ``2^20 / K``
+  (636,750.85) rounded up to a multiple of 16, which shortens the constant multiplier. Its
+  gain error of 1.8 ppm is far below one LSB.
 
 The lane latency ``LANE_LATENCY`` is 13 cycles, register to register, in every lane and in
 the model. An operand presented at a lane's inputs in cycle ``t`` gives its result at the
@@ -294,8 +302,9 @@ window, moves by far more than that in its last step and is rejected.
 First-path selector
 -------------------
 
-For every accepted seed the selector vectors ``z`` on a CORDIC with the same quadrant step,
-micro-rotations and gain as the lanes, plus an angle accumulator in units of ``2^-20``
+For every accepted seed the selector vectors ``z`` on a CORDIC with the same quadrant step
+and micro-rotations as the lanes, but with its two guard bits at the top (``z`` reaches 1.5
+in each part) and ``out = sat20(rnd(x22 * 636752, 20))``, plus an angle accumulator in units of ``2^-20``
 turn (``ATAN[i] = round(2^20 atan(2^-i) / 2 pi)``, starting at half a turn when the
 quadrant step negates). This gives ``|z|`` and ``arg z`` (``a20``).
 

@@ -8,7 +8,10 @@ PAIRS = 4
 ROUNDS = SIZE - 1
 FOLLOWERS = 3
 PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "fpe_pkg.sv"
-LANE_LATENCY = int(re.search(r"LANE_LATENCY\s*=\s*(\d+)", PACKAGE.read_text()).group(1))
+# Register stages of a lane, input and output registers included. The design package must
+# carry the same number, and at most MAX_LANE_LATENCY.
+LANE_LATENCY = 13
+MAX_LANE_LATENCY = 15
 LANE_OPTIONS = (2, 3, 4)
 MAX_SWEEPS = 8
 PHI = 0
@@ -444,7 +447,20 @@ def main(argv=None):
                         help="check and report, and fail if the table in --out is not the one generated")
     parser.add_argument("--break", dest="broken", choices=("order", "port", "steer"),
                         help="break one rule in the four-lane table, to see the check fail")
+    parser.add_argument("--package", default=str(PACKAGE),
+                        help="design package whose LANE_LATENCY must equal the model's")
     args = parser.parse_args(argv)
+
+    # Lane latency of the RTL against the model's
+    found = re.search(r"LANE_LATENCY\s*=\s*(\d+)", Path(args.package).read_text())
+    if not found:
+        print(f"no LANE_LATENCY in {args.package}", file=sys.stderr)
+        return 1
+    if int(found.group(1)) != LANE_LATENCY or LANE_LATENCY > MAX_LANE_LATENCY:
+        print(f"lane latency: package {found.group(1)}, model {LANE_LATENCY}, limit {MAX_LANE_LATENCY}",
+              file=sys.stderr)
+        return 1
+    print(f"lane latency {LANE_LATENCY}: package and model agree (limit {MAX_LANE_LATENCY})")
 
     tables = [schedule(lanes) for lanes in LANE_OPTIONS]
     if args.broken:

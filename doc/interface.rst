@@ -288,5 +288,8 @@ applies. A reset ends every procedure, solve, result and readout in progress, fr
 slots and restores the settings of the table above. The SRAM contents are not cleared,
 but they are not read before they are written again. After release the phasor memories are
 set to 1.0, which takes 256 cycles, and ``tone_ready`` stays 0 until that is done.
+``tone_ready`` rises on the 259th rising edge of ``clk`` after ``rst_n`` rises (two
+synchroniser edges, 256 phasor writes and one edge for the ready flop), so the first word
+can be accepted on the 260th edge.
 ``res_valid`` is 0 from the assertion of reset until the next result word. No port accepts
 a transfer while the logic behind it is in reset.

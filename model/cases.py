@@ -166,6 +166,15 @@ def phases():
     return case
 
 
+def chosen_quality(words, order):
+    """Quality of the root reported for 288 tone words under the reset window and phasors."""
+    decoder = stream.Decoder()
+    decoder.bound.update(order=order)
+    for word in words:
+        decoder.push(*word)
+    return stream.result_fields(decoder.push(*stream.end())[0])["quality"]
+
+
 def window():
     case = Case("window")
     case.add(stream.settings(1, 8, 0))
@@ -176,6 +185,23 @@ def window():
         scene = channel.Scenario(700 + index, [(25.0 + 30 * index, 1.0, 0.0)], snr_db=35)
         case.add(scene.tone_words())
         case.close(f"one path ({path_text(scene)}), {text}", scene.truth())
+
+    # The small noise roots inside the circle count too
+    case.add(stream.settings(2, 8, 0), stream.window(0, 0xFFFF))
+    scene = channel.Scenario(9361, [(47.4, 0.78, -2.28), (10.7, 0.92, -0.09)], snr_db=30)
+    case.add(scene.tone_words())
+    case.close(f"2 paths ({path_text(scene)}), SNR 30 dB, window of every magnitude", scene.truth())
+
+    # Both bounds sit on the quality of the earliest root. Its magnitude lies just above a
+    # rounding step of the gain compensation, so a selector that loses a fraction of an LSB
+    # there reports NO_PATH.
+    scene = channel.Scenario(9256, [(0.0, 1.0, 0.0)], phases=[-2.54])
+    words = scene.tone_words()
+    quality = chosen_quality(words, 3)
+    case.add(stream.settings(3, 8, 0), stream.window(quality, quality))
+    case.add(words)
+    case.close(f"noise-free path at delay phase -2.54 rad, order 3, window of the one value {quality}",
+               channel.distance_of(2 * math.pi - 2.54))
     return case
 
 

@@ -10,6 +10,7 @@ module belper_fpe_tb;
   localparam int READOUT_WORDS = 288;
   localparam int CAL_ENTRIES = 256;         // phasor initialisation writes per macro
   localparam int RELEASE_EDGES = 2;         // reset synchroniser stages
+  localparam int READY_EDGE = RELEASE_EDGES + CAL_ENTRIES + 1;  // tone_ready is a flop behind the sweep
   localparam int RESET_CYCLES = 2;          // minimum assertion of rst_n
   localparam int STALL_LIMIT = 50000;       // cycles without a transfer on either port
   localparam int RUN_LIMIT = 400000;
@@ -87,7 +88,7 @@ module belper_fpe_tb;
   bit          reset_seen = 1'b0;
   bit          in_init = 1'b0;
   longint      release_cycle = 0;
-  int          init_cycles = 0;
+  int          ready_edge = 0;
   bit          held_valid = 1'b0;
   logic [63:0] held_data = '0;
   longint      last_transfer = 0;
@@ -269,14 +270,19 @@ module belper_fpe_tb;
     if (in_init && res_valid) begin
       fail("res_valid before the phasor initialisation ended");
     end
+
+    // First tone_ready after release, on one exact edge
     if (in_init && edge_level && tone_ready) begin
-      init_cycles = int'(cycle - release_cycle - 1);
+      ready_edge = int'(cycle - release_cycle);
       in_init = 1'b0;
-      $display("tone_ready rose %0d cycles after reset release", init_cycles);
-      if (init_cycles < RELEASE_EDGES - 1 + CAL_ENTRIES) begin
-        fail($sformatf("tone_ready rose %0d cycles after reset release, before %0d phasor writes can finish",
-                       init_cycles, CAL_ENTRIES));
+      $display("tone_ready rose on rising edge %0d after rst_n rose", ready_edge);
+      if (ready_edge != READY_EDGE) begin
+        fail($sformatf("tone_ready rose on rising edge %0d after rst_n rose, expected edge %0d",
+                       ready_edge, READY_EDGE));
       end
+    end
+    if (in_init && edge_level && !tone_ready && cycle - release_cycle >= READY_EDGE) begin
+      fail($sformatf("tone_ready still low %0d rising edges after rst_n rose", cycle - release_cycle));
     end
 
     // Valid and data hold until the word is taken

@@ -1,0 +1,52 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# DESIGN
+export DESIGN_NAME = belper_fpe
+export DESIGN_NICKNAME = belper_fpe
+export PLATFORM = ihp-sg13g2
+export SDC_FILE = $(PROJECT_DIR)/constraints/belper_fpe.sdc
+export VERILOG_FILES = $(wildcard $(PROJECT_DIR)/rtl/*.sv)
+export SCAN_ENABLE_FREE = 1
+
+# SRAM VIEWS
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# FLOORPLAN
+export CORE_UTILIZATION_TARGET = 63
+export CORE_ASPECT = 1.5
+export CORE_MARGIN = 10
+export SRAM_HALO = 10
+export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
+export MACRO_WEST_MARGIN = 40
+export SRAM_CHANNEL = 140
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/macro_done.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_done.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+
+# CLOCK TREE
+export BLOCK_SDC = $(PROJECT_DIR)/constraints/belper_fpe.sdc
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_done.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

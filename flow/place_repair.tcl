@@ -1,0 +1,4 @@
+# Setup repair before legalisation, on placement estimates with ideal clocks. The SRAM read
+# registers stand at the macro pins by design, so the long wires behind them are buffered
+# here instead of waiting for the repair after the clock tree.
+repair_timing -setup -skip_last_gasp

@@ -1,0 +1,16 @@
+run,lanes,synthesized_cells,core_um,utilisation_pct,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,global_route_overflow,drc,cell_area_um2,record
+synth_lanes4,4,206222,,,synthesis,-0.52,,,,,3121757,synthesis_lanes.rst
+synth_lanes3,3,192096,,,synthesis,0.16,,,,,2902790,synthesis_lanes.rst
+synth_lanes2,2,162299,,,synthesis,0.18,,,,,2468130,synthesis_lanes.rst
+place_lanes4_a,4,204028,2102.9 x 3156.3,64.5,placement,-0.416,-8.183,-0.456,2223,,3608134,placement_channels.rst
+place_lanes4_b,4,204106,2100.5 x 3152.5,64.6,placement,-0.194,-0.496,-0.516,3427,,3611013,placement_channels.rst
+place_lanes2_a,2,159727,1906.1 x 2861.5,64.0,placement,-0.950,-29.420,-0.552,2093,,2821617,placement_lanes2.rst
+place_lanes2_b,2,157636,1899.8 x 2850.1,,placement,-0.622,-16.834,-0.577,3369,,,placement_lanes2.rst
+place_lanes2_c,2,157636,1899.8 x 2850.1,63.8,placement,0.052,0.000,-0.572,2892,,2787207,placement_lanes2.rst
+place_lanes2_d,2,157706,1900.8 x 2853.9,63.9,placement,-0.087,-0.272,-0.449,2043,,2795201,placement_lanes2.rst
+place_lanes2_e,2,157706,1900.8 x 2853.9,63.9,placement,0.134,0.000,-0.497,2074,,2798425,placement_lanes2.rst
+place_base_f,2,157706,1900.8 x 2853.9,63.9,placement,-0.048,-0.112,-0.500,1753,,2795796,placement_lanes2.rst
+cts_base_f,2,157706,1900.8 x 2853.9,,clock tree,0.05,0.00,0.13,,,,clock_tree_first.rst
+route_base_f,2,157706,1900.8 x 2853.9,65.8,detailed route,-0.531,-22.29,0.058,3778,0,2901021,route_first.rst
+place_base_g,2,157706,1900.8 x 2853.9,63.9,placement,0.005,0.000,-0.476,2653,,2798643,placement_lanes2.rst
+route_base_g,2,157706,1900.8 x 2853.9,,detailed route,-0.921,-110.3,0.041,2580,0,,route_first.rst

@@ -261,6 +261,30 @@ slots, and each follower's read mux selects only among the operands of its own s
 After the configured number of sweeps (1 to 8) the diagonal holds the eigenvalues and the
 columns of ``V`` the eigenvectors.
 
+Every lane operand is read from the register file ``READ_DELAY`` = 1 cycle before it is
+presented at the lane. The follower read strobes are copied beside the multiplexers they
+steer, and each multiplexer output is registered next to it, so the wire to the lane has a
+cycle of its own. The leader operands are formed in registers of the scheduler with the
+same delay. An operation therefore reads its operands no earlier than the cycle after the
+operation it depends on has written them, at least ``LANE_LATENCY + 2`` cycles after that
+operation entered its lane. The round table is generated for this delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - round (cycles)
+     - solve, 8 sweeps, start to done (cycles)
+   * - 2
+     - 67
+     - 3,755
+   * - 3
+     - 65
+     - 3,643
+   * - 4
+     - 65
+     - 3,643
+
 Rooting engine
 --------------
 
@@ -410,6 +434,9 @@ Timing plan
      - two or three pipeline stages
    * - direction bits and scheduler selects
      - registered and replicated, at most 32 loads per flop
+   * - register-file read multiplexer to the lanes
+     - read strobes copied beside the multiplexer, operand registered at its output, one
+       cycle for the wire to the lane
    * - tone input and result output
      - one register at the pins on each side
    * - raw readout and result path to the west edge

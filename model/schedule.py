@@ -25,16 +25,24 @@ PAIR_DELAY = 1
 PERMUTE_DELAY = 2
 STEPS = ("S1", "S2", "S3", "S4")
 
+# Every lane operand, leader and follower, is read from the register file READ_DELAY
+# cycles before it reaches the lane, because it is registered beside the read multiplexer.
+# An operation's cycle is the one in which its operands are at the lane inputs.
+READ_DELAY = 1
+
 # Leader pass offsets from the phase pass. Each next operand is formed in a register
 # from the previous lane output, so a pass starts one cycle after the output it needs.
-# The leader select is registered from the round token two cycles ahead of the phase
-# pass and reads the register file one cycle ahead. The new diagonal is written in the
-# cycle after the half-angle pass starts.
+# The leader select is registered from the round token one cycle ahead of its read.
+# The new diagonal is written in the cycle after the half-angle pass starts.
 MAGNITUDE_OFFSET = LANE_LATENCY + 1
 HALF_ANGLE_OFFSET = 2 * (LANE_LATENCY + 1)
-LEADER_TOKEN = 2
-LEADER_READ = 1
+LEADER_TOKEN = READ_DELAY + 1
 DIAG_WRITE_OFFSET = HALF_ANGLE_OFFSET + PAIR_DELAY
+
+# A follower's read strobe is registered twice from the round token, once in the
+# scheduler and once beside the multiplexer it steers.
+ISSUE_TOKEN = READ_DELAY + 2
+
 DIAG_PARTS = SIZE
 UPPER_PAIRS = [(s, t) for s in range(SIZE) for t in range(s + 1, SIZE)]
 PARTS = DIAG_PARTS + 2 * len(UPPER_PAIRS) + 2 * SIZE * SIZE
@@ -149,7 +157,7 @@ class Table:
         return self.phase[pair] + (HALF_ANGLE_OFFSET if kind == TH else 0)
 
     def first_read(self):
-        return min([p - LEADER_READ for p in self.phase] + [op.cycle for op in self.ops])
+        return min([p - READ_DELAY for p in self.phase] + [op.cycle - READ_DELAY for op in self.ops])
 
     def finish(self):
         last_write = max(op.cycle + LANE_LATENCY for op in self.ops)
@@ -174,7 +182,7 @@ def schedule(lanes):
             after[e].append(index)
     tail = [0] * len(ops)
     for index in reversed(range(len(ops))):
-        tail[index] = LANE_LATENCY + max([1 + tail[s] for s in after[index]], default=0)
+        tail[index] = LANE_LATENCY + max([1 + READ_DELAY + tail[s] for s in after[index]], default=0)
 
     waiting = set(range(len(ops)))
     used = {}
@@ -184,12 +192,12 @@ def schedule(lanes):
         ready = []
         for index in waiting:
             op = ops[index]
-            earliest = table.steer(op.pair, op.kind) + 1
+            earliest = max(table.steer(op.pair, op.kind) + 1, ISSUE_TOKEN)
             for e in before[index]:
                 if ops[e].cycle is None:
                     earliest = None
                     break
-                earliest = max(earliest, ops[e].cycle + LANE_LATENCY + 1)
+                earliest = max(earliest, ops[e].cycle + LANE_LATENCY + 1 + READ_DELAY)
             if earliest is not None and earliest <= cycle:
                 ready.append(index)
         ready.sort(key=lambda index: (-tail[index], index))
@@ -222,9 +230,9 @@ def check(table):
         for part in (op.x_part, op.y_part):
             if part in last:
                 earlier = last[part]
-                if op.cycle < earlier.cycle + LANE_LATENCY + 1:
-                    faults.append(f"{op.name()} at {op.cycle} reads {part_name(part)} before "
-                                  f"{earlier.name()} at {earlier.cycle} has written it")
+                if op.cycle - READ_DELAY < earlier.cycle + LANE_LATENCY + 1:
+                    faults.append(f"{op.name()} reads {part_name(part)} in cycle {op.cycle - READ_DELAY}, "
+                                  f"before {earlier.name()} has written it in cycle {earlier.cycle + LANE_LATENCY}")
             last[part] = op
     steps = {}
     for op in sorted(ops, key=lambda op: op.cycle):
@@ -271,12 +279,14 @@ def check(table):
     for op in ops:
         if op.cycle + LANE_LATENCY >= table.permute:
             faults.append(f"{op.name()} writes in cycle {op.cycle + LANE_LATENCY}, permutation in {table.permute}")
-        if op.cycle + period <= table.permute:
+        if op.cycle - READ_DELAY + period <= table.permute:
             faults.append(f"{op.name()} of the next round reads before the permutation")
+        if op.cycle - ISSUE_TOKEN < 0:
+            faults.append(f"{op.name()} reads before the round starts")
     for pair in range(PAIRS):
         if table.phase[pair] + DIAG_WRITE_OFFSET >= table.permute:
             faults.append(f"diagonal update of pair {pair} after the permutation")
-        if table.phase[pair] - LEADER_READ + period <= table.permute:
+        if table.phase[pair] - READ_DELAY + period <= table.permute:
             faults.append(f"leader of pair {pair} reads before the permutation")
         if table.phase[pair] - LEADER_TOKEN < 0:
             faults.append(f"leader of pair {pair} reads before the round starts")
@@ -354,6 +364,9 @@ def package_text(tables):
     text.append(f"  localparam int PERMUTE_DELAY = {PERMUTE_DELAY};\n")
     text.append(f"  localparam int MAGNITUDE_OFFSET = {MAGNITUDE_OFFSET};\n")
     text.append(f"  localparam int HALF_ANGLE_OFFSET = {HALF_ANGLE_OFFSET};\n")
+    text.append(f"  localparam int READ_DELAY = {READ_DELAY};\n")
+    text.append(f"  localparam int LEADER_TOKEN = {LEADER_TOKEN};\n")
+    text.append(f"  localparam int ISSUE_TOKEN = {ISSUE_TOKEN};\n")
     text.append(f"  localparam int INVERT_NEVER = {INVERT_NEVER};\n")
     text.append(f"  localparam int INVERT_ALWAYS = {INVERT_ALWAYS};\n")
     text.append(f"  localparam int INVERT_SIGMA = {INVERT_SIGMA};\n")
@@ -403,7 +416,7 @@ def package_text(tables):
 
 def report(table):
     lines = [f"LANES = {table.lanes}: round {table.period} cycles (permutation in cycle {table.permute}), "
-             f"phase passes in cycles {table.phase}"]
+             f"phase passes in cycles {table.phase}, register-file reads {READ_DELAY} cycle ahead"]
     widths = mux_inputs(table)
     lines.append("  operations per follower port: "
                  + " ".join(f"{lane}.{port}:{widths.get((lane, port), 0)}"
@@ -425,7 +438,7 @@ def break_table(table, rule):
         before = predecessors(ops)
         for index, op in enumerate(ops):
             if op.step == 3 and before[index]:
-                op.cycle = max(ops[e].cycle for e in before[index]) + LANE_LATENCY
+                op.cycle = max(ops[e].cycle for e in before[index]) + LANE_LATENCY + READ_DELAY
                 return op
     if rule == "port":
         first = ops[0]

@@ -18,8 +18,7 @@ module fpe_mrf
   input  logic [PAIRS-1:0]            pair_write,    // applied PAIR_DELAY cycles later
   input  logic [PAIRS-1:0][19:0]      pair_p_diag,   // new a[2L]
   input  logic [PAIRS-1:0][19:0]      pair_q_diag,   // new a[2L+1]
-  input  logic [OPS-1:0]              issue_x,       // read strobes, one per follower operation
-  input  logic [OPS-1:0]              issue_y,
+  input  logic [OPS-1:0]              issue,         // read strobes, one cycle ahead of the read
   input  logic [OPS-1:0]              write_x,       // write-back strobes
   input  logic [OPS-1:0]              write_y,
 
@@ -234,6 +233,22 @@ module fpe_mrf
   end
 
   // LANE OPERANDS
+  // The read strobes are copied beside the x and y multiplexers they steer, and each
+  // operand is registered at its multiplexer. The wire to the lane then has a cycle of
+  // its own, and the schedule counts the extra cycle as READ_DELAY.
+  logic [OPS-1:0] read_x;
+  logic [OPS-1:0] read_y;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_x <= '0;
+      read_y <= '0;
+    end else begin
+      read_x <= issue;
+      read_y <= issue;
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     for (genvar port = 0; port < FOLLOWERS; port++) begin : g_port
       logic [PORT_SLOTS-1:0][19:0] x_terms;
@@ -245,18 +260,26 @@ module fpe_mrf
           assign x_terms[slot] = '0;
           assign y_terms[slot] = '0;
         end else begin : g_read
-          assign x_terms[slot] = issue_x[OP] ? part[OP_X_PART[OP]] : '0;
-          assign y_terms[slot] = issue_y[OP] ? part[OP_Y_PART[OP]] : '0;
+          assign x_terms[slot] = read_x[OP] ? part[OP_X_PART[OP]] : '0;
+          assign y_terms[slot] = read_y[OP] ? part[OP_Y_PART[OP]] : '0;
         end
       end
 
+      logic [19:0] x_read;
+      logic [19:0] y_read;
+
       always_comb begin
-        follow_x[lane][port] = '0;
-        follow_y[lane][port] = '0;
+        x_read = '0;
+        y_read = '0;
         for (int slot = 0; slot < PORT_SLOTS; slot++) begin
-          follow_x[lane][port] = follow_x[lane][port] | x_terms[slot];
-          follow_y[lane][port] = follow_y[lane][port] | y_terms[slot];
+          x_read = x_read | x_terms[slot];
+          y_read = y_read | y_terms[slot];
         end
+      end
+
+      always_ff @(posedge clk) begin
+        follow_x[lane][port] <= x_read;
+        follow_y[lane][port] <= y_read;
       end
     end
   end
@@ -275,5 +298,12 @@ module fpe_mrf
     assign eig_v_re[element*20 +: 20] = part[V_BASE + 2 * element];
     assign eig_v_im[element*20 +: 20] = part[V_BASE + 2 * element + 1];
   end
+
+  // CHECKS
+  // One operand register stands between the multiplexers and the lanes.
+  table_read_delay: assert property (
+    @(posedge clk)
+    READ_DELAY == 1
+  );
 
 endmodule

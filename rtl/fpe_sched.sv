@@ -35,8 +35,7 @@ module fpe_sched
   output logic [PAIRS-1:0]            pair_write,
   output logic [PAIRS-1:0][19:0]      pair_p_diag,
   output logic [PAIRS-1:0][19:0]      pair_q_diag,
-  output logic [OPS-1:0]              issue_x,
-  output logic [OPS-1:0]              issue_y,
+  output logic [OPS-1:0]              issue,
   output logic [OPS-1:0]              write_x,
   output logic [OPS-1:0]              write_y
 );
@@ -147,10 +146,10 @@ module fpe_sched
       pair_write <= '0;
     end else begin
       for (int pair = 0; pair < PAIRS; pair++) begin
-        select_phase_x[pair] <= token[pair % LANES][phase_cycle(pair) - 2];
-        select_phase_y[pair] <= token[pair % LANES][phase_cycle(pair) - 2];
-        select_difference[pair] <= {2{token[pair % LANES][phase_cycle(pair) - 2]}};
-        select_negated[pair] <= {2{token[pair % LANES][phase_cycle(pair) - 2]}};
+        select_phase_x[pair] <= token[pair % LANES][phase_cycle(pair) - LEADER_TOKEN];
+        select_phase_y[pair] <= token[pair % LANES][phase_cycle(pair) - LEADER_TOKEN];
+        select_difference[pair] <= {2{token[pair % LANES][phase_cycle(pair) - LEADER_TOKEN]}};
+        select_negated[pair] <= {2{token[pair % LANES][phase_cycle(pair) - LEADER_TOKEN]}};
         select_sum[pair] <= {2{token[pair % LANES][phase_cycle(pair) - 1]}};
         select_size[pair] <= {2{token[pair % LANES][phase_cycle(pair) - 1]}};
         select_magnitude_x[pair] <= token[pair % LANES][phase_cycle(pair) + MAGNITUDE_OFFSET - 2];
@@ -337,8 +336,7 @@ module fpe_sched
       follow_valid <= '0;
       follow_bank <= '0;
       follow_invert <= '0;
-      issue_x <= '0;
-      issue_y <= '0;
+      issue <= '0;
       write_x <= '0;
       write_y <= '0;
     end else begin
@@ -346,8 +344,7 @@ module fpe_sched
       follow_bank <= bank_next;
       follow_invert <= invert_next;
       for (int op = 0; op < OPS; op++) begin
-        issue_x[op] <= token[OP_PAIR[op] % LANES][op_cycle(op) - 1];
-        issue_y[op] <= token[OP_PAIR[op] % LANES][op_cycle(op) - 1];
+        issue[op] <= token[OP_PAIR[op] % LANES][op_cycle(op) - ISSUE_TOKEN];
         write_x[op] <= token[OP_PAIR[op] % LANES][op_write_cycle(op) - 1];
         write_y[op] <= token[OP_PAIR[op] % LANES][op_write_cycle(op) - 1];
       end

@@ -47,8 +47,7 @@ module fpe_solver
   logic [PAIRS-1:0][19:0]                pair_q_diag;
   logic [PAIRS-1:0][19:0]                pair_re;
   logic [PAIRS-1:0][19:0]                pair_im;
-  logic [fpe_sched_table::OPS-1:0]       issue_x;
-  logic [fpe_sched_table::OPS-1:0]       issue_y;
+  logic [fpe_sched_table::OPS-1:0]       issue;
   logic [fpe_sched_table::OPS-1:0]       write_x;
   logic [fpe_sched_table::OPS-1:0]       write_y;
 
@@ -77,8 +76,7 @@ module fpe_solver
     .pair_write(pair_write),
     .pair_p_diag(pair_p_diag),
     .pair_q_diag(pair_q_diag),
-    .issue_x(issue_x),
-    .issue_y(issue_y),
+    .issue(issue),
     .write_x(write_x),
     .write_y(write_y)
   );
@@ -95,8 +93,7 @@ module fpe_solver
     .pair_write(pair_write),
     .pair_p_diag(pair_p_diag),
     .pair_q_diag(pair_q_diag),
-    .issue_x(issue_x),
-    .issue_y(issue_y),
+    .issue(issue),
     .write_x(write_x),
     .write_y(write_y),
     .pair_re(pair_re),

@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+run() {
+  local name=$1
+  shift
+  local log=build/unit_logs/$name.log
+  mkdir -p build/unit_logs
+  if "$@" > "$log" 2>&1; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (see $log)"
+    tail -5 "$log"
+    failed=$((failed + 1))
+  fi
+}
+
+# MODEL
+run schedule python3 -m model.schedule --check-only
+run model_check python3 -m model.check
+run cases_current bash -c 'python3 -m model.cases > /dev/null && git diff --quiet -- tests/cases'
+
+# UNITS
+run lane bash tests/unit/lane/run.sh
+run solver bash tests/unit/solver/run.sh
+run cov bash tests/unit/cov/run.sh
+run root bash tests/unit/root/run.sh
+
+# TOP LEVEL
+run bench bash tests/run_bench.sh
+run xcheck bash tests/run_xcheck.sh
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,62 @@
+Integration notes
+=================
+
+These notes are for placing ``belper_fpe`` in the chip. The block has one clock, no
+asynchronous domain and one reset, and every wide pin faces the baseband on the west edge.
+
+Outline and pins
+----------------
+
+* The core is 1,901 x 2,854 um, a 3:2 rectangle with the long edge west, sized for 63% of
+  the core at the first synthesis with the scan flops counted. The outline is fixed at RTL
+  freeze.
+* West edge, north to south, each bus LSB first: ``tone_valid``, ``tone_ready``,
+  ``tone_header[7:0]``, ``tone_data[63:0]``, ``res_valid``, ``res_ready``, ``res_data[63:0]``.
+  The tone group stands beside the SRAM band and the result group further south.
+* South edge: ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``.
+* Signals use Metal1 to Metal5. TopMetal2 is free for the chip.
+
+Power
+-----
+
+* The grid is on Metal5 and TopMetal1. The TopMetal1 straps are the block's supply pins
+  (VDD and VSS) and must be joined from the chip's TopMetal2.
+* The hand-off sheet gives 3% static IR drop per rail. In a hierarchy that budget is
+  shared between the block and the chip, since the drops add.
+
+Timing at the boundary
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - functional mode (6.25 ns)
+     - scan shift (40 ns)
+   * - ``tone_valid``, ``tone_header``, ``tone_data``, ``res_ready``
+     - input delay 2.5 ns
+     - 40% of the period
+   * - ``tone_ready``, ``res_valid``, ``res_data``
+     - output delay 2.8 ns
+     - 44.8% of the period
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 40% of the period
+     - 40% of the period
+
+Inputs are assumed to be driven by ``sg13g2_buf_4`` and outputs to load 20 fF. Every output
+comes from a flop, and every input lands in a flop after at most one level of decode.
+``rst_n`` is asynchronous and released inside the block through a two-flop synchroniser.
+
+Test
+----
+
+Scan uses ``sg13g2_sdfrbp`` flops in 8 chains between ``scan_in[i]`` and ``scan_out[i]``,
+shifted at 25 MHz on ``clk`` with ``scan_en`` high. ``scan_en`` also opens every clock gate.
+The synchroniser is not scanned. The chain description is written with the layout.
+
+Hand-off views
+--------------
+
+The Makefile builds the GDS, LEF, netlist, Liberty views at the slow and fast corners,
+SPEF and SDC in ``build/``. Which of these have been built and checked is listed in the
+README.

@@ -12,7 +12,7 @@ NETLIST_SDC = $(RESULTS)/1_2_yosys.sdc
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place early check image cts route gds signoff test
+.PHONY: synth floorplan place early check image cts route gds signoff test route-check fanout balance scan equiv
 
 synth: $(NETLIST) $(NETLIST_SDC)
 
@@ -33,9 +33,9 @@ check:
 	grep -E "^ok|passed" $(LOGS)/3_place_check.log
 
 image:
-	LAYOUT_DEF=$(RESULTS)/3_place.def IMAGE=$(REPORTS)/placed.png QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_splash scripts/layout_image.tcl > $(LOGS)/3_place_image.log 2>&1
-	convert $(REPORTS)/placed.png -colors 16 -strip PNG8:doc/images/placed.png
+	LAYOUT_DEF=$(FINAL_DEF) IMAGE=$(REPORTS)/routed.png QT_QPA_PLATFORM=offscreen \
+		timeout 900 openroad -exit -no_splash scripts/layout_image.tcl > $(LOGS)/6_image.log 2>&1
+	convert $(REPORTS)/routed.png -colors 16 -strip PNG8:doc/images/routed.png
 
 early:
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
@@ -52,7 +52,34 @@ gds: synth
 	$(FLOW) finish
 	$(call layout_def,6_final)
 
-signoff:
+# CHECKS ON THE FINAL LAYOUT
+FINAL_DEF = $(RESULTS)/6_final.def
+SCAN_DESCRIPTION = $(RESULTS)/$(DESIGN).scan.json
+
+scan: $(SCAN_DESCRIPTION)
+
+$(SCAN_DESCRIPTION): $(FINAL_DEF) scripts/scan_chains.tcl
+	LAYOUT_DEF=$(FINAL_DEF) SCAN_DESCRIPTION=$@.new timeout 900 \
+		openroad -exit -no_splash scripts/scan_chains.tcl > $(LOGS)/6_scan.log 2>&1 \
+		|| (grep -E "^(FAIL|Error)" $(LOGS)/6_scan.log; exit 1)
+	mv $@.new $@
+	grep -E "^(chain|ok)" $(LOGS)/6_scan.log
+
+fanout:
+	LAYOUT_DEF=$(FINAL_DEF) timeout 900 openroad -exit -no_splash scripts/check_fanout.tcl \
+		> $(LOGS)/6_fanout.log 2>&1 || (grep -E "^(FAIL|Error)" $(LOGS)/6_fanout.log | head -20; exit 1)
+	grep -E "^(flops|largest|ok)" $(LOGS)/6_fanout.log
+
+balance:
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(RESULTS)/6_final.spef SDC=$(SDC) timeout 1800 \
+		openroad -exit -no_splash -threads 4 scripts/check_balance.tcl > $(LOGS)/6_balance.log 2>&1 \
+		|| (grep -E "^(FAIL|Error|lane|  )" $(LOGS)/6_balance.log; exit 1)
+	grep -E "^(lane|  |ok)" $(LOGS)/6_balance.log
+
+route-check: gds
+	python3 scripts/route_check.py $(REPORTS) signoff/pending
+
+signoff: fanout balance scan
 	signoff run signoff/$(DESIGN).toml
 
 test:

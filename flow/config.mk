@@ -42,11 +42,21 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # CLOCK TREE
 export BLOCK_SDC = $(PROJECT_DIR)/constraints/belper_fpe.sdc
+# export PRE_CTS_TCL = $(PROJECT_DIR)/flow/sram_clock.tcl
+# CTS_ARGS replaces the flow's own tree options, so the cluster size and the root distance are
+# repeated here. The cells' fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CTS_MAX_SKEW = 0.30
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+	-distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_done.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_margin.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Decap cells break the kit's Metal1 rule M1.b, so only plain fill goes in.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

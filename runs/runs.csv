@@ -14,3 +14,5 @@ cts_base_f,2,157706,1900.8 x 2853.9,,clock tree,0.05,0.00,0.13,,,,clock_tree_fir
 route_base_f,2,157706,1900.8 x 2853.9,65.8,detailed route,-0.531,-22.29,0.058,3778,0,2901021,route_first.rst
 place_base_g,2,157706,1900.8 x 2853.9,63.9,placement,0.005,0.000,-0.476,2653,,2798643,placement_lanes2.rst
 route_base_g,2,157706,1900.8 x 2853.9,,detailed route,-0.921,-110.3,0.041,2580,0,,route_first.rst
+route_base_h,2,157464,,67,detailed route,-0.955,-83.13,0.073,4679,0,3632532,route_second.rst
+route_margin_i,2,157464,,67,detailed route,-0.838,-83.25,0.075,4679,0,3638369,route_second.rst

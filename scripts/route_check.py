@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+import fnmatch
+import re
+import sys
+from pathlib import Path
+
+reports = Path(sys.argv[1])
+pending_file = Path(sys.argv[2]) if len(sys.argv) > 2 else Path("signoff/pending")
+
+pending = []
+if pending_file.exists():
+    for line in pending_file.read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            pending.append(line.split()[0])
+
+
+def listed(key):
+    return any(fnmatch.fnmatch(key, row) or fnmatch.fnmatch(row, key) for row in pending)
+
+
+def figure(text, pattern, name):
+    match = re.search(pattern, text, re.MULTILINE)
+    if not match:
+        print(f"FAIL: {name} not found in the routed layout's report")
+        sys.exit(1)
+    return float(match.group(1))
+
+
+failures = 0
+
+# ROUTER DRC
+drc_report = reports / "5_route_drc.rpt"
+if not drc_report.exists():
+    print(f"FAIL: {drc_report} is missing")
+    sys.exit(1)
+markers = sum(1 for line in drc_report.read_text().splitlines() if line.startswith("violation type"))
+if markers == 0:
+    print("ok: no router DRC marker")
+elif listed("belper_fpe:routing"):
+    print(f"pending: {markers} router DRC markers")
+else:
+    print(f"FAIL: {markers} router DRC markers, not in {pending_file}")
+    failures += 1
+
+# TIMING AFTER ROUTING
+final = (reports / "6_finish.rpt").read_text()
+setup = figure(final, r"^worst slack max (\S+)", "worst setup slack")
+tns = figure(final, r"^tns max (\S+)", "setup TNS")
+setup_count = figure(final, r"^setup violation count (\S+)", "setup violation count")
+hold_count = figure(final, r"^hold violation count (\S+)", "hold violation count")
+for name, key, value, bad, text in (
+    ("setup", "belper_fpe:slack:setup/func/slow", setup, setup < 0,
+     f"worst {setup:.3f} ns, TNS {tns:.2f} ns, {setup_count:.0f} endpoints"),
+    ("hold", "belper_fpe:slack:hold/func/fast", hold_count, hold_count > 0,
+     f"{hold_count:.0f} endpoints"),
+):
+    if not bad:
+        print(f"ok: {name} met after routing ({text})")
+    elif listed(key):
+        print(f"pending: {name} after routing, {text}")
+    else:
+        print(f"FAIL: {name} after routing, {text}, not in {pending_file}")
+        failures += 1
+
+sys.exit(1 if failures else 0)

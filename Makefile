@@ -26,7 +26,10 @@ place: synth
 	$(PLACE_REPORT)
 	head -3 $(REPORTS)/place_timing.rpt
 
-check:
+$(RESULTS)/3_place.def: $(RESULTS)/3_place.odb
+	$(call layout_def,3_place)
+
+check: $(RESULTS)/3_place.def
 	LAYOUT_DEF=$(RESULTS)/3_place.def FLOW_CONFIG=flow/config.mk \
 		openroad -exit -no_splash scripts/check_floorplan.tcl > $(LOGS)/3_place_check.log 2>&1 \
 		|| (grep -E "^(FAIL|Error)" $(LOGS)/3_place_check.log; exit 1)
@@ -37,7 +40,7 @@ image:
 		timeout 900 openroad -exit -no_splash scripts/layout_image.tcl > $(LOGS)/6_image.log 2>&1
 	convert $(REPORTS)/routed.png -colors 16 -strip PNG8:doc/images/routed.png
 
-early:
+early: $(RESULTS)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
 
 cts: synth

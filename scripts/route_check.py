@@ -15,7 +15,7 @@ if pending_file.exists():
 
 
 def listed(key):
-    return any(fnmatch.fnmatch(key, row) or fnmatch.fnmatch(row, key) for row in pending)
+    return any(fnmatch.fnmatch(row, key + "*") for row in pending)
 
 
 def figure(text, pattern, name):

@@ -11,8 +11,9 @@ NETLIST = $(RESULTS)/1_2_yosys.v
 NETLIST_SDC = $(RESULTS)/1_2_yosys.sdc
 
 include tools/flow.mk
+include tools/equiv.mk
 
-.PHONY: synth floorplan place early check image cts route gds signoff test route-check fanout balance scan equiv
+.PHONY: synth floorplan place early check image cts route gds signoff test route-check fanout balance scan scan-shift equiv
 
 synth: $(NETLIST) $(NETLIST_SDC)
 
@@ -68,6 +69,11 @@ $(SCAN_DESCRIPTION): $(FINAL_DEF) scripts/scan_chains.tcl
 	mv $@.new $@
 	grep -E "^(chain|ok)" $(LOGS)/6_scan.log
 
+scan-shift: $(RESULTS)/6_final.v $(SCAN_DESCRIPTION)
+	timeout 900 python3 scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --description $(SCAN_DESCRIPTION) \
+		--build $(CURDIR)/build/scanshift > $(LOGS)/6_scan_shift.log 2>&1 || (cat $(LOGS)/6_scan_shift.log; exit 1)
+	cat $(LOGS)/6_scan_shift.log
+
 fanout:
 	LAYOUT_DEF=$(FINAL_DEF) timeout 900 openroad -exit -no_splash scripts/check_fanout.tcl \
 		> $(LOGS)/6_fanout.log 2>&1 || (grep -E "^(FAIL|Error)" $(LOGS)/6_fanout.log | head -20; exit 1)
@@ -82,8 +88,17 @@ balance:
 route-check: gds
 	python3 scripts/route_check.py $(REPORTS) signoff/pending
 
-signoff: fanout balance scan
-	signoff run signoff/$(DESIGN).toml
+# SIGN-OFF
+# Every project check runs even after one fails, and the sign-off command runs last.
+PROJECT_CHECKS = check fanout balance scan-shift equiv
+
+signoff: gds
+	status=0; \
+	python3 -m model.schedule --check-only || status=1; \
+	tests/run_xcheck.sh || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	exit $$status
 
 test:
 	tests/run_unit.sh

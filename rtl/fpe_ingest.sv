@@ -128,14 +128,20 @@ module fpe_ingest
     b_address <= a_address;
   end
 
+  // Each sum is held twice, one copy for each phasor half, because one register fed all
+  // four multipliers (about 34 loads a bit) and missed setup after routing.
   logic signed [24:0] c_pr;
   logic signed [24:0] c_pi;
+  logic signed [24:0] c_pr_copy;
+  logic signed [24:0] c_pi_copy;
   logic [1:0]         c_path;
   logic [7:0]         c_address;
 
   always_ff @(posedge clk) begin
     c_pr <= 25'(b_ii) + 25'(b_qq);
     c_pi <= 25'(b_qi) - 25'(b_iq);
+    c_pr_copy <= 25'(b_ii) + 25'(b_qq);
+    c_pi_copy <= 25'(b_qi) - 25'(b_iq);
     c_path <= b_path;
     c_address <= b_address;
   end
@@ -170,10 +176,10 @@ module fpe_ingest
     d_pr_ci_low <= c_pr * ci_low;
     d_pi_cq_high <= c_pi * cq_high;
     d_pi_cq_low <= c_pi * cq_low;
-    d_pr_cq_high <= c_pr * cq_high;
-    d_pr_cq_low <= c_pr * cq_low;
-    d_pi_ci_high <= c_pi * ci_high;
-    d_pi_ci_low <= c_pi * ci_low;
+    d_pr_cq_high <= c_pr_copy * cq_high;
+    d_pr_cq_low <= c_pr_copy * cq_low;
+    d_pi_ci_high <= c_pi_copy * ci_high;
+    d_pi_ci_low <= c_pi_copy * ci_low;
     d_path <= c_path;
     d_address <= c_address;
   end

@@ -20,6 +20,11 @@ if {![info exists ::env(SCAN_ENABLE_FREE)]} {
   set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
 }
 
+# DATA SLEW
+# The library's own 2.5 ns limit let routed nets of 90 to 230 fF hang on single-strength
+# cells with 1.3 to 1.9 ns slews, so the limit is tightened to make repair buffer them.
+set_max_transition 0.75 [current_design]
+
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

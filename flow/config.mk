@@ -37,21 +37,24 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.70
+# Repair aims 30% under the SDC's slew limit, because routed wires come out longer than
+# the global router's estimate.
+export SLEW_MARGIN = 30
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_done.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # CLOCK TREE
 export BLOCK_SDC = $(PROJECT_DIR)/constraints/belper_fpe.sdc
-# export PRE_CTS_TCL = $(PROJECT_DIR)/flow/sram_clock.tcl
 # CTS_ARGS replaces the flow's own tree options, so the cluster size and the root distance are
 # repeated here. The cells' fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export CTS_MAX_SKEW = 0.30
+export CTS_BUF_DISTANCE = 250
+export CTS_MAX_SKEW = 0.15
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
 	-distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_done.tcl
+export SRAM_CLOCK_TCL = $(PROJECT_DIR)/flow/sram_clock.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING

@@ -1,8 +1,55 @@
 # SRAM CLOCK PINS
-# The SRAM clock pins are scheduled 0.5 ns ahead of the registers to give the read registers
-# margin. The tree builder turns this latency into real skew (-latency_as_skew) and then
-# removes it from the constraints.
-set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"]
-set sram_clocks [get_pins -of_objects $macros -filter "direction == input && name == A_CLK"]
-set_clock_latency -0.5 $sram_clocks
-utl::info FLW 920 "SRAM clock pins scheduled early: [llength $sram_clocks]."
+# Each SRAM clock pin is moved up the built tree to the nearest tap of the same polarity that
+# is at least SRAM_LEAD ahead of its own leaf, to give the read registers margin. A latency
+# asked of the tree builder instead made it delay every other sink with inverter chains.
+set sram_lead 0.45
+set sram_moves 0
+estimate_parasitics -placement
+report_worst_slack -max
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set clock_pin [$inst findITerm A_CLK]
+  set leaf_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+  set net [$clock_pin getNet]
+  set inverted 0
+  set tap NULL
+  while {$tap eq "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set repeater [$driver getInst]
+    set master [[$repeater getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+      break
+    }
+    set inverted [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
+    set input [$repeater findITerm A]
+    set net [$input getNet]
+    set arrival [get_property [get_pins [$repeater getName]/A] arrival_max_rise]
+    if {!$inverted && $leaf_arrival - $arrival >= $sram_lead} {
+      set tap $net
+    }
+  }
+  if {$tap eq "NULL"} {
+    utl::warn FLW 921 "$name: no tap $sram_lead ns ahead of its clock leaf, left in place."
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $tap
+  incr sram_moves
+  puts [format "SRAM clock %s: leaf %.3f ns, tap %s at %.3f ns" $name $leaf_arrival [$tap getName] $arrival]
+}
+
+estimate_parasitics -placement
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+    set pin [get_pins [$inst getName]/A_CLK]
+    puts [format "SRAM clock %s: now %.3f ns" [$inst getName] [get_property $pin arrival_max_rise]]
+  }
+}
+utl::info FLW 920 "SRAM clock pins moved to an earlier tap: $sram_moves."

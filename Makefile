@@ -13,7 +13,7 @@ NETLIST_SDC = $(RESULTS)/1_2_yosys.sdc
 include tools/flow.mk
 include tools/equiv.mk
 
-.PHONY: synth floorplan place early check image cts route gds signoff test route-check fanout balance scan scan-shift equiv
+.PHONY: synth floorplan place early check image cts route gds eco eco-stage signoff test route-check fanout balance scan scan-shift equiv
 
 synth: $(NETLIST) $(NETLIST_SDC)
 
@@ -88,16 +88,37 @@ balance:
 route-check: gds
 	python3 scripts/route_check.py $(REPORTS) signoff/pending
 
-# SIGN-OFF
-# Every project check runs even after one fails, and the sign-off command runs last.
-PROJECT_CHECKS = check fanout balance scan-shift equiv
+# ROUTED ECO
+# The routed layout is judged by the sign-off command's slack and electrical checks, and
+# their parasitics drive the repair in flow/eco.tcl, in a layout variant of its own.
+ECO_INPUT = build/signoff_eco_input
 
-signoff: gds
+eco: gds
+	signoff run signoff/$(DESIGN).toml --only slack,electrical --out $(ECO_INPUT) || true
+	test -s $(ECO_INPUT)/parasitics/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory VARIANT=eco BASE_RESULTS=$(RESULTS) eco-stage
+
+eco-stage:
+	mkdir -p $(RESULTS) $(LOGS)
+	cd $(BASE_RESULTS) && cp 1_2_yosys.v 1_2_yosys.sdc 5_route.sdc 6_1_fill.odb 6_1_fill.sdc $(RESULTS)/
+	$(FLOW) SIGNOFF_PARASITICS=$(abspath $(ECO_INPUT))/parasitics RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco run > $(LOGS)/6_0_eco.make.log 2>&1 || (tail -30 $(LOGS)/6_0_eco.log; exit 1)
+	grep -E "FLW-094" $(LOGS)/6_0_eco.log
+	$(FLOW) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call layout_def,6_final)
+
+# SIGN-OFF
+# Every project check runs even after one fails, and the sign-off command runs last, on the
+# layout that the routed ECO gives.
+PROJECT_CHECKS = fanout balance scan-shift equiv
+
+signoff: eco
 	status=0; \
 	python3 -m model.schedule --check-only || status=1; \
 	tests/run_xcheck.sh || status=1; \
-	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) --no-print-directory check || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory VARIANT=eco $$check || status=1; done; \
+	signoff run signoff/$(DESIGN).toml -D variant=eco || status=1; \
 	exit $$status
 
 test:

@@ -16,3 +16,6 @@ place_base_g,2,157706,1900.8 x 2853.9,63.9,placement,0.005,0.000,-0.476,2653,,27
 route_base_g,2,157706,1900.8 x 2853.9,,detailed route,-0.921,-110.3,0.041,2580,0,,route_first.rst
 route_base_h,2,157464,,67,detailed route,-0.955,-83.13,0.073,4679,0,3632532,route_second.rst
 route_margin_i,2,157464,,67,detailed route,-0.838,-83.25,0.075,4679,0,3638369,route_second.rst
+route_slew_j,2,157464,,,detailed route,-0.595,-10.00,0.008,4100,0,3648061,route_third.rst
+route_slew_k,2,158384,1909.9 x 2865.2,66,detailed route,0.013,0.000,0.074,1365,0,3635798,route_third.rst
+eco_l,2,158384,1909.9 x 2865.2,66,routed ECO,,,,,0,,route_third.rst

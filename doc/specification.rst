@@ -388,7 +388,10 @@ Clocks, reset and test
   rooting engine.
 * The SRAM clock pins are scheduled about 0.5 ns ahead of the flops, to give the read
   registers margin. Address and data inputs have over 0.7 ns of negative setup, so this
-  costs nothing.
+  costs nothing. In the layout each SRAM clock pin is taken from a tap of the built tree
+  about 0.47 ns ahead of its own leaf.
+* Data slew is limited to 0.75 ns in the constraints, well under the library's 2.5 ns, so
+  that long routed nets get buffered.
 * ``rst_n`` asserts asynchronously and releases through the two-flop synchroniser
   ``fpe_rst_sync``, which is not scanned. Control flops have the asynchronous reset, and
   datapath flops have none.
@@ -415,7 +418,8 @@ Metal5 straps cross the SRAMs' Metal4 supply pins. TopMetal2 belongs to the chip
   end beside the result pins. The raw readout runs down the west side through two register
   stages.
 
-The outline follows from the first synthesis and is derived in the flow notes.
+The outline follows from the synthesized area with scan flops at 63% and was frozen with
+the RTL: die 1,930.08 x 2,887.92 um, core 1,909.92 x 2,865.24 um.
 
 Timing plan
 -----------

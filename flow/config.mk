@@ -19,6 +19,10 @@ export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(ma
 export CORNERS = slow fast
 
 # FLOORPLAN
+# The outline was frozen with the RTL: flow/outline.tcl gave a core of 1,909.92 x 2,865.24 um
+# for 2,777,237 um2 of cells with scan flops and 669,653 um2 of SRAMs at 63%.
+export DIE_AREA = 0 0 1930.08 2887.92
+export CORE_AREA = 10.08 11.34 1920.00 2876.58
 export CORE_UTILIZATION_TARGET = 63
 export CORE_ASPECT = 1.5
 export CORE_MARGIN = 10

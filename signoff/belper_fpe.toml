@@ -3,9 +3,16 @@ design = "design.json"
 patience = 2
 
 [vars]
-variant = "base"
+variant = "eco"
+
+# OUTLINE
+# Frozen with the RTL, from 63% utilisation with scan flops.
+[[goal]]
+figure = "die_area_um2"
+max = 5573940
 
 # LAYOUT
+# The signed-off layout is the routed ECO's (make eco); variant=base names the flow's own.
 [files]
 synth = "build/flow/results/ihp-sg13g2/belper_fpe/$variant/1_2_yosys.v"
 def = "build/flow/results/ihp-sg13g2/belper_fpe/$variant/6_final.def"

@@ -12,6 +12,7 @@ NETLIST_SDC = $(RESULTS)/1_2_yosys.sdc
 
 include tools/flow.mk
 include tools/equiv.mk
+include tools/views.mk
 
 .PHONY: synth floorplan place early check image cts route gds eco eco-stage signoff test route-check fanout balance scan scan-shift equiv
 
@@ -110,7 +111,7 @@ eco-stage:
 # SIGN-OFF
 # Every project check runs even after one fails, and the sign-off command runs last, on the
 # layout that the routed ECO gives.
-PROJECT_CHECKS = fanout balance scan-shift equiv
+PROJECT_CHECKS = fanout balance scan-shift equiv views
 
 signoff: eco
 	status=0; \

@@ -7,9 +7,9 @@ asynchronous domain and one reset, and every wide pin faces the baseband on the 
 Outline and pins
 ----------------
 
-* The core is 1,901 x 2,854 um, a 3:2 rectangle with the long edge west, sized for 63% of
-  the core at the first synthesis with the scan flops counted. The outline is fixed at RTL
-  freeze.
+* The die is 1,930.08 x 2,887.92 um and the core 1,909.92 x 2,865.24 um, a 3:2 rectangle
+  with the long edge west, sized for 63% with the scan flops counted. The outline is fixed
+  since RTL freeze.
 * West edge, north to south, each bus LSB first: ``tone_valid``, ``tone_ready``,
   ``tone_header[7:0]``, ``tone_data[63:0]``, ``res_valid``, ``res_ready``, ``res_data[63:0]``.
   The tone group stands beside the SRAM band and the result group further south.
@@ -50,13 +50,36 @@ comes from a flop, and every input lands in a flop after at most one level of de
 Test
 ----
 
-Scan uses ``sg13g2_sdfrbp`` flops in 8 chains between ``scan_in[i]`` and ``scan_out[i]``,
-shifted at 25 MHz on ``clk`` with ``scan_en`` high. ``scan_en`` also opens every clock gate.
-The synchroniser is not scanned. The chain description is written with the layout.
+Scan uses ``sg13g2_sdfrbp`` flops in 8 chains of 2,817 or 2,818 flops between
+``scan_in[i]`` and ``scan_out[i]``, shifted at 25 MHz on ``clk`` with ``scan_en`` high.
+``scan_en`` also opens every clock gate. The synchroniser is not scanned. The chain
+description (``make scan``, ``belper_fpe.scan.json``) gives each chain's ports, length and
+flops in shift order, the first next to ``scan_in``.
 
 Hand-off views
 --------------
 
-The Makefile builds the GDS, LEF, netlist, Liberty views at the slow and fast corners,
-SPEF and SDC in ``build/``. Which of these have been built and checked is listed in the
-README.
+``make eco`` builds the signed-off layout and ``make views`` its views, all in
+``build/flow/results/ihp-sg13g2/belper_fpe/eco/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``6_final.gds``, ``6_final.def``
+   * - netlist, constraints, parasitics
+     - ``6_final.v``, ``6_final.sdc``, ``6_final.spef``
+   * - abstract
+     - ``belper_fpe.lef``
+   * - timing at slow, typical and fast
+     - ``belper_fpe_slow.lib``, ``belper_fpe_typ.lib``, ``belper_fpe_fast.lib``
+   * - scan chains
+     - ``belper_fpe.scan.json``
+
+The timing views come from the flow's own extraction, which reads setup about 0.26 ns
+better than the sign-off extraction. Their setup and hold arcs include the block's 5% OCV,
+their clock-to-output arcs are nominal, and none includes the clock uncertainty, which the
+chip adds. The clock reaches the registers 2.1 to 2.9 ns after the ``clk`` pin at the slow
+corner, so the chip's tree must allow for that insertion. ``rst_n`` has only a setup arc.

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL"} {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
     dict set pins_before [$net getName] [eco_pins $net]
   }
 }
@@ -48,6 +48,32 @@ foreach net [$block getNets] {
 # REPAIR
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# CLOCK PINS
+# A register clock pin whose slew at the slow corner passes 150 ps, the sign-off bound at
+# typical, gets a buffer of its own beside it, fed from its leaf buffer's input. The tree
+# builder once hung a read register below an SRAM on a leaf 300 um away above it.
+set clock_fixes 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]]
+      || [get_property $pin slew_max] <= 0.15} {
+    continue
+  }
+  set leaf [[[$iterm getNet] getFirstOutput] getInst]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_clkbuf_$clock_fixes]
+  set net [odb::dbNet_create $block eco_clknet_$clock_fixes]
+  $net setSigType CLOCK
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm X] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  utl::info FLW 942 "[$inst getName]: clock slew [format %.3f [get_property $pin slew_max]] ns, own buffer from the input of [$leaf getName]."
+  incr clock_fixes
+}
 repair_design -slew_margin 10 -cap_margin 10
 if {[dict get $figures setup] < 0} {
   repair_timing -setup -setup_margin 0.02 -skip_last_gasp
@@ -77,7 +103,7 @@ foreach inst $locked {
 # NETS TO ROUTE AGAIN
 set rerouted {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
   set name [$net getName]
@@ -88,7 +114,7 @@ foreach net [$block getNets] {
 foreach inst $changed_insts {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set rerouted [$net getName] $net
     }
   }

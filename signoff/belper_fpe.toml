@@ -18,6 +18,13 @@ synth = "build/flow/results/ihp-sg13g2/belper_fpe/$variant/1_2_yosys.v"
 def = "build/flow/results/ihp-sg13g2/belper_fpe/$variant/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/belper_fpe/$variant/6_final.gds"
 
+# HAND-OFF
+# The scan-chain description is committed for integration, and must equal the one that
+# make scan writes from the signed-off layout.
+[[rebuilt]]
+committed = "handoff/belper_fpe.scan.json"
+built = "build/flow/results/ihp-sg13g2/belper_fpe/$variant/belper_fpe.scan.json"
+
 # DECKS
 # The kit's extra rules run on one core and do not fit a working run at this size; they are
 # printed as left out on every run and must be run for release.

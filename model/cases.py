@@ -270,7 +270,28 @@ def reset():
     return case
 
 
-CASES = [workload, backpressure, config_mid, fullscale, phases, window, errors, near_anchor, reset]
+def collision():
+    case = Case("collision")
+    case.add(stream.settings(1, 1, 1))
+    first = channel.Scenario(1100, [(35.0, 1.0, 0.0)], snr_db=30)
+    case.add(first.tone_words(spare=True))
+    case.close(f"one path ({path_text(first)}), SNR 30 dB, readout", first.truth())
+
+    # The testbench offers this procedure once the result word above is valid, with the
+    # readout under way. Window words hold back its first tone by about half a path of the
+    # readout. The tones then write path 0 in every second cycle, so the readout's requests
+    # on path 0 are refused once each, up to and including channel 71.
+    case.add(stream.settings(1, 1, 0))
+    case.add([stream.window(12288, 21791)] * 32)
+    second = channel.Scenario(1101, [(60.0, 1.0, 0.0)], snr_db=30)
+    order = [(n, p) for pair in ((0, 2), (1, 3)) for n in range(CHANNELS) for p in pair]
+    case.add(second.tone_words(order=order, spare=True))
+    case.close(f"one path ({path_text(second)}), SNR 30 dB, paths 0 and 2 interleaved while the readout"
+               " reads path 0", second.truth())
+    return case
+
+
+CASES = [workload, backpressure, config_mid, fullscale, phases, window, errors, near_anchor, reset, collision]
 
 
 # OUTPUT

@@ -568,6 +568,16 @@ module belper_fpe_tb;
     report_procedures(1'b0);
   endtask
 
+  // The next procedure streams in during a readout, with both ports at full rate.
+  task automatic run_collision();
+    gaps = 1'b0;
+    stalls = 1'b0;
+    load_case("collision", "");
+    hold_reset(RESET_CYCLES, 1'b0);
+    run_stream();
+    report_procedures(1'b0);
+  endtask
+
   initial begin : main
     int seed;
     seed = 1;
@@ -594,6 +604,9 @@ module belper_fpe_tb;
         overlap = $test$plusargs("overlap");
         hold_first = !overlap;
         run_plain(test_name);
+        if (overlap) begin
+          run_collision();
+        end
       end
       "reset_traffic": begin
         run_reset_traffic();

@@ -53,6 +53,22 @@ Global route overflow   4,679        4,100        1,365
 Router DRC markers      0            0            0
 ======================  ===========  ===========  ===========  ===========
 
+A whole sign-off run on run l's layout (commit ``002fbe7``) gave SIGNOFF FAIL with 28 checks
+passing, DRC, LVS, IR drop, slack and electrical among them (setup +0.013 ns, hold +0.074
+ns). It failed only ``clocks``: ``u_prod1.read_data[2]``, placed below its SRAM, hung on
+``clkbuf_leaf_352_clk`` about 300 um away above it, with 217 ps of clock slew at typical
+against 150 ps. Every other register clock pin read under 65 ps at typical and under 110 ps
+at slow.
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 2644 s
+           fail slew/func/typ_1p20V_25C: 217.47 ps (at most 150), u_prod1.read_data[2]$_DFF_P_/CLK; 1 of 22542 pins over
+
+* **m** adds a step to the ECO: a register clock pin over 150 ps at the slow corner gets a
+  ``sg13g2_buf_4`` beside it, fed from its leaf buffer's input, and clock nets whose pins
+  changed are routed again. 4 cells and 8 nets changed, no router DRC marker.
+
 The flow's own extraction read run k's setup as +0.27 ns and hold as met, where sign-off
 read +0.013 ns, so the ECO reads the sign-off parasitics rather than the flow's.
 

@@ -18,4 +18,5 @@ route_base_h,2,157464,,67,detailed route,-0.955,-83.13,0.073,4679,0,3632532,rout
 route_margin_i,2,157464,,67,detailed route,-0.838,-83.25,0.075,4679,0,3638369,route_second.rst
 route_slew_j,2,157464,,,detailed route,-0.595,-10.00,0.008,4100,0,3648061,route_third.rst
 route_slew_k,2,158384,1909.9 x 2865.2,66,detailed route,0.013,0.000,0.074,1365,0,3635798,route_third.rst
-eco_l,2,158384,1909.9 x 2865.2,66,routed ECO,,,,,0,,route_third.rst
+eco_l,2,158384,1909.9 x 2865.2,66,routed ECO,0.013,0.000,0.074,,0,2966160,route_third.rst
+eco_m,2,158384,1909.9 x 2865.2,66,routed ECO,,,,,0,,route_third.rst

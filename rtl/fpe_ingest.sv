@@ -37,11 +37,15 @@ module fpe_ingest
   logic [3:0][71:0] seen;
   logic             repeat_seen;
   logic [6:0]       channel;
+  logic             channel_ok;
   logic             repeat_tone;
   logic             new_tone;
 
+  // The word on tone_word is read in every cycle, taken or not, so the bitmap read is
+  // guarded to keep its index inside the 72 channels.
   assign channel = tone_word[54:48];
-  assign repeat_tone = seen[tone_path][channel];
+  assign channel_ok = channel < 7'(CHANNELS);
+  assign repeat_tone = channel_ok && seen[tone_path][channel];
   assign new_tone = tone_take && !repeat_tone;
   assign end_incomplete = (fill_count != 9'(TONES)) || repeat_seen;
 

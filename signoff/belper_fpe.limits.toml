@@ -87,3 +87,10 @@ max = 4
 [[goal]]
 figure = "bench_lane_latency"
 max = 15
+
+# OUTLINE: frozen with the RTL. The 3:2 core of 1,909.92 x 2,865.24 um holds 63% with
+# scan flops; the die is 1,930.08 x 2,887.92 um.
+[[goal]]
+figure = "die_area_um2"
+min = 5573000
+max = 5574000

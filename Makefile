@@ -14,7 +14,7 @@ include tools/flow.mk
 include tools/equiv.mk
 include tools/views.mk
 
-.PHONY: synth floorplan place early check image cts route gds eco eco-stage signoff test route-check fanout balance scan scan-shift equiv
+.PHONY: synth floorplan place early check image cts route gds extract timing eco eco-stage signoff test route-check fanout balance scan scan-shift equiv
 
 synth: $(NETLIST) $(NETLIST_SDC)
 
@@ -57,8 +57,35 @@ gds: synth
 	$(FLOW) finish
 	$(call layout_def,6_final)
 
-# CHECKS ON THE FINAL LAYOUT
+# PARASITICS AND TIMING OF THE FINAL LAYOUT
+# The layout is extracted as sign-off extracts it, one nominal extraction scaled for the slow,
+# typical and fast corners, and each mode and corner is timed in a session of its own. The
+# extraction reads the DEF, and the timing the layout tool's own database.
 FINAL_DEF = $(RESULTS)/6_final.def
+FINAL_SPEF = $(RESULTS)/6_final_slow.spef
+
+extract: $(FINAL_SPEF)
+
+$(FINAL_SPEF): $(FINAL_DEF) flow/extract.tcl
+	LAYOUT_DEF=$(FINAL_DEF) SPEF_STEM=$(RESULTS)/6_final timeout 3600 \
+		openroad -exit -no_splash -threads 4 flow/extract.tcl > $(LOGS)/6_extract.log 2>&1 \
+		|| (tail -20 $(LOGS)/6_extract.log; exit 1)
+	test -s $(RESULTS)/6_final_typ.spef
+	test -s $(RESULTS)/6_final_fast.spef
+
+TIMING_RUNS = func-slow func-fast shift-slow shift-fast
+
+timing: $(FINAL_SPEF)
+	for run in $(TIMING_RUNS); do \
+		mode=$${run%-*}; corner=$${run#*-}; \
+		LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(RESULTS)/6_final_$$corner.spef SDC=$(SDC) \
+			TIMING_MODE=$$mode TIMING_CORNER=$$corner timeout 1800 \
+			$(LAYOUT_TOOL) -exit -no_splash -threads 4 scripts/report_timing.tcl > $(REPORTS)/6_timing_$$run.rpt 2>&1 \
+			|| { tail -20 $(REPORTS)/6_timing_$$run.rpt; exit 1; }; \
+		grep -E "^slack " $(REPORTS)/6_timing_$$run.rpt || exit 1; \
+	done
+
+# CHECKS ON THE FINAL LAYOUT
 SCAN_DESCRIPTION = $(RESULTS)/$(DESIGN).scan.json
 
 scan: $(SCAN_DESCRIPTION)
@@ -80,9 +107,9 @@ fanout:
 		> $(LOGS)/6_fanout.log 2>&1 || (grep -E "^(FAIL|Error)" $(LOGS)/6_fanout.log | head -20; exit 1)
 	grep -E "^(flops|largest|ok)" $(LOGS)/6_fanout.log
 
-balance:
-	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(RESULTS)/6_final.spef SDC=$(SDC) timeout 1800 \
-		openroad -exit -no_splash -threads 4 scripts/check_balance.tcl > $(LOGS)/6_balance.log 2>&1 \
+balance: $(FINAL_SPEF)
+	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(FINAL_SPEF) SDC=$(SDC) timeout 1800 \
+		$(LAYOUT_TOOL) -exit -no_splash -threads 4 scripts/check_balance.tcl > $(LOGS)/6_balance.log 2>&1 \
 		|| (grep -E "^(FAIL|Error|lane|  )" $(LOGS)/6_balance.log; exit 1)
 	grep -E "^(lane|  |ok)" $(LOGS)/6_balance.log
 
@@ -90,19 +117,15 @@ route-check: gds
 	python3 scripts/route_check.py $(REPORTS) signoff/pending
 
 # ROUTED ECO
-# The routed layout is judged by the sign-off command's slack and electrical checks, and
-# their parasitics drive the repair in flow/eco.tcl, in a layout variant of its own.
-ECO_INPUT = build/signoff_eco_input
-
-eco: gds
-	signoff run signoff/$(DESIGN).toml --only slack,electrical --out $(ECO_INPUT) || true
-	test -s $(ECO_INPUT)/parasitics/slow_1p08V_125C.spef
+# The last misses of the routed layout are repaired on its own extraction, in a layout
+# variant of its own.
+eco: gds $(FINAL_SPEF)
 	$(MAKE) --no-print-directory VARIANT=eco BASE_RESULTS=$(RESULTS) eco-stage
 
 eco-stage:
 	mkdir -p $(RESULTS) $(LOGS)
 	cd $(BASE_RESULTS) && cp 1_2_yosys.v 1_2_yosys.sdc 5_route.sdc 6_1_fill.odb 6_1_fill.sdc $(RESULTS)/
-	$(FLOW) SIGNOFF_PARASITICS=$(abspath $(ECO_INPUT))/parasitics RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	$(FLOW) LAYOUT_PARASITICS=$(BASE_RESULTS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco run > $(LOGS)/6_0_eco.make.log 2>&1 || (tail -30 $(LOGS)/6_0_eco.log; exit 1)
 	grep -E "FLW-094" $(LOGS)/6_0_eco.log
 	$(FLOW) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
@@ -111,7 +134,7 @@ eco-stage:
 # SIGN-OFF
 # Every project check runs even after one fails, and the sign-off command runs last, on the
 # layout that the routed ECO gives.
-PROJECT_CHECKS = fanout balance scan-shift equiv views
+PROJECT_CHECKS = timing fanout balance scan-shift equiv views
 
 signoff: eco
 	status=0; \
@@ -119,7 +142,7 @@ signoff: eco
 	tests/run_xcheck.sh || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory VARIANT=eco $$check || status=1; done; \
-	signoff run signoff/$(DESIGN).toml -D variant=eco || status=1; \
+	signoff run signoff/$(DESIGN).toml -D variant=eco --record || status=1; \
 	exit $$status
 
 test:

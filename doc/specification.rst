@@ -433,7 +433,7 @@ Timing plan
      - no logic, register at the pins, SRAM clock early
    * - CORDIC stage
      - two micro-rotations with prefix adders, about 4.5 ns at slow; quadrant, gain and
-       rounding stages filled to match, all stages of a lane within 0.94 ns of the longest
+       rounding stages filled to match, all stages of a lane within 15% of the period (0.9375 ns) of the longest
    * - multipliers (12x12, 25x16, 16x16, 32x20)
      - two or three pipeline stages
    * - direction bits and scheduler selects

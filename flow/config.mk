@@ -39,6 +39,10 @@ export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/macro_done.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
+# PARASITIC ESTIMATES
+# Wire estimates are scaled per corner as sign-off scales its extraction.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
+
 # PLACEMENT
 export PLACE_DENSITY = 0.70
 # Repair aims 30% under the SDC's slew limit, because routed wires come out longer than

@@ -1,16 +1,15 @@
 # ROUTED ECO
-# The last slew and timing misses of the routed layout are repaired on the sign-off
-# command's own parasitics, because the flow's extraction reads setup up to 0.5 ns
-# better. Only new and resized cells are placed, and only nets whose pins changed are
-# routed again.
+# The last slew and timing misses of the routed layout are repaired on its extraction by
+# corner, the one that sign-off reads. Only new and resized cells are placed, and only nets
+# whose pins changed are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# SIGN-OFF PARASITICS
-foreach {corner file} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-  read_spef -corner $corner $::env(SIGNOFF_PARASITICS)/$file.spef
+# PARASITICS BY CORNER
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(LAYOUT_PARASITICS)/6_final_$corner.spef
 }
 
 proc eco_figures {when} {

@@ -1,15 +1,10 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-  read_lef $sram/lef/$macro.lef
-}
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
 }
-read_def $::env(LAYOUT_DEF)
+read_db $::env(LAYOUT_DB)
 
 # TIMING
 # Slow corner, functional mode, the routed parasitics. The SDC takes the port budgets from the
@@ -20,10 +15,14 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(LAYOUT_SPEF)
 
-set margin 0.94
-if {[info exists ::env(STAGE_MARGIN)]} {
-  set margin $::env(STAGE_MARGIN)
+# Each stage lies within 15% of the period of its lane's longest. STAGE_SHARE replaces the
+# share for a run that must fail.
+set share 0.15
+if {[info exists ::env(STAGE_SHARE)]} {
+  set share $::env(STAGE_SHARE)
 }
+set period [get_property [get_clocks clk] period]
+set margin [expr {$share * $period}]
 set block [ord::get_db_block]
 set failures 0
 
@@ -69,7 +68,6 @@ if {[dict size $stages] == 0} {
 # WORST PATH OF EACH STAGE
 # The worst path is read as the period less the endpoint's slack, so stages are compared
 # at equal clock and setup time.
-set period [get_property [get_clocks clk] period]
 dict for {lane list} $stages {
   set worst {}
   foreach {stage pin_name} $list {
@@ -113,7 +111,7 @@ dict for {lane list} $stages {
 }
 
 if {$failures > 0} {
-  puts "FAIL: $failures stages more than $margin ns below their lane's longest, or not timed"
+  puts "FAIL: $failures stages more than [format %.4f $margin] ns below their lane's longest, or not timed"
   exit 1
 }
-puts "ok: every rotator stage within $margin ns of its lane's longest"
+puts "ok: every rotator stage within [format %.4f $margin] ns ([expr {100 * $share}]% of $period ns) of its lane's longest"

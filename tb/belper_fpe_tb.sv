@@ -590,7 +590,7 @@ module belper_fpe_tb;
     $display("test %s seed %0d period %.4f ns, %0d lanes", test_name, seed, period_ns, LANES);
 
     case (test_name)
-      "workload", "config_mid", "fullscale", "phases", "window", "errors", "near_anchor": begin
+      "workload", "config_mid", "fullscale", "phases", "window", "errors", "near_anchor", "saturation": begin
         run_plain(test_name);
       end
       "backpressure": begin

@@ -5,7 +5,7 @@ The top-level testbench drives the tone port from the case files in ``tests/case
 compares every result and readout word with the words that the reference model wrote for
 the case. Besides the data it checks the handshakes, the edge on which ``tone_ready``
 rises after reset, and that no third word is taken while both slots are held. It has
-twelve runs, listed in ``design.json``.
+thirteen runs, listed in ``design.json``.
 
 The run ``backpressure`` with ``+overlap`` streams each procedure while the one before it
 is reported, under random gaps and ``res_ready`` stalls. After that case it resets the
@@ -14,21 +14,41 @@ of that case starts while the first is being read out and writes path 0 in every
 cycle, so each readout request on path 0 is refused once by an ingest write and retried
 (BELPER-FPE interface, Shared resources), up to and including channel 71.
 
+The run ``saturation`` plays one procedure of synthetic products at model order 3, with
+the magnitude window open to every value. Seed 7 passes close to a critical point of the
+polynomial and jumps to ``z = 1.451 + 1.133j`` at its third step. There both parts of
+``p'`` saturate, the real part at ``-2^31``. With the saturated derivative the seed moves
+back by only 0.1 to 0.2 a step, so its last step is too large and it is rejected. The
+result word counts 10 roots. If that real part were ``-1``, the next step would land near
+the root at ``0.54 + 1.39j`` and the count would be 11.
+
+The products come from ``python3 -m model.saturation``. It scores random product sets on
+a floating-point copy of the solver, keeps those in which a seed reaches a Horner sum
+below -8,192 within four iterations, and runs the reference model on them with the true
+saturation and with ``-1``. With its default seed (12) it stops after 75 bit-exact
+evaluations, in about 90 seconds, and writes ``tests/cases/saturation/products.hex``. Its
+floating-point steps can differ with another numerical library, so the table is kept in
+the repository and ``python3 -m model.cases saturation`` builds the case from it. Each
+product is set by the phasor of its own tone (L = R = 2047), so the stimulus has 288
+phasor writes ahead of the tones. The effect rests on one chaotic jump. A change to the
+solver's arithmetic will most likely move it, and the case then still passes but no
+longer tells the two apart, so the search must be run again after such a change.
+
 Mutant analysis
 ---------------
 
 The mutant check of the sign-off command plants one fault at a time in the RTL and runs
-the twelve runs on each. Six mutants of its default draw passed every run. We read each
-against the RTL to decide whether it can change anything at the ports: the result and
-readout words, the timing of ``tone_ready`` and ``res_valid``, or the order of words.
+every testbench run on each. Six mutants of its default draw passed every run. We read
+each against the RTL to decide whether it can change anything at the ports: the result
+and readout words, the timing of ``tone_ready`` and ``res_valid``, or the order of words.
 
 * Mutant 97 can, and the ``collision`` case now catches it.
+* Mutant 5 can, and the ``saturation`` case now catches it in the simulator.
 * Mutants 6, 20, 100 and 101 cannot. Each is described below with the reason.
-* Mutant 5 changes a saturated value in the Newton iteration. We found no input that
-  carries the change to a result word, and it is still not caught.
 
 With the ``collision`` case in place the check catches 27 of the 30 mutants drawn over all
-modules and 18 of the 20 in control logic.
+modules and 18 of the 20 in control logic. The check has not been run again since the
+``saturation`` case was added.
 
 .. list-table::
    :header-rows: 1
@@ -80,13 +100,16 @@ modules and 18 of the 20 in control logic.
    * - 5
      - ``fpe_root_cmac``: where the real part of a Horner sum saturates at ``-2^31``, the
        mutant gives ``-1``.
-     - Only through a seed that is accepted. The sum saturates only where ``|p|`` or
-       ``|p'|`` reaches 8,192, which needs ``|z|`` of about 1.8 or more. A seed gets there
-       only by a long Newton step into a corner of the ``+-1.5`` box. From there it moves
-       back by about 0.1 to 0.3 per iteration, so its sixth step is above ``2^-7`` and it
-       is rejected with or without the mutant.
-     - Not caught. A search with the reference model, run once and not kept in the
-       repository, covered about 33,000 random procedures (one to four paths, noise-free
-       to 10 dB SNR, ramped and notched amplitude profiles, 1 and 2 sweeps, orders 1 to
-       3). The saturation occurred in 94 of about 200,000 polynomials, in seeds that were
-       rejected both with and without the mutant. This is evidence, not a proof.
+     - The result word, where the changed step decides whether a seed is accepted (the
+       count) or where an accepted seed ends (any field). The sum saturates only where
+       ``|p|`` or ``|p'|`` reaches 8,192, which needs ``|z|`` of about 1.8 or more. A seed
+       gets there by a long Newton step from near a critical point of ``p`` into a corner
+       of the ``+-1.5`` box. From the corner it usually creeps back and is rejected either
+       way, but with a root near enough, one of the two steps can reach it within the six
+       iterations.
+     - Run ``saturation``. The RTL passes it, and a copy of the RTL with this change in
+       ``fpe_root_cmac.sv`` fails it on the result word (count 11 for 10). Random
+       physical procedures did not find such a case (about 33,000 procedures, no
+       accepted seed among 94 saturating polynomials). The search in ``model.saturation``
+       found it on synthetic products. Three other seeds of the search found nothing in
+       about 740 bit-exact evaluations.

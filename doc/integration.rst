@@ -59,8 +59,9 @@ flops in shift order, the first next to ``scan_in``.
 Hand-off views
 --------------
 
-``make eco`` builds the signed-off layout and ``make views`` its views, all in
-``build/flow/results/ihp-sg13g2/belper_fpe/eco/``:
+``make handoff`` writes every view of the signed-off layout (the routed ECO, variant
+``eco``) into ``build/handoff/``, and builds that layout first if it is missing. The results
+folder that it reads can be named with ``VIEWS_RESULTS``.
 
 .. list-table::
    :header-rows: 1
@@ -68,18 +69,72 @@ Hand-off views
    * - view
      - file
    * - layout
-     - ``6_final.gds``, ``6_final.def``
-   * - netlist, constraints, parasitics
-     - ``6_final.v``, ``6_final.sdc``, ``6_final.spef``
+     - ``belper_fpe.gds``, ``belper_fpe.def``
+   * - netlist for timing, without fill and antenna diodes
+     - ``belper_fpe.v``
+   * - netlist with every placed cell and the supply pins
+     - ``belper_fpe_physical.v``
+   * - parasitics at slow, typical and fast
+     - ``belper_fpe_slow.spef``, ``belper_fpe_typ.spef``, ``belper_fpe_fast.spef``
+   * - constraints of each mode
+     - ``belper_fpe_func.sdc``, ``belper_fpe_shift.sdc``
    * - abstract
      - ``belper_fpe.lef``
    * - timing at slow, typical and fast
      - ``belper_fpe_slow.lib``, ``belper_fpe_typ.lib``, ``belper_fpe_fast.lib``
+   * - pin order
+     - ``belper_fpe.pins``
    * - scan chains
      - ``belper_fpe.scan.json``
 
-The timing views come from the flow's own extraction, which reads setup about 0.26 ns
-better than the sign-off extraction. Their setup and hold arcs include the block's 5% OCV,
-their clock-to-output arcs are nominal, and none includes the clock uncertainty, which the
-chip adds. The clock reaches the registers 2.1 to 2.9 ns after the ``clk`` pin at the slow
-corner, so the chip's tree must allow for that insertion. ``rst_n`` has only a setup arc.
+The LEF, the slow and fast Liberty, the pin order and the scan chains are also kept in
+``handoff/``. Sign-off holds each of them to the rebuilt file.
+
+The block has no tap cells, since the kit's cells carry their own well ties. The physical
+netlist adds the fill cells and the 69 antenna diodes to the timing netlist.
+
+Abstract
+~~~~~~~~
+
+The LEF carries every signal pin as placed, on Metal3 at the west edge and Metal2 at the
+south edge, and the VDD and VSS straps on TopMetal1 as supply pins. Obstructions cover the
+whole die on Metal1 to Metal5 and TopMetal1, so the chip routes over the block on TopMetal2
+only and joins the supplies from there. Each input has the gate area of the cells it drives
+and each output the diffusion area of its driver, with the partial metal areas inside the
+block. An input that ends on an antenna diode also has the diode's diffusion area.
+
+Timing views
+~~~~~~~~~~~~
+
+The Liberty models are written from the sign-off extraction of each corner. Both modes'
+paths are in one model, since ``scan_en`` is left free.
+
+* Setup, hold and the minimum period include the block's 5% OCV.
+* Clock-to-output and clock tree arcs are nominal, so the chip's own cell derate applies to
+  them at the chip.
+* No arc includes clock uncertainty. The chip sets its own.
+* The output pins' capacitance holds the block's own wire to the pin (up to 116 fF on
+  ``res_data``), which the chip's timer adds to its load.
+
+At the slow corner the clock reaches the registers 2.3 to 3.2 ns after the ``clk`` pin, so
+the chip's tree must allow for that insertion. The hold arcs at the input pins are about
+2 ns for the same reason. ``rst_n`` has only a setup arc. The models agree with flat timing
+of the layout within 6 ps (``runs/handoff_views.rst``).
+
+The SPEF files divide the hierarchy with ``|``, because the flat instance names hold ``/``.
+A timer must read them with that divider.
+
+Constraints of each mode
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each mode's SDC is ``constraints/belper_fpe.sdc`` resolved after the clock tree on the slow
+corner's parasitics. The port delays count from one register's clock pin
+(``-reference_pin``), the one nearest the mean clock arrival, as sign-off counted them. The
+files time the block alone. In the chip:
+
+* the port delays, driving cells and loads give way to the chip's own paths,
+* the chip adds its clock's source latency and its own uncertainty,
+* ``scan_en`` is held at 0 in functional mode and 1 in scan shift by the chip's test
+  control, and
+* ``rst_n`` keeps its bound of 3 ns with no hold check, since it is asynchronous and
+  reaches only the synchroniser.

@@ -7,6 +7,8 @@ import sys
 import tempfile
 from pathlib import Path
 
+from pin_order import read_def_pins
+
 DESIGN = "belper_fpe"
 CLOCK = "clk"
 TIMED_INPUTS = ("tone_valid", "tone_header", "tone_data", "res_ready", "scan_en", "scan_in")
@@ -21,8 +23,17 @@ CLOCK_SLEW = 0.1
 DATA_SLEW = 0.1
 OUTPUT_LOAD = 0.020
 
+# The abstract's supply pins, and the layers that it must obstruct over the core
+SUPPLY_LAYER = "TopMetal1"
+OBSTRUCTED_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+
+# A model arc may differ from the flat timing by the tables' interpolation only.
+ARC_TOLERANCE = 0.025
+
 BREAKS = ("missing", "lef-pin", "lef-direction", "liberty-pin", "clock", "setup",
-          "clock-to-output", "corner-order")
+          "clock-to-output", "corner-order", "lef-place", "lef-supply", "lef-obstruction",
+          "lef-antenna", "arc")
+LAYOUT_BREAKS = ("lef-place", "lef-supply", "lef-obstruction", "lef-antenna")
 
 
 # NETLIST PORTS
@@ -54,9 +65,10 @@ def netlist_ports(path):
 def read_lef(path):
     macro = None
     pins = {}
-    obstructions = set()
+    obstructions = {}
     pin = None
     section = None
+    layer = None
     for line in Path(path).read_text().splitlines():
         words = line.replace(";", " ").split()
         if not words:
@@ -67,7 +79,7 @@ def read_lef(path):
         elif macro is None:
             continue
         elif key == "PIN" and len(words) > 1:
-            pin = {"direction": None, "use": "SIGNAL", "shapes": {}}
+            pin = {"direction": None, "use": "SIGNAL", "shapes": {}, "antenna": {}}
             pins[words[1]] = pin
             section = "pin"
         elif key == "OBS":
@@ -85,13 +97,90 @@ def read_lef(path):
             pin["direction"] = words[1]
         elif section == "pin" and key == "USE":
             pin["use"] = words[1]
+        elif section == "pin" and key in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+            pin["antenna"][key] = max(pin["antenna"].get(key, 0.0), float(words[1]))
         elif key == "LAYER" and section in ("pin", "obs"):
             layer = words[1]
-        elif key in ("RECT", "POLYGON") and section == "pin":
-            pin["shapes"][layer] = pin["shapes"].get(layer, 0) + 1
+        elif key == "RECT" and section == "pin":
+            pin["shapes"].setdefault(layer, []).append(tuple(float(value) for value in words[1:5]))
+        elif key == "POLYGON" and section == "pin":
+            pin["shapes"].setdefault(layer, []).append(None)
         elif key in ("RECT", "POLYGON") and section == "obs":
-            obstructions.add(layer)
+            obstructions.setdefault(layer, []).append(tuple(float(value) for value in words[1:5])
+                                                      if key == "RECT" else None)
     return macro, pins, obstructions
+
+
+def cell_antennas(paths):
+    """{master: {pin: (direction, gate area, diffusion area)}} from the cells' LEF files."""
+    cells = {}
+    for path in paths:
+        macro = None
+        pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = cells.setdefault(words[1], {})
+            elif macro is None:
+                continue
+            elif words[0] == "PIN":
+                pin = macro.setdefault(words[1], ["INPUT", 0.0, 0.0])
+            elif pin is not None and words[0] == "DIRECTION":
+                pin[0] = words[1]
+            elif pin is not None and words[0] == "ANTENNAGATEAREA":
+                pin[1] = max(pin[1], float(words[1]))
+            elif pin is not None and words[0] == "ANTENNADIFFAREA":
+                pin[2] = max(pin[2], float(words[1]))
+            elif words[0] == "END" and len(words) > 1 and pin is not None:
+                pin = None
+    return cells
+
+
+# DEF CONNECTIONS
+def port_connections(path, ports):
+    """{port: [(master, pin)]} of the cells on each port's net, whatever the net is named."""
+    masters = {}
+    connections = {}
+    section = None
+    current = None
+    with open(path) as layout:
+        for line in layout:
+            if line.startswith("COMPONENTS "):
+                section = "components"
+                continue
+            if line.startswith("NETS "):
+                section = "nets"
+                continue
+            if line.startswith("END "):
+                section = None
+                continue
+            if section == "components":
+                words = line.split()
+                if len(words) > 2 and words[0] == "-":
+                    masters[words[1]] = words[2]
+            elif section == "nets":
+                stripped = line.strip()
+                if stripped.startswith("- "):
+                    current = []
+                    stripped = stripped[len(stripped.split()[1]) + 2:]
+                if current is None:
+                    continue
+                head = re.split(r"\+|;", stripped)[0]
+                current += re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+                if "+" in stripped or ";" in stripped:
+                    cells = [(masters.get(instance), pin) for instance, pin in current if instance != "PIN"]
+                    for instance, pin in current:
+                        if instance == "PIN" and pin in ports:
+                            connections[pin] = cells
+                    current = None
+    return connections
+
+
+def covers(boxes, area):
+    return any(box is not None and box[0] <= area[0] + 1e-6 and box[1] <= area[1] + 1e-6
+               and box[2] >= area[2] - 1e-6 and box[3] >= area[3] - 1e-6 for box in boxes)
 
 
 # LIBERTY
@@ -243,7 +332,7 @@ def in_group(name, groups):
 
 
 # CHECKS
-def check_views(ports, lef_path, liberty_paths, quiet=False):
+def check_views(ports, lef_path, liberty_paths, layout=None, arcs=None, quiet=False):
     failures = []
 
     def say(text):
@@ -281,6 +370,8 @@ def check_views(ports, lef_path, liberty_paths, quiet=False):
     layers = sorted({layer for pin in signal_pins.values() for layer in pin["shapes"]})
     say(f"lef: {macro['class']} {macro['size'][0]} x {macro['size'][1]} um, {len(signal_pins)} signal pins "
         f"on {' '.join(layers)}, {len(supplies)} supply pins, obstructions on {len(obstructions)} layers")
+    if layout is not None:
+        failures += check_abstract(pins, obstructions, layout, say)
 
     clock_to_output = {}
     for corner, path in liberty_paths.items():
@@ -337,6 +428,9 @@ def check_views(ports, lef_path, liberty_paths, quiet=False):
             f"clock-to-output res_valid {figure(late, 'res_valid')}, {COMPARED_OUTPUT} {figure(late, COMPARED_OUTPUT)}, "
             f"setup tone_valid {figure(setup, 'tone_valid')}, hold tone_valid {figure(hold, 'tone_valid')}")
 
+    if arcs is not None:
+        failures += check_arcs(liberty_paths, arcs, say)
+
     slow = clock_to_output.get("slow")
     fast = clock_to_output.get("fast")
     if slow is None or fast is None:
@@ -344,6 +438,133 @@ def check_views(ports, lef_path, liberty_paths, quiet=False):
     elif not fast < slow:
         failures.append(f"clock-to-output of {COMPARED_OUTPUT} is {fast:.3f} ns at the fast corner, "
                         f"not under the slow corner's {slow:.3f} ns")
+    return failures
+
+
+# ABSTRACT AGAINST THE LAYOUT
+def rounded(box):
+    return None if box is None else tuple(round(value, 3) for value in box)
+
+
+def check_abstract(pins, obstructions, layout, say):
+    failures = []
+    core = layout["core"]
+    for name, pin in sorted(pins.items()):
+        placed = layout["pins"].get(name)
+        if placed is None:
+            failures.append(f"lef: pin {name} is not in the layout")
+            continue
+        drawn = {(layer, rounded(box)) for layer, boxes in pin["shapes"].items() for box in boxes}
+        laid = {(layer, rounded(box)) for layer, box in placed["shapes"]}
+        if drawn != laid:
+            extra = sorted(drawn - laid, key=str)[:1] or sorted(laid - drawn, key=str)[:1]
+            failures.append(f"lef: pin {name} has {len(drawn)} shapes, the layout {len(laid)}, "
+                            f"and they differ at {extra[0][0]} {extra[0][1]}")
+    for supply in ("POWER", "GROUND"):
+        for name, pin in sorted(pins.items()):
+            if pin["use"] == supply and set(pin["shapes"]) != {SUPPLY_LAYER}:
+                failures.append(f"lef: supply pin {name} lies on {' '.join(sorted(pin['shapes']))}, "
+                                f"not on {SUPPLY_LAYER} alone")
+    for layer in OBSTRUCTED_LAYERS:
+        if not covers(obstructions.get(layer, []), core):
+            failures.append(f"lef: the obstructions on {layer} do not cover the core {core}")
+
+    # Antenna figures must add up to the cells on each port's net.
+    cells = layout["cells"]
+    checked = 0
+    for name, pin in sorted(pins.items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        gate = diffusion = 0.0
+        for master, cell_pin in layout["connections"].get(name, []):
+            direction, gate_area, diffusion_area = cells.get(master, {}).get(cell_pin, ("INPUT", 0.0, 0.0))
+            gate += gate_area if direction == "INPUT" else 0.0
+            diffusion += diffusion_area
+        for key, wanted in (("ANTENNAGATEAREA", gate), ("ANTENNADIFFAREA", diffusion)):
+            given = pin["antenna"].get(key)
+            if wanted > 0 and given is None:
+                failures.append(f"lef: pin {name} has no {key}, its cells give {wanted:.4f} um2")
+            elif wanted > 0 and not math.isclose(given, wanted, rel_tol=0.01):
+                failures.append(f"lef: pin {name} has {key} {given:.4f} um2, its cells give {wanted:.4f} um2")
+            elif wanted == 0 and given:
+                failures.append(f"lef: pin {name} has {key} {given:.4f} um2, but no cell on its net has one")
+        direction = (pin["direction"] or "").upper()
+        if direction == "INPUT" and gate == 0 or direction == "OUTPUT" and diffusion == 0:
+            failures.append(f"lef: the cells on {direction.lower()} {name} give it no antenna figure")
+        checked += 1
+    say(f"lef: pins and supplies as placed, obstructions over the core on {' '.join(OBSTRUCTED_LAYERS)}, "
+        f"antenna figures of {checked} signal pins as their cells give")
+    return failures
+
+
+# MODEL AGAINST FLAT TIMING
+def read_arcs(path):
+    """{(label, port, kind): ns} and the table point from the flat timing log."""
+    found = {}
+    point = None
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) == 5 and words[0] == "arc":
+            found[(words[1], words[2], words[3])] = float(words[4])
+        elif len(words) == 5 and words[0] == "point":
+            point = {"slew": float(words[2]), "load": float(words[4])}
+    return found, point
+
+
+def model_arcs(path, port, point):
+    library = parse_liberty(Path(path).read_text()).children("library")[0]
+    templates = {group.args[0]: group for group in library.children("lu_table_template")}
+    cell = [cell for cell in library.children("cell") if cell.args == [DESIGN]][0]
+    attributes, timings = liberty_pins(cell)[port]
+    where = {
+        "related_pin_transition": point["slew"],
+        "input_net_transition": point["slew"],
+        "constrained_pin_transition": point["slew"],
+        "total_output_net_capacitance": point["load"] + float(attributes.get("capacitance", 0)),
+    }
+    found = {}
+    constraints = ("rise_constraint", "fall_constraint")
+    delays = ("cell_rise", "cell_fall")
+    found["setup"] = worst(timings, ("setup_rising",), constraints, templates, max, where)
+    found["hold"] = worst(timings, ("hold_rising",), constraints, templates, max, where)
+    late = [timing for timing in timings if "sdf_cond" not in timing.attributes]
+    early = [timing for timing in timings if "sdf_cond" in timing.attributes]
+    found["late"] = worst(late, ("rising_edge",), delays, templates, max, where)
+    found["early"] = worst(early, ("rising_edge",), delays, templates, min, where)
+    return found
+
+
+def check_arcs(liberty_paths, logs, say):
+    failures = []
+    say(f"{'corner':<6} {'port':<12} {'arc':<6} {'model':>8} {'flat':>8} {'nominal':>8} {'model - flat':>12}")
+    for corner, log in logs.items():
+        if not Path(log).is_file():
+            failures.append(f"{corner}: flat timing log {log} is missing")
+            continue
+        flat, point = read_arcs(log)
+        if point is None or not flat:
+            failures.append(f"{corner}: {log} holds no arcs")
+            continue
+        for port in sorted({port for _, port, _ in flat}):
+            try:
+                model = model_arcs(liberty_paths[corner], port, point)
+            except (KeyError, IndexError, ValueError):
+                failures.append(f"{corner}: the model has no pin {port} to compare")
+                continue
+            for kind in ("setup", "hold", "late", "early"):
+                if ("ocv", port, kind) not in flat:
+                    continue
+                # Setup and hold carry the OCV, and clock-to-output is nominal.
+                reference = flat[("ocv" if kind in ("setup", "hold") else "nominal", port, kind)]
+                if model[kind] is None:
+                    failures.append(f"{corner}: the model of {port} has no {kind} arc")
+                    continue
+                difference = model[kind] - reference
+                say(f"{corner:<6} {port:<12} {kind:<6} {model[kind]:8.4f} {flat[('ocv', port, kind)]:8.4f} "
+                    f"{flat[('nominal', port, kind)]:8.4f} {difference:12.4f}")
+                if abs(difference) > ARC_TOLERANCE:
+                    failures.append(f"{corner}: {kind} of {port} is {model[kind]:.4f} ns in the model and "
+                                    f"{reference:.4f} ns in the flat timing")
     return failures
 
 
@@ -410,6 +631,30 @@ def break_views(kind, lef_path, liberty_paths, folder):
                           text[pin.start:pin.end])
             return text[:pin.start] + body + text[pin.end:]
         edit(views["fast"], slower)
+    elif kind == "lef-place":
+        def shift(text):
+            pin = re.search(r"\n  PIN tone_valid\n.*?\n  END tone_valid\n", text, re.S)
+            body = re.sub(r"RECT\s+(\S+) (\S+) (\S+) (\S+)",
+                          lambda box: f"RECT  {box.group(1)} {float(box.group(2)) + 0.42:.3f} "
+                                      f"{box.group(3)} {float(box.group(4)) + 0.42:.3f}", pin.group())
+            return text[:pin.start()] + body + text[pin.end():]
+        edit(lef, shift)
+    elif kind == "lef-supply":
+        edit(lef, lambda text: re.sub(r"(PIN VDD\n(?:.*\n)*?\s+LAYER )TopMetal1", r"\1Metal5", text, count=1))
+    elif kind == "lef-obstruction":
+        edit(lef, lambda text: re.sub(r"(\n  OBS\n(?:.*\n)*?)    LAYER Metal3 ;\n(?:     RECT.*\n)+", r"\1", text))
+    elif kind == "lef-antenna":
+        edit(lef, lambda text: re.sub(r"(PIN tone_valid\n(?:.*\n)*?)\s+ANTENNAGATEAREA .*\n", r"\1", text, count=1))
+    elif kind == "arc":
+        def later(text):
+            pin = liberty_pin_group(text, "tone_valid")
+            for timing in reversed(pin.children("timing")):
+                if timing.attributes.get("timing_type") == "setup_rising":
+                    body = re.sub(r"\d+\.\d+", lambda number: f"{float(number.group()) + 0.1:.5f}",
+                                  text[timing.start:timing.end])
+                    text = text[:timing.start] + body + text[timing.end:]
+            return text
+        edit(views["slow"], later)
     return lef, views
 
 
@@ -418,11 +663,16 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE")
+    parser.add_argument("--def", dest="layout", help="the routed layout, to hold the abstract to")
+    parser.add_argument("--cell-lef", action="append", default=[], help="LEF of the cells and macros")
+    parser.add_argument("--arcs", action="append", default=[], metavar="CORNER=LOG",
+                        help="arcs of the flat timing, to hold the model to")
     parser.add_argument("--break", dest="broken", choices=BREAKS + ("all",),
                         help="check a copy of the views with this fault, which must fail")
     options = parser.parse_args()
 
     liberty_paths = dict(item.split("=", 1) for item in options.liberty)
+    arcs = dict(item.split("=", 1) for item in options.arcs) or None
     if not Path(options.netlist).is_file():
         print(f"FAIL: netlist {options.netlist} is missing")
         return 1
@@ -430,21 +680,38 @@ def main():
     if not ports:
         print(f"FAIL: no ports of {DESIGN} in {options.netlist}")
         return 1
+    layout = None
+    if options.layout:
+        if not options.cell_lef:
+            print("FAIL: the abstract is held to the layout only with the cells' LEF")
+            return 1
+        try:
+            layout = read_def_pins(options.layout)
+            layout["connections"] = port_connections(options.layout, set(ports))
+            layout["cells"] = cell_antennas(options.cell_lef)
+        except (OSError, ValueError) as error:
+            print(f"FAIL: {error}")
+            return 1
 
     if options.broken is None:
-        failures = check_views(ports, options.lef, liberty_paths)
+        failures = check_views(ports, options.lef, liberty_paths, layout, arcs)
         for failure in failures:
             print(f"FAIL: {failure}")
         if not failures:
-            print("ok: LEF and Liberty views agree with the netlist")
+            print("ok: LEF and Liberty views agree with the netlist" + (", the layout" if layout else "")
+                  + (" and the flat timing" if arcs else ""))
         return 1 if failures else 0
 
     missed = 0
     kinds = BREAKS if options.broken == "all" else (options.broken,)
     for kind in kinds:
+        if kind in LAYOUT_BREAKS and layout is None or kind == "arc" and arcs is None:
+            print(f"FAIL: fault {kind} needs the layout and the flat timing to be given")
+            missed += 1
+            continue
         with tempfile.TemporaryDirectory() as folder:
             lef, views = break_views(kind, options.lef, liberty_paths, folder)
-            failures = check_views(ports, lef, views, quiet=True)
+            failures = check_views(ports, lef, views, layout, arcs, quiet=True)
         if failures:
             print(f"caught {kind}: {failures[0]}" + (f" (and {len(failures) - 1} more)" if len(failures) > 1 else ""))
         else:

@@ -25,6 +25,23 @@ gds = "build/flow/results/ihp-sg13g2/belper_fpe/$variant/6_final.gds"
 committed = "handoff/belper_fpe.scan.json"
 built = "build/flow/results/ihp-sg13g2/belper_fpe/$variant/belper_fpe.scan.json"
 
+# make handoff writes the abstract, the pin order and the timing models into build/handoff.
+[[rebuilt]]
+committed = "handoff/belper_fpe.lef"
+built = "build/handoff/belper_fpe.lef"
+
+[[rebuilt]]
+committed = "handoff/belper_fpe.pins"
+built = "build/handoff/belper_fpe.pins"
+
+[[rebuilt]]
+committed = "handoff/belper_fpe_slow.lib"
+built = "build/handoff/belper_fpe_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/belper_fpe_fast.lib"
+built = "build/handoff/belper_fpe_fast.lib"
+
 # DECKS
 # The kit's extra rules run on one core and do not fit a working run at this size; they are
 # printed as left out on every run and must be run for release.

@@ -2,14 +2,10 @@
 foreach library $::env(TIMING_LIBS) {
   read_liberty $library
 }
-if {[info exists ::env(LAYOUT_DB)]} {
-  read_db $::env(LAYOUT_DB)
-} else {
-  foreach lef $::env(LAYOUT_LEFS) {
-    read_lef $lef
-  }
-  read_def $::env(LAYOUT_DEF)
+foreach lef $::env(LAYOUT_LEFS) {
+  read_lef $lef
 }
+read_def $::env(LAYOUT_DEF)
 
 # CONSTRAINTS
 # The timing view's own SDC is read, so that the period, derates and port budgets match the
@@ -61,11 +57,6 @@ proc report_arcs {label} {
 }
 
 report_arcs ocv
-if {[info exists ::env(REPORT_PATHS)]} {
-  foreach port $::env(REPORT_PATHS) {
-    report_checks -from [get_ports $port] -format full_clock_expanded -fields {slew cap fanout} -digits 4
-  }
-}
 
 # The block's derates are taken off to show what the clock-to-output arcs of the model hold.
 unset_timing_derate

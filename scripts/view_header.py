@@ -28,8 +28,8 @@ def liberty_header(corner, body, derates):
     return "\n".join([
         f"/* Timing model of {DESIGN} at the {CORNERS[corner]} corner ({float(voltage.group(1)):.2f} V, "
         f"{float(temperature.group(1)):.0f} C),",
-        "   written by make handoff (flow/write_views.tcl) from the routed layout and the sign-off",
-        "   extraction of this corner.",
+        "   written by make handoff (flow/write_views.tcl) from the routed layout and its",
+        "   parasitics at this corner.",
         f"   Setup, hold and minimum period include the block's OCV (early {early:.2f}, late {late:.2f} on",
         "   cells and nets). Clock-to-output and clock tree arcs are nominal, so the chip's own cell",
         "   derate applies to them. No clock uncertainty is included, and the chip adds its own.",

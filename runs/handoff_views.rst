@@ -56,8 +56,8 @@ hand-off SPEF of each corner, with 0.1 ns of slew at every input, 20 fF on every
 and a port delay of 0 on the compared ports. ``scripts/check_views.py`` reads the model's
 tables at the same point and fails on a difference over 25 ps. Setup is the period less the
 setup slack, hold the negative hold slack, and clock-to-output the arrival at the port. The
-model's setup and hold are compared with the flat timing under OCV, its clock-to-output with
-the flat timing without derates.
+difference is taken against the flat timing with OCV for setup and hold, and against the
+nominal flat timing for clock-to-output. The check prints all arcs, and a few are shown here.
 
 .. list-table:: Model against flat timing, ns
    :header-rows: 1
@@ -66,78 +66,78 @@ the flat timing without derates.
      - port
      - arc
      - model
-     - flat
      - flat with OCV
+     - flat, nominal
      - difference
    * - slow
      - ``tone_valid``
      - setup
      - -0.1383
      - -0.1386
-     - -0.1386
+     - -0.4098
      - 0.0003
    * - slow
      - ``tone_valid``
      - hold
      - 2.2388
      - 2.2393
-     - 2.2393
+     - 2.0504
      - -0.0005
    * - slow
      - ``scan_in[0]``
      - setup
      - -1.4182
      - -1.4192
-     - -1.4192
+     - -1.6009
      - 0.0010
    * - slow
      - ``res_data[0]``
      - late
      - 4.6349
-     - 4.6295
      - 4.8610
+     - 4.6295
      - 0.0054
    * - slow
      - ``res_data[0]``
      - early
      - 4.5149
-     - 4.5164
      - 4.2906
+     - 4.5164
      - -0.0015
    * - slow
      - ``tone_ready``
      - late
      - 4.3934
-     - 4.3887
      - 4.6081
+     - 4.3887
      - 0.0047
    * - typical
      - ``tone_valid``
      - setup
      - -0.1459
      - -0.1464
-     - -0.1464
+     - -0.3188
      - 0.0005
    * - typical
      - ``res_data[0]``
      - late
      - 2.9060
-     - 2.9057
      - 3.0510
+     - 2.9057
      - 0.0003
    * - fast
      - ``tone_valid``
      - hold
      - 1.0265
      - 1.0264
-     - 1.0264
+     - 0.9421
      - 0.0001
    * - fast
      - ``res_data[0]``
      - late
      - 1.9556
-     - 1.9546
      - 2.0524
+     - 1.9546
      - 0.0010
 
 Every one of the 48 compared arcs (four inputs and four outputs at three corners) lies
@@ -184,6 +184,11 @@ Other checks
   physical netlist has all 666,249 placed cells.
 * ``make views-test`` caught each of its 13 damaged copies, and ``scripts/pin_order.py
   --break all`` each of its 3.
+* A second ``make handoff`` gave the LEF, the pin order and the model tables byte for byte
+  again.
+* ``signoff run --only rebuilt`` passed 5 of 5 items on these views, and failed the pin
+  order and the slow model once the built copies had one pin moved by 0.42 um and one setup
+  table scaled by 1.05 (``res_ready``, -0.89184 against -0.93643).
 
 Not checked
 -----------

@@ -90,8 +90,8 @@ folder that it reads can be named with ``VIEWS_RESULTS``.
 The LEF, the slow and fast Liberty, the pin order and the scan chains are also kept in
 ``handoff/``. Sign-off holds each of them to the rebuilt file.
 
-The block has no tap cells, since the kit's cells carry their own well ties. The physical
-netlist adds the fill cells and the 69 antenna diodes to the timing netlist.
+The layout has no tap cells. The physical netlist adds the fill cells and the 69 antenna
+diodes to the timing netlist.
 
 Abstract
 ~~~~~~~~

@@ -66,12 +66,11 @@ FINAL_SPEF = $(RESULTS)/6_final_slow.spef
 
 extract: $(FINAL_SPEF)
 
-$(FINAL_SPEF): $(FINAL_DEF) flow/extract.tcl
+$(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_typ.spef $(RESULTS)/6_final_fast.spef &: $(FINAL_DEF) flow/extract.tcl
 	LAYOUT_DEF=$(FINAL_DEF) SPEF_STEM=$(RESULTS)/6_final timeout 3600 \
 		openroad -exit -no_splash -threads 4 flow/extract.tcl > $(LOGS)/6_extract.log 2>&1 \
 		|| (tail -20 $(LOGS)/6_extract.log; exit 1)
-	test -s $(RESULTS)/6_final_typ.spef
-	test -s $(RESULTS)/6_final_fast.spef
+	test -s $(RESULTS)/6_final_slow.spef -a -s $(RESULTS)/6_final_typ.spef -a -s $(RESULTS)/6_final_fast.spef
 
 TIMING_RUNS = func-slow func-fast shift-slow shift-fast
 
@@ -134,7 +133,7 @@ eco-stage:
 # SIGN-OFF
 # Every project check runs even after one fails, and the sign-off command runs last, on the
 # layout that the routed ECO gives.
-PROJECT_CHECKS = timing fanout balance scan-shift equiv views
+PROJECT_CHECKS = timing fanout balance scan-shift equiv handoff
 
 signoff: eco
 	status=0; \

@@ -113,6 +113,7 @@ balance: $(FINAL_SPEF)
 	grep -E "^(lane|  |ok)" $(LOGS)/6_balance.log
 
 route-check: gds
+	$(MAKE) --no-print-directory timing TIMING_RUNS="func-slow func-fast"
 	python3 scripts/route_check.py $(REPORTS) signoff/pending
 
 # ROUTED ECO

@@ -26,4 +26,4 @@ read_spef $::env(LAYOUT_SPEF)
 puts [format "slack %s %s setup %.3f hold %.3f" $mode $corner [sta::worst_slack -max] [sta::worst_slack -min]]
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
-report_checks -path_delay max -fields {slew cap fanout} -digits 3
+report_checks -path_delay max -path_group clk -fields {slew cap fanout} -digits 3

@@ -43,18 +43,23 @@ else:
     failures += 1
 
 # TIMING AFTER ROUTING
-final = (reports / "6_finish.rpt").read_text()
-setup = figure(final, r"^worst slack max (\S+)", "worst setup slack")
-tns = figure(final, r"^tns max (\S+)", "setup TNS")
-setup_count = figure(final, r"^setup violation count (\S+)", "setup violation count")
-hold_count = figure(final, r"^hold violation count (\S+)", "hold violation count")
-for name, key, value, bad, text in (
-    ("setup", "belper_fpe:slack:setup/func/slow", setup, setup < 0,
-     f"worst {setup:.3f} ns, TNS {tns:.2f} ns, {setup_count:.0f} endpoints"),
-    ("hold", "belper_fpe:slack:hold/func/fast", hold_count, hold_count > 0,
-     f"{hold_count:.0f} endpoints"),
+# The routed layout's own extraction, scaled per corner as sign-off scales it: setup at the
+# slow corner and hold at the fast one, functional mode.
+def slack(run, kind):
+    path = reports / f"6_timing_{run}.rpt"
+    if not path.exists():
+        print(f"FAIL: {path} is missing")
+        sys.exit(1)
+    pattern = r"^slack \S+ \S+ setup (\S+) hold \S+$" if kind == "setup" else r"^slack \S+ \S+ setup \S+ hold (\S+)$"
+    return figure(path.read_text(), pattern, f"{kind} slack of {run}")
+
+
+for name, key, value in (
+    ("setup", "belper_fpe:slack:setup/func/slow", slack("func-slow", "setup")),
+    ("hold", "belper_fpe:slack:hold/func/fast", slack("func-fast", "hold")),
 ):
-    if not bad:
+    text = f"worst {value:.3f} ns"
+    if value >= 0:
         print(f"ok: {name} met after routing ({text})")
     elif listed(key):
         print(f"pending: {name} after routing, {text}")

@@ -14,15 +14,89 @@ Outline and pins
   ``tone_header[7:0]``, ``tone_data[63:0]``, ``res_valid``, ``res_ready``, ``res_data[63:0]``.
   The tone group stands beside the SRAM band and the result group further south.
 * South edge: ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``.
-* Signals use Metal1 to Metal5. TopMetal2 is free for the chip.
+* Signals use Metal1 to Metal5, and TopMetal1 carries only the supply straps. TopMetal2 is
+  free for the chip.
 
 Power
 -----
 
-* The grid is on Metal5 and TopMetal1. The TopMetal1 straps are the block's supply pins
-  (VDD and VSS) and must be joined from the chip's TopMetal2.
-* The hand-off sheet gives 3% static IR drop per rail. In a hierarchy that budget is
-  shared between the block and the chip, since the drops add.
+The block's supply pins are its TopMetal1 straps, 2.2 um wide and upright, which run the
+full height of the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps (centre x, um)
+     - extent (y, um)
+   * - ``VSS``
+     - 26, at 23.68 + 75.6 k (k = 0 to 25)
+     - 0 to 2,887.92
+   * - ``VDD``
+     - 25, at 61.48 + 75.6 k (k = 0 to 24)
+     - 0 to 2,887.92
+   * - ``VDD``
+     - 3 short pins at 17.42
+     - 2,078.37 to 2,230.83, 2,342.97 to 2,631.51, 2,743.65 to 2,876.80
+
+The chip feeds these pins from TopMetal2 straps that run east to west across the block,
+with a TopVia2 array at every crossing of a strap with a pin of its own net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - TopMetal2 straps
+     - horizontal, 10 um wide, across the whole width of the block
+   * - ``VDD`` straps
+     - centred at y = 320 + 360 k um (k = 0 to 7), in block coordinates
+   * - ``VSS`` straps
+     - centred 20 um below each ``VDD`` strap, so 10 um apart edge to edge
+   * - pitch
+     - 360 um for each net at most
+   * - TopVia2
+     - 1 x 5 cuts of 0.9 um on each 2.2 x 10 um crossing, 0.5 um enclosure on both metals
+
+The straps are wider than 5 um and run side by side for the whole width, so the kit's
+TM2.bR rule applies. The 10 um gap between a ``VDD`` and a ``VSS`` strap meets its 5 um,
+and a chip mesh that puts other wide TopMetal2 lines next to these straps must keep the same
+spacing.
+
+The pitch is set by the three short ``VDD`` pins at x = 17.42 um. They lie in the 40 um
+channel between the core edge and the SRAM rows, and the 980 cells of that channel (145
+scan flops among them) reach ``VDD`` through these pins alone, because inside the block
+they join no other ``VDD`` shape. Each short pin must therefore get its own crossing.
+Three straps at one pitch can land on all three only up to a pitch of 394 um, and 360 um
+leaves at least 30 um between each crossing and the end of its pin. The chip may place its
+straps closer, as long as every short pin keeps a crossing. The sign-off IR check feeds
+the block at exactly the crossings above.
+
+The hand-off sheet allows 3% static IR drop per rail. In the chip that limit is shared
+between the levels, because their drops add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - at 1.08 V
+     - covers
+   * - block
+     - 1%
+     - 10.8 mV
+     - TopMetal1 pins down to the cell pins
+   * - chip
+     - 2%
+     - 21.6 mV
+     - package, pads, ring, TopMetal2 mesh and the TopVia2 arrays
+
+Each strap should be fed from both of its ends. A 10 um TopMetal2 strap across the block
+has 2.8 ohms, and each of the eight on a net carries up to 13 mA of the block's 102 mA. Fed
+from both ends it drops 4.5 mV in the middle, and fed from one end 18 mV, which would leave
+little of the chip's share for the rest. A TopVia2 array of five cuts has 0.44 ohms.
+
+TopMetal2 density (TM2.c and TM2.d) and any fill are the chip's.
 
 Timing at the boundary
 ----------------------

@@ -403,8 +403,8 @@ Floorplan
 
 The block is a rectangle at 3:2 with the long edge west, facing the baseband, at a
 starting utilisation of 63% with the scan flops counted. Signals route on Metal1 to
-Metal5. The grid uses Metal5 and TopMetal1, with TopMetal1 straps as the supply pins, and
-Metal5 straps cross the SRAMs' Metal4 supply pins. TopMetal2 belongs to the chip.
+Metal5. The grid is the Metal1 rails and the TopMetal1 straps, which are the supply pins,
+with Metal5 straps over the SRAMs alone. TopMetal2 belongs to the chip.
 
 * A north band holds the ten SRAMs in two sandwiches with their pins facing a logic
   channel. The raw channel holds the tone input registers, the packet decoder and the raw
@@ -420,6 +420,221 @@ Metal5 straps cross the SRAMs' Metal4 supply pins. TopMetal2 belongs to the chip
 
 The outline follows from the synthesized area with scan flops at 63% and was frozen with
 the RTL: die 1,930.08 x 2,887.92 um, core 1,909.92 x 2,865.24 um.
+
+Power grid
+~~~~~~~~~~
+
+The grid is built from the Metal1 follow-pin rails and upright TopMetal1 straps, joined by
+a via stack at every crossing of a rail with a strap of its own net. Metal5 carries supply
+only over the SRAMs. Elsewhere Metal2 to Metal5 hold nothing of the grid but the small pads
+inside each stack, so they are left to signals. TopMetal2 is not used in the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - width
+     - placement
+   * - Metal1
+     - follow-pin rails on every row boundary, ``VDD`` and ``VSS`` in turn
+     - 0.44 um
+     - 3.78 um apart (row height), so 7.56 um for each net
+   * - Via1 to Via4
+     - stack at each rail and strap crossing of one net (8,131 on ``VDD``, 8,495 on
+       ``VSS``), with Metal2 to Metal5 pads between the cuts
+     - 1 x 5 cuts on 2.2 x 0.44 um
+     - under every TopMetal1 strap, on every rail of its net
+   * - TopVia1
+     - top of each stack
+     - 1 x 2 cuts
+     - as the stacks
+   * - TopMetal1
+     - straps over the full die height, which are the block's supply pins
+     - 2.2 um
+     - 75.6 um for each net. ``VSS`` at x = 23.68 um (13.6 um from the core edge),
+       ``VDD`` 37.8 um east of each ``VSS`` strap
+   * - TopMetal1
+     - three short ``VDD`` straps in the west channel beside the SRAM rows
+     - 2.2 um
+     - x = 17.42 um
+   * - Metal5
+     - straps over each SRAM, six for each net
+     - 2.0 um
+     - horizontal, 20 um for each net, ``VDD`` and ``VSS`` 10 um apart
+   * - Via4
+     - SRAM Metal4 supply pins to the Metal5 straps
+     - 4 x 6 cuts, and 1 x 7 on the short ``VDD!`` pins
+     - 2,704 and 224 on ``VDD``, 2,928 on ``VSS``
+   * - TopVia1
+     - Metal5 SRAM straps to the TopMetal1 straps above them
+     - 1 x 2 cuts
+     - 456 on ``VDD``, 444 on ``VSS``
+
+The three short ``VDD`` straps are added by the grid generator. The SRAM rows cut the
+rails of the 40 um west channel off from every full ``VDD`` strap, which all lie over the
+macros there. They cover the SRAM rows at y = 2,078.37 to 2,230.83, 2,342.97 to 2,631.51
+and 2,743.65 to 2,876.80 um, and connect to nothing else of ``VDD`` inside the block. The
+chip must feed each of them, which sets the largest strap pitch in the integration notes
+(Power).
+
+Current
+^^^^^^^
+
+The sign-off power check gives 122.6 mW in the workload at the typical corner (1.2 V), so
+102.2 mA flows in each rail. The via currents of the IR solve on the signed-off layout add
+up to the same 102.2 mA. The sign-off power check defaults to the typical corner, so we
+ran it once more with the slow corner (1.08 V, 125 C) on the same workload and slow
+parasitics. It gives 99.6 mW, or 92.2 mA, close to the typical figure scaled by the square
+of the supply (99.3 mW). The typical current is the larger, so the grid is derived from
+102.2 mA.
+The SRAMs draw 0.14 mW in their Liberty model, and that figure is an estimate because the
+model gives little internal power. Their current reaches the grid over the Metal5 straps
+and TopVia1 arrays, which hold far more than that.
+
+Current density limits
+^^^^^^^^^^^^^^^^^^^^^^
+
+The kit's limits hold for 11 years at 105 C (SG13G2 Process Specification, Maximum Current
+Densities). They are given per um of width for wires and per cut for vias, and the
+technology LEF repeats them as ``DCCURRENTDENSITY``. The slow corner's 125 C lies above
+the qualified temperature, so the grid should keep a wide margin. The worst use of any
+layer is 17%, on a Metal1 rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - limit
+     - in the grid
+     - worst found, chip feed
+     - share of the limit
+   * - Metal1
+     - 1 mA/um
+     - rails, 0.44 um
+     - 76 uA
+     - 17%
+   * - Via1 to Via4
+     - 0.4 mA per cut
+     - stacks, 5 cuts
+     - 64 uA, 12.8 uA per cut
+     - 3.2%
+   * - Metal4, Metal5
+     - 2 mA/um
+     - SRAM pins 2.81 um, straps 2.0 um
+     - 37 uA, 25 uA
+     - 0.7%
+   * - Via4 at the SRAMs
+     - 0.4 mA per cut
+     - 4 x 6 and 1 x 7 cuts
+     - 16 uA, 2.3 uA per cut (taken as 7 cuts)
+     - 0.6%
+   * - TopVia1
+     - 1.4 mA per cut
+     - 2 cuts
+     - 64 uA, 32 uA per cut
+     - 2.3%
+   * - TopMetal1
+     - 15 mA/um
+     - straps, 2.2 um
+     - 0.58 mA
+     - 1.8%
+   * - TopVia2 (chip)
+     - 10 mA per cut
+     - 5 cuts at each crossing
+     - 0.83 mA, 0.17 mA per cut
+     - 1.7%
+   * - TopMetal2 (chip)
+     - 16 mA/um
+     - straps, 10 um
+     - up to 13 mA (integration notes)
+     - 8%
+
+The worst currents come from the IR solve with the chip feed below (ir/VDD.current.csv and
+ir/VSS.current.csv of the run in runs/power_grid.rst). A via resistor of the solve stands
+for a whole array, so its current is divided by the cuts of that array.
+
+Strap width
+^^^^^^^^^^^
+
+The current density rules alone would allow a much narrower strap, so the width of 2.2 um
+comes from the via arrays that it must hold:
+
+* A TopVia1 array of 1 x 2 cuts fits in 2.2 um: two 0.42 um cuts, 0.42 um between them
+  and 0.42 um of TopMetal1 enclosure on each side take 2.10 um.
+* A row of five Via1 to Via4 cuts at a pitch of 0.41 um fits on the 2.2 x 0.44 um
+  crossing with a rail, which gives 2.0 mA for each stack.
+* A TopVia2 cut of 0.9 um with 0.5 um of enclosure takes 1.9 um, so the chip can land one
+  column of cuts on every strap.
+
+Each stack has 18 ohms (four levels of five 20 ohm cuts and two 4 ohm TopVia1 cuts). The
+average stack carries 102.2 mA over 8,131 stacks, or 12.6 uA, and the worst 64 uA. A stack
+that carries 60 uA beside a large clock buffer drops 1.1 mV by itself, which is most of
+the 1.21 mV that the sign-off run found with the ideal feed.
+
+Along a strap, the current of its column flows to the nearest chip feed. The busiest
+``VDD`` strap (x = 666.28 um) collects 4.8 mA over 2,865 um, so i = 1.67 uA/um, and
+TopMetal1 has r = 0.021 / 2.2 = 9.5 mOhm/um. Between two feeds P apart the drop is
+i r P^2 / 8, and beyond the last feed, over a length L, it is i r L^2 / 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed
+     - drop on the strap
+   * - every 360 um
+     - 0.26 mV
+   * - 309 um south of the lowest feed
+     - 0.76 mV
+   * - top and bottom edges only (P = 2,865 um)
+     - 16.4 mV
+
+The block's share of the IR limit is 1% (10.8 mV at 1.08 V), so strap drop limits the
+feed pitch only at about 2,150 um, where 16.4 mV scaled by the square of the pitch meets
+the share less the 1.5 mV of local drop. The short ``VDD`` straps set a much closer pitch
+(integration notes, Power).
+
+Strap pitch
+^^^^^^^^^^^
+
+A rail segment between two straps of its net is 75.6 um long. The rails hold
+617,500 um of ``VDD`` in all, so they carry 0.17 uA/um on average and 6.3 uA at each end
+of a segment, against the 440 uA that a 0.44 um rail may carry. The worst rail segment
+found carries 76 uA. The rail drop over half a segment is below 0.1 mV on average,
+and it too is mostly local, beside the large clock buffers.
+
+The pitch of 75.6 um (20 rows, and 157.5 sites) keeps about 8,000 stacks on each net and
+5.8% of TopMetal1 for the grid. We keep it, because no layer comes near its limit and the
+drop with the chip feed is within the block's share. A closer pitch would lower the stack
+currents, and so the largest part of the drop, in proportion.
+
+Measured drop
+^^^^^^^^^^^^^
+
+With the supply applied only at the crossings of the chip's TopMetal2 straps (integration
+notes, Power), the sign-off IR check gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - drop, ideal feed
+     - drop, chip feed
+     - block share
+   * - ``VDD``
+     - 1.21 mV, 0.10%
+     - 1.48 mV, 0.12%
+     - 1%
+   * - ``VSS``
+     - 1.17 mV, 0.10%
+     - 1.46 mV, 0.12%
+     - 1%
+
+The worst ``VDD`` drop stays at ``clkbuf_27_5_0_clk`` (695.0, 2,291.1 um), between the
+SRAM rows, and the strap feed adds only 0.27 mV to it. The chip feed points are listed in
+the sign-off configuration under ``[power]`` and are generated by ``scripts/feed_points.py``
+from the layout's TopMetal1 pin shapes. The figures are from the sign-off power and IR
+checks on the layout of commit ``431ea83`` (runs, IR drop with the chip's TopMetal2 feed).
 
 Timing plan
 -----------

@@ -28,7 +28,15 @@ export CORE_ASPECT = 1.5
 export CORE_MARGIN = 10
 export SRAM_HALO = 10
 export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
-export MACRO_WEST_MARGIN = 40
+# Every wide pin is on the west edge, and the raw readout runs south along it, so the SRAMs
+# stand 80 um clear of the west core edge. The last SRAM of every row stands against the east
+# core edge, and a passage of at least 140 um runs north-south through all four rows beside it,
+# so that the tone words reach the product channel and the covariance builder's results leave
+# it without turning along the SRAM rows. Other SRAMs side by side stand 60 um apart, which
+# leaves 40 um of routing between their halos.
+export MACRO_WEST_MARGIN = 80
+export SRAM_PASSAGE = 140
+export SRAM_SPACING = 60
 export SRAM_CHANNEL = 140
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
@@ -48,6 +56,11 @@ export PLACE_DENSITY = 0.70
 # Repair aims 30% under the SDC's slew limit, because routed wires come out longer than
 # the global router's estimate.
 export SLEW_MARGIN = 30
+# Unit guides, for a trial only (make ... UNIT_GUIDES=1): the placer holds a region's cells
+# inside it, and the trial's clock tree came out with 3.4 ns of skew.
+ifneq ($(UNIT_GUIDES),)
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/unit_guides.tcl
+endif
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_done.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
@@ -67,6 +80,10 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_margin.tcl
+# Metal2 holds most pin access, so the global router keeps back the largest share of it for
+# detailed routing, and a smaller one of Metal3.
+export METAL2_ADJUSTMENT ?= 0.55
+export METAL3_ADJUSTMENT ?= 0.4
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # Decap cells break the kit's Metal1 rule M1.b, so only plain fill goes in.

@@ -7,6 +7,8 @@ set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 set halo $::env(SRAM_HALO)
 set channel $::env(SRAM_CHANNEL)
+set passage $::env(SRAM_PASSAGE)
+set spacing $::env(SRAM_SPACING)
 set row_height 3.78
 set site_width 0.48
 
@@ -49,18 +51,37 @@ set rows {
   {MX {u_prod2 u_cal1 u_prod3}}
 }
 set gaps [list 0 $channel [expr {2 * $halo}] $channel]
+set west [expr {ceil(($core_x0 + $::env(MACRO_WEST_MARGIN)) / $site_width) * $site_width}]
+
+# PASSAGE
+# The last SRAM of every row stands against the east core edge, so that no narrow strip is
+# left beside it. The passage west of it must be at least SRAM_PASSAGE wide in every row, and
+# the other SRAMs of a row stand SRAM_SPACING apart.
+foreach row $rows {
+  set names [lindex $row 1]
+  set x $west
+  foreach name [lrange $names 0 end-1] {
+    set x [expr {$x + double([[[dict get $srams $name] getMaster] getWidth]) / $dbu + $spacing}]
+  }
+  set last [expr {double([[[dict get $srams [lindex $names end]] getMaster] getWidth]) / $dbu}]
+  set room [expr {$core_x1 - $last - ($x - $spacing)}]
+  if {$room < $passage} {
+    utl::error FLW 904 "Row of $names leaves a passage of [format %.1f $room] um, less than $passage um."
+  }
+}
+
 set top $core_y1
 foreach row $rows gap $gaps {
   lassign $row orient names
   set height [expr {double([[[dict get $srams [lindex $names 0]] getMaster] getHeight]) / $dbu}]
   set y [expr {$top - $gap - $height}]
   set y [expr {$core_y0 + floor(($y - $core_y0) / $row_height) * $row_height}]
-  set x [expr {ceil(($core_x0 + $::env(MACRO_WEST_MARGIN)) / $site_width) * $site_width}]
+  set x $west
   foreach name $names {
     set inst [dict get $srams $name]
     set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-    if {$x + $width + $halo > $core_x1} {
-      utl::error FLW 904 "Row of $names is [format %.1f [expr {$x + $width + $halo - $core_x1}]] um too wide for the core."
+    if {$name eq [lindex $names end]} {
+      set x [expr {floor(($core_x1 - $width) / $site_width) * $site_width}]
     }
     $inst setOrient $orient
     $inst setLocation 0 0
@@ -68,7 +89,7 @@ foreach row $rows gap $gaps {
     $inst setLocation [expr {round($x * $dbu) - [$box xMin]}] [expr {round($y * $dbu) - [$box yMin]}]
     $inst setPlacementStatus FIRM
     puts [format "SRAM %-8s %s at %.2f %.2f" $name $orient $x $y]
-    set x [expr {ceil(($x + $width + 2 * $halo) / $site_width) * $site_width}]
+    set x [expr {ceil(($x + $width + $spacing) / $site_width) * $site_width}]
   }
   set top $y
 }

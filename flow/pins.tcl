@@ -32,6 +32,7 @@ proc place_line {names left edge pitch layer} {
 # North to south in the baseband's order, LSB first, eight Metal3 tracks apart.
 set west [expr {double([$die xMin]) / $dbu}]
 set pitch [expr {8 * 0.42}]
+set tone_pitch [expr {4 * 0.42}]
 set tone_pins [concat tone_valid tone_ready [bus tone_header 8] [bus tone_data 64]]
 set result_pins [concat res_valid res_ready [bus res_data 64]]
 
@@ -39,8 +40,9 @@ set result_pins [concat res_valid res_ready [bus res_data 64]]
 set raw_north [[[$block findInst u_raw0.u_mem] getBBox] yMin]
 set raw_south [[[$block findInst u_raw2.u_mem] getBBox] yMax]
 set centre [expr {($raw_north + $raw_south) / 2.0 / $dbu}]
-set top [expr {round(($centre + [llength $tone_pins] * $pitch / 2) / 0.42) * 0.42}]
-place_column $tone_pins $west $top $pitch Metal3
+# The tone pins face the raw channel alone, so that none of them has to turn along an SRAM's edge.
+set top [expr {round(($centre + [llength $tone_pins] * $tone_pitch / 2) / 0.42) * 0.42}]
+place_column $tone_pins $west $top $tone_pitch Metal3
 
 # The result pins sit in the south-west, beside the rooting engine and the result output.
 set core_y0 [expr {double([$core yMin]) / $dbu}]

@@ -43,7 +43,7 @@ foreach line [split [read $config] \n] {
 close $config
 foreach {key wanted} {
   CORE_UTILIZATION_TARGET 63 CORE_ASPECT 1.5 SRAM_HALO 10
-  MACRO_WEST_MARGIN 40 MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5
+  MACRO_WEST_MARGIN 80 MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5
 } {
   if {![dict exists $settings $key] || [dict get $settings $key] ne $wanted} {
     fail "flow setting $key is '[expr {[dict exists $settings $key] ? [dict get $settings $key] : {}}]', not '$wanted'"

@@ -63,6 +63,9 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/unit_guides.tcl
 endif
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_done.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+# Spare cells go in after legalisation, so that only they move, and before the clock tree,
+# which must take the spare flops as sinks.
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/spare_cells.tcl
 
 # CLOCK TREE
 export BLOCK_SDC = $(PROJECT_DIR)/constraints/belper_fpe.sdc

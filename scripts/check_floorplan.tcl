@@ -286,6 +286,8 @@ if {$failures == $before} {
 }
 
 # SCAN FLOPS
+# The spare flops (spare_*_flop_*) stay plain and on no chain, because their D is tied and an
+# ECO that takes one up must not break a chain.
 set twins {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
 set scan_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
 set scan_flops {}
@@ -294,7 +296,8 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master in $scan_masters} {
     dict set scan_flops [$inst getName] 0
-  } elseif {$master in $twins && ![string match u_rst_sync* [string map {\\ {}} [$inst getName]]]} {
+  } elseif {$master in $twins && ![string match u_rst_sync* [string map {\\ {}} [$inst getName]]]
+            && ![string match spare_*_flop_* [$inst getName]]} {
     if {$plain < 5} {
       fail "[$inst getName] is still a plain $master"
     }
@@ -302,7 +305,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$plain == 0} {
-  pass "[dict size $scan_flops] scan flops, and no plain flop outside the synchroniser"
+  pass "[dict size $scan_flops] scan flops, and no plain flop outside the synchroniser and the spares"
 }
 
 # SCAN CHAINS

@@ -16,9 +16,10 @@ set columns 7
 set rows 10
 
 # KEEP-OUTS
-# SRAMs with their halo, and room for a group beside them.
+# SRAMs with their halo, and room for a group (about 36 um of sites) beside them.
+set room [expr {round(40 * $dbu)}]
 set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
-set margin [expr {$halo + round(40 * $dbu)}]
+set margin [expr {$halo + $room}]
 set keepouts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -59,7 +60,6 @@ set clock_net [[$block findBTerm $clock_port] getNet]
 
 # TILES
 # Each tile of the grid gets one group at the free row point nearest its centre.
-set room [expr {round(40 * $dbu)}]
 set core [$block getCoreArea]
 set tile_x [expr {[$core dx] / $columns}]
 set tile_y [expr {[$core dy] / $rows}]

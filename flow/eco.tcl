@@ -74,12 +74,16 @@ foreach pin [get_pins -hierarchical */CLK] {
   incr clock_fixes
 }
 repair_design -slew_margin 10 -cap_margin 10
-if {[dict get $figures setup] < 0} {
+
+# Slack is read again after the slew repair, whose buffers can cost a path more than a
+# nanosecond.
+if {[sta::worst_slack -max] < 0.02} {
   repair_timing -setup -setup_margin 0.02 -skip_last_gasp
 }
-if {[dict get $figures hold] < 0} {
+if {[sta::worst_slack -min] < 0.02} {
   repair_timing -hold -hold_margin 0.02
 }
+eco_figures "after the repair, on estimated wires for the changed nets,"
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 set changed_insts {}

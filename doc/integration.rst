@@ -130,6 +130,40 @@ Scan uses ``sg13g2_sdfrbp`` flops in 8 chains of 2,817 or 2,818 flops between
 description (``make scan``, ``belper_fpe.scan.json``) gives each chain's ports, length and
 flops in shift order, the first next to ``scan_in``.
 
+Spare cells
+-----------
+
+The core holds 65 groups of spare cells for metal-only ECOs, one in each tile of a grid of
+7 columns by 10 rows (the set is given in the specification, section Spare cells). Every name
+starts with ``spare_`` and the tile, so an ECO finds them by pattern:
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - name
+   * - gate or flop
+     - ``spare_c<column>r<row>_<kind>_<n>``, kind ``inv``, ``nand2``, ``nor2``, ``buf`` or ``flop``
+   * - tie cells
+     - ``spare_c<column>r<row>_tielow``, ``spare_c<column>r<row>_tiehigh``
+   * - tie nets
+     - ``spare_c<column>r<row>_low``, ``spare_c<column>r<row>_high``
+
+Column ``c`` spans x from 10.08 + 272.85 c um and row ``r`` spans y from 11.34 + 286.52 r um,
+so the tile of a point is found by dividing its offset from the core corner by the tile
+size. The groups stand within 60 um of their tile centre, except in row 7, where the SRAM
+band pushes them about 135 um south. Row 8 has no group in columns 0 to 4.
+
+In OpenROAD, ``get_cells spare_c3r4_*`` lists one group and ``get_cells spare_*_nand2_*``
+every spare NAND gate. A spare is still free while its inputs are on its tie nets, which
+``get_nets -of_objects [get_pins spare_c3r4_nand2_0/A]`` shows.
+
+To take up a spare gate, clear dont_touch on it and on its tie net (``unset_dont_touch``),
+because the database refuses to connect or disconnect a pin of either while it is set.
+Then move its inputs from the tie net, connect its output, and route only the touched nets. A spare flop is already a sink of the
+clock tree. Its ``RESET_B`` must go to the reset of the logic it joins, and it is not on a
+scan chain.
+
 Hand-off views
 --------------
 

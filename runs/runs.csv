@@ -20,3 +20,5 @@ route_slew_j,2,157464,,,detailed route,-0.595,-10.00,0.008,4100,0,3648061,route_
 route_slew_k,2,158384,1909.9 x 2865.2,66,detailed route,0.013,0.000,0.074,1365,0,3635798,route_third.rst
 eco_l,2,158384,1909.9 x 2865.2,66,routed ECO,0.013,0.000,0.074,,0,2966160,route_third.rst
 eco_m,2,158384,1909.9 x 2865.2,66,routed ECO,,,,,0,,route_third.rst
+spares_n,2,159677,1909.9 x 2865.2,67,detailed route,0.27,0.00,,3591,0,3676602,spare_cells.rst
+no_spares_o,2,159677,1909.9 x 2865.2,67,detailed route,0.10,0.00,,3809,0,3675778,spare_cells.rst

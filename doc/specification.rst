@@ -640,8 +640,8 @@ Spare cells
 -----------
 
 The core carries spare cells so that a late functional fix can be made in metal alone. They
-have no function until an ECO connects them, and they are counted apart from the design's
-cells.
+have no function until an ECO connects them, and the run records count them apart from the
+design's cells. The sign-off figures ``placed_cells`` and ``cell_area_um2`` include them.
 
 We divide the core into a grid of 7 columns by 10 rows, which gives tiles of 272.85 x
 286.52 um. Each tile holds one group, placed at the free row point nearest the tile centre

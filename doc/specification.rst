@@ -644,8 +644,9 @@ have no function until an ECO connects them, and the run records count them apar
 design's cells. The sign-off figures ``placed_cells`` and ``cell_area_um2`` include them.
 
 We divide the core into a grid of 7 columns by 10 rows, which gives tiles of 272.85 x
-286.52 um. Each tile holds one group, placed at the free row point nearest the tile centre
-and at least 50 um (the 10 um halo and 40 um more) from every SRAM. The five tiles of row 8
+286.52 um. Each tile holds one group, started at the row point nearest the tile centre
+that lies at least 50 um from every SRAM. That is the 10 um halo and 40 um for the group,
+which is about 36 um long, so the group stays outside the halos. The five tiles of row 8
 that lie inside the SRAM band hold none, so the core has 65 groups.
 
 .. list-table::

@@ -133,7 +133,7 @@ flops in shift order, the first next to ``scan_in``.
 Spare cells
 -----------
 
-The core holds 65 groups of spare cells for metal-only ECOs, one in each tile of a grid of
+The core holds 66 groups of spare cells for metal-only ECOs, one in each tile of a grid of
 7 columns by 10 rows (the set is given in the specification, section Spare cells). Every name
 starts with ``spare_`` and the tile, so an ECO finds them by pattern:
 
@@ -151,8 +151,9 @@ starts with ``spare_`` and the tile, so an ECO finds them by pattern:
 
 Column ``c`` spans x from 10.08 + 272.85 c um and row ``r`` spans y from 11.34 + 286.52 r um,
 so the tile of a point is found by dividing its offset from the core corner by the tile
-size. The groups stand within 60 um of their tile centre, except in row 7, where the SRAM
-band pushes them about 135 um south. Row 8 has no group in columns 0 to 4.
+size. A group starts within 35 um of its tile centre, or up to 130 um from it where an
+SRAM covers the centre (rows 7 and 8), and legalisation moves its cells by up to about
+60 um. Row 8 has no group in columns 0, 1, 2 and 6.
 
 In OpenROAD, ``get_cells spare_c3r4_*`` lists one group and ``get_cells spare_*_nand2_*``
 every spare NAND gate. A spare is still free while its inputs are on its tie nets, which

@@ -646,8 +646,10 @@ design's cells. The sign-off figures ``placed_cells`` and ``cell_area_um2`` incl
 We divide the core into a grid of 7 columns by 10 rows, which gives tiles of 272.85 x
 286.52 um. Each tile holds one group, started at the row point nearest the tile centre
 that lies at least 50 um from every SRAM. That is the 10 um halo and 40 um for the group,
-which is about 36 um long, so the group stays outside the halos. The five tiles of row 8
-that lie inside the SRAM band hold none, so the core has 65 groups.
+which is about 36 um long, so the group stays outside the halos. On the current floorplan
+the four tiles of row 8 that lie over SRAMs (columns 0, 1, 2 and 6) hold none, so the core
+has 66 groups, 660 cells and 8,862 um2 (run record "Spare cells", tile selection on the
+floorplan alone).
 
 .. list-table::
    :header-rows: 1
@@ -682,10 +684,11 @@ the tree is built, so each flop is a sink of the tree like any other register. T
 flops are plain flops and belong to no scan chain.
 
 The spares are added after detailed placement and before the clock tree, and only they are
-legalised, so the design's own placement does not change. In run spares_n (run record
-"Spare cells") they are 650 of 185,242 placed cells (0.35%) and take 8,727 um2, which is
-0.29% of the design's cell area of 2,998,222 um2. The 65 extra clock sinks took 51 more
-clock buffers, and routing ended with no DRC marker.
+legalised, so the design's own placement does not change. Run spares_n (run record "Spare
+cells") was built on the floorplan before the passages between the SRAMs were opened, with
+65 groups. There the spares were 650 of 185,242 placed cells (0.35%) and took 8,727 um2,
+which is 0.29% of the design's cell area of 2,998,222 um2. The 65 extra clock sinks took 51
+more clock buffers, and routing ended with no DRC marker.
 
 Timing plan
 -----------

@@ -121,4 +121,20 @@ Setup after, ECO estimate      +0.077 ns        -1.318 ns
 Setup after, sign-off          not run          -1.230 ns
 =============================  ===============  ===============
 
+Floorplan with SRAM passages
+----------------------------
+
+Runs n and o were built before the SRAMs moved 80 um in from the west edge and the last SRAM
+of each row was set against the east edge. On that newer floorplan we ran the stage's tile
+selection on ``2_floorplan.odb`` alone, with legalisation left out. It found room in 66
+tiles, so the core gets 660 spare cells and 8,862 um2:
+
+.. code-block:: text
+
+   [INFO FLW-0950] Spare cells: 66 groups, 660 cells, 8862 um2; tiles without room: c0r8 c1r8 c2r8 c6r8
+
+A group starts within 35 um of its tile centre, and up to 130 um from it in the tiles of
+rows 7 and 8 whose centre lies over an SRAM. This floorplan was not taken through placement
+and routing with the spares here.
+
 Not run: sign-off gatesim on either netlist, ``make balance``, and a whole sign-off run.

@@ -14,7 +14,7 @@ include tools/flow.mk
 include tools/equiv.mk
 include tools/views.mk
 
-.PHONY: synth floorplan place early check image cts route gds extract timing eco eco-stage signoff test route-check fanout balance scan scan-shift equiv
+.PHONY: synth floorplan place early check image units-image cts route gds extract timing eco eco-stage signoff test route-check fanout balance scan scan-shift equiv
 
 synth: $(NETLIST) $(NETLIST_SDC)
 
@@ -41,6 +41,25 @@ image:
 	LAYOUT_DEF=$(FINAL_DEF) IMAGE=$(REPORTS)/routed.png QT_QPA_PLATFORM=offscreen \
 		timeout 900 openroad -exit -no_splash scripts/layout_image.tcl > $(LOGS)/6_image.log 2>&1
 	convert $(REPORTS)/routed.png -colors 16 -strip PNG8:doc/images/routed.png
+
+# Units coloured on the placed layout, with their sizes and the distances to their partners.
+# UNITS_DEF can name any DEF of the block, such as a routed one, and UNITS_GUIDES a guide
+# script whose regions are drawn and measured on it.
+UNITS_DEF ?= $(RESULTS)/3_place.def
+UNITS_GUIDES ?=
+SRAM_HALO = $(shell sed -n 's/^export SRAM_HALO = //p' flow/config.mk)
+UNITS_WORK ?= $(REPORTS)/units
+UNITS_IMAGE ?= doc/images/placed_units.png
+
+units-image: $(UNITS_DEF)
+	mkdir -p $(UNITS_WORK)
+	LAYOUT_DEF=$(UNITS_DEF) UNIT_DATA=$(UNITS_WORK)/units.txt $(if $(UNITS_GUIDES),UNIT_GUIDES=$(UNITS_GUIDES) SRAM_HALO=$(SRAM_HALO)) timeout 1200 \
+		openroad -exit -no_splash -threads 2 scripts/unit_placement.tcl > $(UNITS_WORK)/units.log 2>&1 \
+		|| (tail -20 $(UNITS_WORK)/units.log; exit 1)
+	timeout 600 python3 scripts/units_image.py --data $(UNITS_WORK)/units.txt --image $(UNITS_WORK)/placed_units.png
+	convert $(UNITS_WORK)/placed_units.png -colors 24 -strip PNG8:$(UNITS_IMAGE)
+	sed -n '/^bands/,/^ok/p' $(UNITS_WORK)/units.log
+	$(if $(UNITS_GUIDES),grep -E "FLW-0932" $(UNITS_WORK)/units.log)
 
 early: $(RESULTS)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the BELPER-FPE hand-off sheet by readers who had no part in
 it, working concrete cases through it. Each fault they could show is listed with its fix
 and the test or run that covers it. A second set of cases came from a later reading of the
-plan (C1 and C2).
+plan (C1 and C2), and a third from a review of the signed-off layout (L1 to L6).
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +83,47 @@ plan (C1 and C2).
      - Delays are compared in ``[-G, 2 pi - G)`` with ``G`` = 1/32 turn, and a negative
        delay gives distance 0.
      - testbench run ``near_anchor``; ``python3 -m model.check``
+   * - L1
+     - medium
+     - The routed layout of commit ``431ea83`` reached a clean detailed route from a global
+       route that overflowed by 1,365 tracks, and the new RTL's by 3,569, most of it in the
+       40 um west margin and the 20 um slots between SRAMs, the only ways through the SRAM
+       rows.
+     - SRAMs 80 um from the west core edge, the last SRAM of each row against the east core
+       edge with a passage of at least 100 um west of it, logic channels of 160 um, tone
+       pins inside the raw channel's span, and smaller global-route reserves.
+     - ``runs/route_overflow.rst``
+   * - L2
+     - high
+     - The flow read setup 0.26 ns better than sign-off on the same layout, because it
+       timed both corners on one nominal extraction by another extractor, so repair aimed
+       short of sign-off.
+     - The flow extracts with OpenRCX and sign-off's corner scaling and cut resistances,
+       and scales its estimates per corner.
+     - ``runs/parasitics.rst``, ``make timing``
+   * - L3
+     - low
+     - ``fpe_ingest`` read ``seen[tone_path][channel]`` past channel 71 in cycles with no
+       tone, an unknown in simulation that the equivalence proof left free.
+     - The read is gated by ``channel < CHANNELS``.
+     - ``tests/run_xcheck.sh``, ``make equiv``
+   * - L4
+     - medium
+     - The integration notes put the grid on Metal5 and TopMetal1, and IR drop was judged
+       with the supply at every TopMetal1 pin shape.
+     - The grid is described as built and derived from the block's current. The chip's
+       TopMetal2 feed is stated, and sign-off's IR check is fed at exactly its crossings.
+     - ``runs/power_grid.rst``, sign-off ``ir``
+   * - L5
+     - low
+     - A late functional fix would need new base layers, because the core held no spare
+       cells.
+     - 66 spare groups of gates and a flop, tied and spread over the core.
+     - ``runs/spare_cells.rst``
+   * - L6
+     - low
+     - Placement does not follow the plan's middle and south bands: the lanes fill the south
+       band, and the covariance builder lies 0.8 to 1.6 mm from the product SRAMs.
+     - None in the flow. Placement regions kept the units in the plan's bands, but the clock
+       tree built on them had 3.4 ns of skew, so the guides stay a trial.
+     - ``runs/floorplan_units.rst``, ``runs/route_overflow.rst``

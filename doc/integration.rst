@@ -35,9 +35,6 @@ full height of the die:
    * - ``VDD``
      - 25, at 61.48 + 75.6 k (k = 0 to 24)
      - 0 to 2,887.92
-   * - ``VDD``
-     - 3 short pins at 17.42
-     - 2,078.37 to 2,230.83, 2,342.97 to 2,631.51, 2,743.65 to 2,876.80
 
 The chip feeds these pins from TopMetal2 straps that run east to west across the block,
 with a TopVia2 array at every crossing of a strap with a pin of its own net:
@@ -63,13 +60,9 @@ TM2.bR rule applies. The 10 um gap between a ``VDD`` and a ``VSS`` strap meets i
 and a chip mesh that puts other wide TopMetal2 lines next to these straps must keep the same
 spacing.
 
-The pitch is set by the three short ``VDD`` pins at x = 17.42 um. They lie in the 40 um
-channel between the core edge and the SRAM rows, and the 980 cells of that channel (145
-scan flops among them) reach ``VDD`` through these pins alone, because inside the block
-they join no other ``VDD`` shape. Each short pin must therefore get its own crossing.
-Three straps at one pitch can land on all three only up to a pitch of 394 um, and 360 um
-leaves at least 30 um between each crossing and the end of its pin. The chip may place its
-straps closer, as long as every short pin keeps a crossing. The sign-off IR check feeds
+Every strap runs the full height of the die. The strap pitch of 360 um keeps the drop along
+the TopMetal1 pins to about 0.3 mV (the derivation is in the specification, Power grid), far
+inside the block's share. The chip may place its straps closer. The sign-off IR check feeds
 the block at exactly the crossings above.
 
 The hand-off sheet allows 3% static IR drop per rail. In the chip that limit is shared

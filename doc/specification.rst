@@ -410,8 +410,14 @@ with Metal5 straps over the SRAMs alone. TopMetal2 belongs to the chip.
   channel. The raw channel holds the tone input registers, the packet decoder and the raw
   write path, and the product channel holds the ingest multipliers and the covariance
   front end.
-* The tone pins sit on the west edge beside the north band, with a west margin of at
-  least 40 um between macros and core edge for their escape routes.
+* The SRAMs stand 80 um from the west core edge. The last SRAM of every row stands against
+  the east core edge, and a passage of at least 100 um runs north to south through all
+  four rows west of it (260 um in the raw rows, 560 um in the product rows). Both logic
+  channels are 160 um high. The SRAM rows block Metal1 to Metal4, so the west margin and
+  the passage carry every signal between the channels and the rest of the core
+  (``runs/route_overflow.rst``).
+* The tone pins sit on the west edge at a 1.68 um pitch, all within the raw channel's span,
+  so that none of them turns along an SRAM.
 * The middle holds the covariance back end at the top and the register file and scheduler
   in a central strip, with the lanes split to its west and east.
 * The south band holds the rooting engine, the selector and the result output at its west
@@ -454,10 +460,6 @@ inside each stack, so they are left to signals. TopMetal2 is not used in the blo
      - 2.2 um
      - 75.6 um for each net. ``VSS`` at x = 23.68 um (13.6 um from the core edge),
        ``VDD`` 37.8 um east of each ``VSS`` strap
-   * - TopMetal1
-     - three short ``VDD`` straps in the west channel beside the SRAM rows
-     - 2.2 um
-     - x = 17.42 um
    * - Metal5
      - straps over each SRAM, six for each net
      - 2.0 um
@@ -471,12 +473,11 @@ inside each stack, so they are left to signals. TopMetal2 is not used in the blo
      - 1 x 2 cuts
      - 456 on ``VDD``, 444 on ``VSS``
 
-The three short ``VDD`` straps are added by the grid generator. The SRAM rows cut the
-rails of the 40 um west channel off from every full ``VDD`` strap, which all lie over the
-macros there. They cover the SRAM rows at y = 2,078.37 to 2,230.83, 2,342.97 to 2,631.51
-and 2,743.65 to 2,876.80 um, and connect to nothing else of ``VDD`` inside the block. The
-chip must feed each of them, which sets the largest strap pitch in the integration notes
-(Power).
+Every TopMetal1 strap runs the full height of the die. With the SRAMs 40 um from the west
+core edge, the rails of that channel were cut off from every full ``VDD`` strap, and the
+grid generator added three short ``VDD`` straps there that the chip had to feed one by one
+(runs, IR drop with the chip's TopMetal2 feed). The 80 um west margin of the current
+floorplan puts a full strap of each net over the channel, so the short straps are gone.
 
 Current
 ^^^^^^^
@@ -591,7 +592,7 @@ i r P^2 / 8, and beyond the last feed, over a length L, it is i r L^2 / 2:
 
 The block's share of the IR limit is 1% (10.8 mV at 1.08 V), so strap drop limits the
 feed pitch only at about 2,150 um, where 16.4 mV scaled by the square of the pitch meets
-the share less the 1.5 mV of local drop. The short ``VDD`` straps set a much closer pitch
+the share less the 1.5 mV of local drop. The chip's straps are placed much closer than that
 (integration notes, Power).
 
 Strap pitch

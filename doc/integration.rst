@@ -89,7 +89,11 @@ has 2.8 ohms, and each of the eight on a net carries up to 13 mA of the block's 
 from both ends it drops 4.5 mV in the middle, and fed from one end 18 mV, which would leave
 little of the chip's share for the rest. A TopVia2 array of five cuts has 0.44 ohms.
 
-TopMetal2 density (TM2.c and TM2.d) and any fill are the chip's.
+TopMetal2 density (TM2.c and TM2.d) and any fill are the chip's. The block's layout has no
+metal fill, and its TopMetal1 straps cover 5.8% of the die, below the kit's minimum TopMetal1
+density (TM1.c). The density rules were not run on the block (sign-off's ``decks.density``
+is off), so the chip's fill must bring every metal layer over the block up to the kit's
+densities.
 
 Timing at the boundary
 ----------------------

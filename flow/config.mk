@@ -30,14 +30,15 @@ export SRAM_HALO = 10
 export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
 # Every wide pin is on the west edge, and the raw readout runs south along it, so the SRAMs
 # stand 80 um clear of the west core edge. The last SRAM of every row stands against the east
-# core edge, and a passage of at least 140 um runs north-south through all four rows beside it,
-# so that the tone words reach the product channel and the covariance builder's results leave
-# it without turning along the SRAM rows. Other SRAMs side by side stand 60 um apart, which
-# leaves 40 um of routing between their halos.
+# core edge, so that no narrow strip is left beside it, and the passage west of it (at least
+# 100 um, 260 um in the raw rows and 560 um in the product rows) takes the tone words to the
+# product channel and the covariance builder's results out of it. The other SRAMs of a row
+# stand two halos apart. Each logic channel is 160 um high for the raw and product buses
+# that run along it to the eastern SRAMs.
 export MACRO_WEST_MARGIN = 80
-export SRAM_PASSAGE = 140
-export SRAM_SPACING = 60
-export SRAM_CHANNEL = 140
+export SRAM_PASSAGE = 100
+export SRAM_SPACING = 20
+export SRAM_CHANNEL = 160
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
@@ -84,9 +85,15 @@ export HOLD_SLACK_MARGIN = 0.1
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_margin.tcl
 # Metal2 holds most pin access, so the global router keeps back the largest share of it for
-# detailed routing, and a smaller one of Metal3.
-export METAL2_ADJUSTMENT ?= 0.55
-export METAL3_ADJUSTMENT ?= 0.4
+# detailed routing, a smaller one of Metal3 and least of Metal4 and Metal5.
+export METAL2_ADJUSTMENT ?= 0.45
+export METAL3_ADJUSTMENT ?= 0.25
+export UPPER_ADJUSTMENT ?= 0.05
+# The router was still taking overflow down when its 30 extra iterations ran out, and with
+# its timing weights on it held the critical nets on the last overfull gcell edges. It
+# routes for congestion alone, and repair after global routing then works on its routes.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 \
+	-critical_nets_percentage 0 -verbose
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # Decap cells break the kit's Metal1 rule M1.b, so only plain fill goes in.

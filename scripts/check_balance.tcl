@@ -114,4 +114,4 @@ if {$failures > 0} {
   puts "FAIL: $failures stages more than [format %.4f $margin] ns below their lane's longest, or not timed"
   exit 1
 }
-puts "ok: every rotator stage within [format %.4f $margin] ns ([expr {100 * $share}]% of $period ns) of its lane's longest"
+puts "ok: every rotator stage within [format %.4f $margin] ns ([format %.0f [expr {100 * $share}]]% of [format %.2f $period] ns) of its lane's longest"

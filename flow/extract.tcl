@@ -26,12 +26,15 @@ foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 
 
 # EXTRACTION
 # One nominal extraction with the kit's rules. The slow corner is taken at maximum RC and the
-# fast one at minimum RC, as 12% more and 12% less capacitance on every wire and coupling.
-# Each adjust_rc scales the extracted values, not the last adjusted ones.
+# fast one at minimum RC, as 12% more and 12% less capacitance on every wire and coupling,
+# which the capacitance unit of each corner's file carries. The flat names hold '/', so the
+# files divide hierarchy by '|'.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(SPEF_STEM)_typ.spef
-adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
-write_spef $::env(SPEF_STEM)_slow.spef
-adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
-write_spef $::env(SPEF_STEM)_fast.spef
+set nominal $::env(SPEF_STEM)_nominal.spef
+write_spef $nominal
+foreach {corner scale} {typ 1 slow 1.12 fast 0.88} {
+  exec sed -e "1,40s/^\\*C_UNIT .*/*C_UNIT $scale PF/" -e "1,40s/^\\*DIVIDER .*/*DIVIDER |/" \
+    $nominal > $::env(SPEF_STEM)_$corner.spef
+}
+file delete $nominal

@@ -45,7 +45,6 @@
       "+test=window",
       "+test=errors",
       "+test=near_anchor",
-      "+test=saturation",
       "+test=reset_traffic",
       "+test=reset_alone",
       "+test=reset_readout"

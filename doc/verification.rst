@@ -14,7 +14,9 @@ of that case starts while the first is being read out and writes path 0 in every
 cycle, so each readout request on path 0 is refused once by an ingest write and retried
 (BELPER-FPE interface, Shared resources), up to and including channel 71.
 
-The run ``saturation`` plays one procedure of synthetic products at model order 3, with
+After its own case the run ``near_anchor`` resets the block and plays the case
+``saturation``, since the sign-off bench takes at most 12 runs. That case is one
+procedure of synthetic products at model order 3, with
 the magnitude window open to every value. Seed 7 passes close to a critical point of the
 polynomial and jumps to ``z = 1.451 + 1.133j`` at its third step. There both parts of
 ``p'`` saturate, the real part at ``-2^31``. With the saturated derivative the seed moves
@@ -107,7 +109,7 @@ modules and 18 of the 20 in control logic. The check has not been run again sinc
        of the ``+-1.5`` box. From the corner it usually creeps back and is rejected either
        way, but with a root near enough, one of the two steps can reach it within the six
        iterations.
-     - Run ``saturation``. The RTL passes it, and a copy of the RTL with this change in
+     - Run ``near_anchor``, case ``saturation``. The RTL passes it, and a copy of the RTL with this change in
        ``fpe_root_cmac.sv`` fails it on the result word (count 11 for 10). Random
        physical procedures did not find such a case (about 33,000 procedures, no
        accepted seed among 94 saturating polynomials). The search in ``model.saturation``

@@ -568,11 +568,11 @@ module belper_fpe_tb;
     report_procedures(1'b0);
   endtask
 
-  // The next procedure streams in during a readout, with both ports at full rate.
-  task automatic run_collision();
+  // A second case after a reset, with both ports at full rate
+  task automatic run_next(input string name);
     gaps = 1'b0;
     stalls = 1'b0;
-    load_case("collision", "");
+    load_case(name, "");
     hold_reset(RESET_CYCLES, 1'b0);
     run_stream();
     report_procedures(1'b0);
@@ -590,8 +590,14 @@ module belper_fpe_tb;
     $display("test %s seed %0d period %.4f ns, %0d lanes", test_name, seed, period_ns, LANES);
 
     case (test_name)
-      "workload", "config_mid", "fullscale", "phases", "window", "errors", "near_anchor", "saturation": begin
+      "workload", "config_mid", "fullscale", "phases", "window", "errors", "saturation": begin
         run_plain(test_name);
+      end
+
+      // The sign-off bench allows 12 runs, so the saturation case follows near_anchor.
+      "near_anchor": begin
+        run_plain(test_name);
+        run_next("saturation");
       end
       "backpressure": begin
         gaps = 1'b1;
@@ -605,7 +611,8 @@ module belper_fpe_tb;
         hold_first = !overlap;
         run_plain(test_name);
         if (overlap) begin
-          run_collision();
+          // The next procedure streams in during a readout.
+          run_next("collision");
         end
       end
       "reset_traffic": begin

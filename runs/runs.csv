@@ -22,3 +22,14 @@ eco_l,2,158384,1909.9 x 2865.2,66,routed ECO,0.013,0.000,0.074,,0,2966160,route_
 eco_m,2,158384,1909.9 x 2865.2,66,routed ECO,,,,,0,,route_third.rst
 spares_n,2,159677,1909.9 x 2865.2,67,detailed route,0.27,0.00,,3591,0,3676602,spare_cells.rst
 no_spares_o,2,159677,1909.9 x 2865.2,67,detailed route,0.10,0.00,,3809,0,3675778,spare_cells.rst
+route_s3a,2,159677,1909.9 x 2865.2,,detailed route,,,,3569,0,,route_overflow.rst
+route_s3b,2,159677,1909.9 x 2865.2,69,detailed route,-0.192,,0.015,3175,0,,route_overflow.rst
+route_p3,2,159677,1909.9 x 2865.2,68,detailed route,0.118,,0.066,1763,0,,route_overflow.rst
+route_p4,2,159677,1909.9 x 2865.2,69,detailed route,-0.013,,0.071,1939,0,,route_overflow.rst
+route_p6,2,159677,1909.9 x 2865.2,70,detailed route,0.074,,0.078,530,0,,route_overflow.rst
+route_p7,2,159677,1909.9 x 2865.2,68,detailed route,0.093,,0.068,402,0,,route_overflow.rst
+route_p8,2,159677,1909.9 x 2865.2,69,detailed route,0.321,,0.063,272,0,,route_overflow.rst
+route_p9,2,159677,1909.9 x 2865.2,69,detailed route,0.305,,0.061,53,0,,route_overflow.rst
+route_p10,2,159677,1909.9 x 2865.2,,detailed route,0.333,,0.050,36,0,,route_overflow.rst
+route_p12,2,159677,1909.9 x 2865.2,,detailed route,0.439,,0.058,2,0,,route_overflow.rst
+route_p15,2,159677,1909.9 x 2865.2,,detailed route,0.255,,0.069,0,0,,route_overflow.rst

@@ -195,14 +195,34 @@ word from the control unit crosses about 2.3 mm to the queue, with a full cycle.
 rooting engine stays about 1 mm from the register file, so the worst path of A (the
 eigenvector word fetch) should not gain from the guides.
 
+Final layout
+------------
+
+The layout of the closing run (the SRAM passages of ``runs/route_overflow.rst``, spare
+cells, per-corner estimates; ``make units-image`` on the routed ECO's DEF) is the one in
+``doc/images/placed_units.png``. Against the plan:
+
+* Follows it: the packet decoder, the ingest and every SRAM read register lie in the SRAM
+  band. The register file sits in the middle of the south half (centroid 966, 828 um), and
+  the two lanes stand west (375, 511) and east (1,626, 633) of it. The covariance builder
+  lies under the eastern product SRAMs, 508 and 670 um from ``prod3`` and ``prod1``.
+* Does not follow it: the covariance builder is 1.5 to 1.7 mm from ``prod0`` and ``prod2``.
+  The rooting engine lies west of the middle (490, 1,592), not in the south band, 1.24 mm
+  from the register file across its 2,720-net eigenvector bus. The result output lies under
+  the SRAM band by the west edge, 2.1 mm from the result pins, beside the raw SRAMs whose
+  readout it carries.
+
+The worst setup paths of this layout lie inside the register file (``read_x`` to
+``follow_x``, +0.255 ns at the slow corner), not on the eigenvector bus or the result path,
+so no guide was added. A trial with the guides of ``flow/unit_guides.tcl`` as placement
+regions kept each unit in its band, but the layout tool holds a region's cells inside it,
+and the clock tree built on that placement had 3.4 ns of skew (``runs/route_overflow.rst``).
+
 Not checked
 -----------
 
-* No placement was run with the guides. We did not test whether the layout tool's global
-  placement and legalisation honour SUGGESTED regions. If they ignore them, nothing changes.
-  If they treat them as fences, the unguided units and the buffers (about 0.47 mm2 with the
-  repair and clock buffers of A) have only the channels and the SRAM band left, so the
-  regions would have to shrink first.
+* The guided placement was run once, and stopped after its clock tree. Its timing, hold and
+  routing were not read.
 * The estimate uses centroids alone. It ignores the spread within a unit and says nothing
   about timing.
 * Hold, congestion and the clock tree with the guides are unknown.

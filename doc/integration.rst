@@ -118,6 +118,32 @@ Inputs are assumed to be driven by ``sg13g2_buf_4`` and outputs to load 20 fF. E
 comes from a flop, and every input lands in a flop after at most one level of decode.
 ``rst_n`` is asynchronous and released inside the block through a two-flop synchroniser.
 
+Clock and reset
+---------------
+
+``clk`` enters on the south edge and reaches the registers through one tree, with the SRAM
+clock pins on taps about 0.5 ns ahead of their read registers. Sign-off of the closing run
+(``runs/signoff_closing.rst``) gives the arrival at the registers as below. The chip's
+clock tree must allow for it when it times the block's ports against its own registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock arrival at the registers
+   * - slow (1.08 V, 125 C)
+     - 3.39 ns
+   * - typical (1.20 V, 25 C)
+     - 2.16 ns
+   * - fast (1.32 V, -40 C)
+     - 1.48 ns
+
+The spread over the port registers is 0.21 ns at the slow corner, and 0.43 ns over all
+sinks with the early SRAM taps. ``rst_n`` must be held low for at least 2 cycles of a
+running ``clk``. The block leaves reset on the second rising edge after ``rst_n`` rises, and
+``tone_ready`` rises on the 259th edge, once the phasor memories are set (BELPER-FPE
+interface, Reset).
+
 Test
 ----
 

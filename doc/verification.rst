@@ -48,9 +48,9 @@ and readout words, the timing of ``tone_ready`` and ``res_valid``, or the order 
 * Mutant 5 can, and the ``saturation`` case now catches it in the simulator.
 * Mutants 6, 20, 100 and 101 cannot. Each is described below with the reason.
 
-With the ``collision`` case in place the check catches 27 of the 30 mutants drawn over all
-modules and 18 of the 20 in control logic. The check has not been run again since the
-``saturation`` case was added.
+With both cases in place the check catches 28 of the 30 mutants drawn over all modules and
+18 of the 20 in control logic, and mutants 6, 20, 100 and 101 are the survivors (the
+sign-off run of the closing run, ``runs/signoff_closing.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -154,6 +154,8 @@ eco-stage:
 # Every project check runs even after one fails, and the sign-off command runs last, on the
 # layout that the routed ECO gives.
 PROJECT_CHECKS = timing fanout balance scan-shift equiv handoff
+# A release is signed off with SIGNOFF_FLAGS="--release --record", which applies the release bars.
+SIGNOFF_FLAGS = --record
 
 signoff: eco
 	status=0; \
@@ -161,7 +163,7 @@ signoff: eco
 	tests/run_xcheck.sh || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory VARIANT=eco $$check || status=1; done; \
-	signoff run signoff/$(DESIGN).toml -D variant=eco --record || status=1; \
+	signoff run signoff/$(DESIGN).toml -D variant=eco $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 test:

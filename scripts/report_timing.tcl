@@ -14,13 +14,14 @@ foreach macro $macros {
 read_db $::env(LAYOUT_DB)
 
 # MODE
-# The SDC takes the port budgets from the built tree.
+# The parasitics are read ahead of the SDC, because the port budgets count from the register
+# nearest the mean clock arrival, and that register must be chosen on the extracted tree.
 set mode $::env(TIMING_MODE)
 set ::env(SIGNOFF_MODE) $mode
+read_spef $::env(LAYOUT_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(LAYOUT_SPEF)
 
 # REPORT
 puts [format "slack %s %s setup %.3f hold %.3f" $mode $corner [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -78,6 +78,46 @@ The effect on repair shows in ``runs/route_overflow.rst``: with the scaled estim
 routed layouts before the ECO met setup by +0.07 to +0.32 ns where the layout of the same
 floorplan without them missed by 0.19 ns.
 
+Hold at the slow corner
+-----------------------
+
+On the closing run's layout (``runs/signoff_closing.rst``) ``make timing`` read a hold slack
+of +0.125 ns at the slow corner in both modes, where sign-off read +0.189 ns. The flow's
+worst hold path ended at ``scan_out[3]``, which sign-off did not list at all. Both read the
+same SDC, whose port budgets count from the register nearest the mean clock arrival, but
+``scripts/report_timing.tcl`` read that SDC before the SPEF, so the register was chosen on
+a tree without wires. Sign-off reads the SPEF first. The script now does the same.
+
+We timed the closing run's layout again with the changed script, one mode and corner per
+session, on its own corner files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, before / after / sign-off (ns)
+     - hold, before / after / sign-off (ns)
+   * - func, slow
+     - +0.255 / +0.255 / +0.256
+     - +0.125 / +0.189 / +0.189
+   * - func, typical
+     - not run / +1.682 / +1.682
+     - not run / +0.119 / +0.119
+   * - func, fast
+     - +2.299 / +2.324 / +2.327
+     - +0.069 / +0.072 / +0.072
+   * - shift, slow
+     - +2.648 / +2.648 / +2.648
+     - +0.125 / +0.190 / +0.189
+   * - shift, fast
+     - +2.859 / +2.859 / +2.859
+     - +0.069 / +0.072 / +0.072
+
+Every figure now lies within 3 ps of sign-off's. The routed ECO does not source the SDC
+again: it reads the SDC that the flow wrote after the clock tree, whose reference register
+was chosen on estimated wires. Its repairs met sign-off's hold in the closing run, but its
+port budgets can differ from sign-off's by tens of picoseconds.
+
 Not checked
 -----------
 

@@ -5,7 +5,60 @@ The top-level testbench drives the tone port from the case files in ``tests/case
 compares every result and readout word with the words that the reference model wrote for
 the case. Besides the data it checks the handshakes, the edge on which ``tone_ready``
 rises after reset, and that no third word is taken while both slots are held. It has
-thirteen runs, listed in ``design.json``.
+twelve runs, listed in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - run
+     - cases
+     - what it covers
+   * - ``workload``
+     - ``workload``
+     - four procedures back to back at model order 3 and 8 sweeps, then an all-zero
+       procedure. Prints ``FIGURE solve_cycles`` (the worst procedure), ``cov_cycles`` (the
+       all-zero one) and the tone words per cycle, and gives the activity for power.
+   * - ``backpressure``, seed 1
+     - ``backpressure``
+     - random gaps (30%) and ``res_ready`` stalls (40%), with the first result held until
+       both slots are taken
+   * - ``backpressure``, seed 2, ``+overlap``
+     - ``backpressure``, ``collision``
+     - each procedure streams in while the one before it is reported, then a readout
+       against ingest writes on the same raw SRAM
+   * - ``config_mid``
+     - ``config_mid``
+     - phasor, settings and window writes in mid-procedure, a phasor rewritten after its
+       tone, an unknown configuration type
+   * - ``fullscale``
+     - ``fullscale``
+     - one full-scale path, and the largest reachable covariance sums
+   * - ``phases``
+     - ``phases``
+     - carrier phases of +2.0, -2.6 and +0.9 rad, 1 and 8 sweeps
+   * - ``window``
+     - ``window``
+     - empty window, window above every root, window of every magnitude
+   * - ``errors``
+     - ``errors``
+     - missing and repeated tones, every kind of bad word, a zero covariance with readout
+   * - ``near_anchor``
+     - ``near_anchor``, ``saturation``
+     - a seed that ends in the window but is no root, a direct path just below zero delay,
+       then the low saturation of the Newton sum
+   * - ``reset_traffic``
+     - ``reset``
+     - reset in mid-traffic after three quarters of the stimulus, with the next stream's
+       first word offered through the reset
+   * - ``reset_alone``
+     - ``reset``
+     - reset on idle ports, then a word offered in the first cycle after release
+   * - ``reset_readout``
+     - ``backpressure``, ``reset``
+     - reset halfway through a readout, then a new stream
+
+Every reset is held for its minimum of 2 cycles (BELPER-FPE interface, Reset).
 
 The run ``backpressure`` with ``+overlap`` streams each procedure while the one before it
 is reported, under random gaps and ``res_ready`` stalls. After that case it resets the
@@ -36,11 +89,52 @@ phasor writes ahead of the tones. The effect rests on one chaotic jump. A change
 solver's arithmetic will most likely move it, and the case then still passes but no
 longer tells the two apart, so the search must be run again after such a change.
 
+Results
+-------
+
+These are the results of the closing run (run record "Closing run"), the last run of the
+final layout. Rows that name a command are project checks that ``make signoff`` ran before
+the sign-off command, and the other rows come from the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - check
+     - result
+   * - testbench on the RTL
+     - all 12 runs pass
+   * - testbench on the synthesized and the routed netlist
+     - all 24 pass, each from four start states of the registers (three random, all ones)
+   * - ``workload`` figures
+     - 8,487 cycles for the worst procedure (bound 14,000 at two lanes), 1,182 cycles for
+       the all-zero one, 0.9983 tone words per cycle while a slot is filling, 2 lanes,
+       lane latency 13
+   * - coverage of the RTL
+     - 98.8% of lines (1,516 of 1,534), 97.9% of branches (609 of 622)
+   * - mutants
+     - 28 of 30 caught over all modules (93%), 18 of 20 in control logic (90%)
+   * - lane latency against the model (``python3 -m model.schedule --check-only``)
+     - pass
+   * - four-state reset check (``tests/run_xcheck.sh``)
+     - ``XCHECK PASS``
+   * - scan shift through every chain (``make scan-shift``)
+     - ``SCAN SHIFT PASS``, 8 chains of 2,817 and 2,818 flops
+   * - routed netlist against the RTL (``make equiv``)
+     - equivalent, with ``scan_en`` at 0
+   * - sign-off ``equiv`` and ``rtl``
+     - the routed netlist equals the synthesized one on every output, register and macro
+       input. Against the RTL, 1,330 of 69,733 compare points rest on 20,000 random cycles
+       and are not proved.
+
+Scan is simulated in shift only. No capture cycle and no test pattern has been run.
+
 Mutant analysis
 ---------------
 
 The mutant check of the sign-off command plants one fault at a time in the RTL and runs
-every testbench run on each. Six mutants of its default draw passed every run. We read
+every testbench run on each. Six mutants of its default draw passed every run before the
+``collision`` and ``saturation`` cases were added. We read
 each against the RTL to decide whether it can change anything at the ports: the result
 and readout words, the timing of ``tone_ready`` and ``res_valid``, or the order of words.
 
@@ -48,9 +142,9 @@ and readout words, the timing of ``tone_ready`` and ``res_valid``, or the order 
 * Mutant 5 can, and the ``saturation`` case now catches it in the simulator.
 * Mutants 6, 20, 100 and 101 cannot. Each is described below with the reason.
 
-With both cases in place the check catches 28 of the 30 mutants drawn over all modules and
-18 of the 20 in control logic, and mutants 6, 20, 100 and 101 are the survivors (the
-sign-off run of the closing run, ``runs/signoff_closing.rst``).
+With both cases in place the closing run's check caught mutants 97 and 5, and the
+survivors are 6 and 20 of the draw over all modules and 100 and 101 of the draw in control
+logic.
 
 .. list-table::
    :header-rows: 1

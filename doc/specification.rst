@@ -39,10 +39,10 @@ Data flow
      - job
    * - packet decoder
      - ``fpe_pkt_dec``
-     - splits tones from configuration words, writes phasors, holds the settings
+     - skid buffer, splits tones from configuration words, writes phasors, holds the settings
    * - tone ingest
      - ``fpe_ingest``
-     - skid buffer, raw and product writes, seen bitmap, slot fill
+     - raw and product writes, seen bitmap, slot fill
    * - slot control
      - ``fpe_ctrl``
      - slot states and the solve sequence
@@ -388,8 +388,8 @@ Clocks, reset and test
   rooting engine.
 * The SRAM clock pins are scheduled about 0.5 ns ahead of the flops, to give the read
   registers margin. Address and data inputs have over 0.7 ns of negative setup, so this
-  costs nothing. In the layout each SRAM clock pin is taken from a tap of the built tree
-  about 0.47 ns ahead of its own leaf.
+  costs nothing. In the layout each SRAM clock pin is moved to the nearest tap of the built
+  tree of the same polarity that is at least 0.45 ns ahead of its own leaf.
 * Data slew is limited to 0.75 ns in the constraints, well under the library's 2.5 ns, so
   that long routed nets get buffered.
 * ``rst_n`` asserts asynchronously and releases through the two-flop synchroniser
@@ -415,7 +415,7 @@ with Metal5 straps over the SRAMs alone. TopMetal2 belongs to the chip.
   four rows west of it (260 um in the raw rows, 560 um in the product rows). Both logic
   channels are 160 um high. The SRAM rows block Metal1 to Metal4, so the west margin and
   the passage carry every signal between the channels and the rest of the core
-  (``runs/route_overflow.rst``).
+  (run record "Global-route overflow and the SRAM passages").
 * The tone pins sit on the west edge at a 1.68 um pitch, all within the raw channel's span,
   so that none of them turns along an SRAM.
 * The middle holds the covariance back end at the top and the register file and scheduler
@@ -423,6 +423,15 @@ with Metal5 straps over the SRAMs alone. TopMetal2 belongs to the chip.
 * The south band holds the rooting engine, the selector and the result output at its west
   end beside the result pins. The raw readout runs down the west side through two register
   stages.
+
+The floorplan scripts place only the SRAMs and the pins, and placement arranges the logic
+itself. On the final layout the packet decoder, the ingest and every SRAM read register lie
+in the SRAM band, and the register file lies in the middle of the south half with a lane to
+each side. The covariance builder lies under the eastern product SRAMs, the rooting engine
+west of the middle, and the result output under the SRAM band by the west edge, 2.1 mm from
+the result pins (run record "Unit placement against the floorplan", Final layout). The
+result outputs still meet their budget, with 0.99 ns of output setup slack at the slow
+corner in the closing run's sign-off.
 
 The outline follows from the synthesized area with scan flops at 63% and was frozen with
 the RTL: die 1,930.08 x 2,887.92 um, core 1,909.92 x 2,865.24 um.
@@ -703,7 +712,9 @@ Timing plan
      - no logic, register at the pins, SRAM clock early
    * - CORDIC stage
      - two micro-rotations with prefix adders, about 4.5 ns at slow; quadrant, gain and
-       rounding stages filled to match, all stages of a lane within 15% of the period (0.9375 ns) of the longest
+       rounding stages filled to match, all stages of a lane within 15% of the period
+       (0.9375 ns) of the longest. In the final layout the longest stages take 5.52 ns
+       (lane 0) and 5.56 ns (lane 1) at slow (``make balance`` of the closing run).
    * - multipliers (12x12, 25x16, 16x16, 32x20)
      - two or three pipeline stages
    * - direction bits and scheduler selects

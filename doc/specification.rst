@@ -482,25 +482,38 @@ inside each stack, so they are left to signals. TopMetal2 is not used in the blo
      - 1 x 2 cuts
      - 456 on ``VDD``, 444 on ``VSS``
 
-Every TopMetal1 strap runs the full height of the die. With the SRAMs 40 um from the west
-core edge, the rails of that channel were cut off from every full ``VDD`` strap, and the
-grid generator added three short ``VDD`` straps there that the chip had to feed one by one
-(runs, IR drop with the chip's TopMetal2 feed). The 80 um west margin of the current
-floorplan puts a full strap of each net over the channel, so the short straps are gone.
+Every TopMetal1 strap runs the full height of the die, 25 on ``VDD`` and 26 on ``VSS``.
+With the SRAMs 40 um from the west core edge, the rails of that channel were cut off from
+every full ``VDD`` strap, and the grid generator added three short ``VDD`` straps there
+that the chip had to feed one by one (run record "IR drop with the chip's TopMetal2 feed").
+The 80 um west margin of the final floorplan puts a full strap of each net over the
+channel, so the short straps are gone.
+
+The via counts in the table, and the currents and drops used in the derivation below, were
+read on the layout of commit ``431ea83``. Its grid came from the same script, but its SRAMs
+stood 40 um from the west core edge with 20 um between them. The run records of the final
+layout give neither the via counts nor the currents of its IR solve. The final layout's own
+power and drop are given under Current and Measured drop.
 
 Current
 ^^^^^^^
 
-The sign-off power check gives 122.6 mW in the workload at the typical corner (1.2 V), so
-102.2 mA flows in each rail. The via currents of the IR solve on the signed-off layout add
-up to the same 102.2 mA. The sign-off power check defaults to the typical corner, so we
-ran it once more with the slow corner (1.08 V, 125 C) on the same workload and slow
-parasitics. It gives 99.6 mW, or 92.2 mA, close to the typical figure scaled by the square
-of the supply (99.3 mW). The typical current is the larger, so the grid is derived from
-102.2 mA.
-The SRAMs draw 0.14 mW in their Liberty model, and that figure is an estimate because the
-model gives little internal power. Their current reaches the grid over the Metal5 straps
-and TopVia1 arrays, which hold far more than that.
+The sign-off power check of the closing run gives 128.4 mW in the workload at the typical
+corner (1.2 V), 36.2 mW of it in the clock tree, so 107.0 mA flows in each rail.
+
+The grid was derived on the layout of commit ``431ea83``, whose workload drew 122.6 mW, or
+102.2 mA, and the via currents of its IR solve add up to the same 102.2 mA. The sign-off
+power check defaults to the typical corner, so on that layout we ran it once more with the
+slow corner (1.08 V, 125 C) on the same workload and slow parasitics. It gives 99.6 mW, or
+92.2 mA, close to the typical figure scaled by the square of the supply (99.3 mW). The
+typical current is the larger, so the derivation below uses 102.2 mA. The final layout
+draws 5% more in all. Its currents were not read layer by layer, but the worst share of a
+limit on the older layout, 17%, leaves a wide margin for that. The slow-corner power was
+not run on the final layout.
+
+The SRAMs draw 0.14 mW in their Liberty model (closing run), and that figure is an estimate
+because the model gives little internal power. Their current reaches the grid over the
+Metal5 straps and TopVia1 arrays, which hold far more than that.
 
 Current density limits
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -509,7 +522,7 @@ The kit's limits hold for 11 years at 105 C (SG13G2 Process Specification, Maxim
 Densities). They are given per um of width for wires and per cut for vias, and the
 technology LEF repeats them as ``DCCURRENTDENSITY``. The slow corner's 125 C lies above
 the qualified temperature, so the grid should keep a wide margin. The worst use of any
-layer is 17%, on a Metal1 rail.
+layer on the layout of ``431ea83`` is 17%, on a Metal1 rail.
 
 .. list-table::
    :header-rows: 1
@@ -517,7 +530,7 @@ layer is 17%, on a Metal1 rail.
    * - layer
      - limit
      - in the grid
-     - worst found, chip feed
+     - worst found, chip feed (``431ea83``)
      - share of the limit
    * - Metal1
      - 1 mA/um
@@ -557,12 +570,13 @@ layer is 17%, on a Metal1 rail.
    * - TopMetal2 (chip)
      - 16 mA/um
      - straps, 10 um
-     - up to 13 mA (integration notes)
+     - 13.4 mA (integration notes)
      - 8%
 
-The worst currents come from the IR solve with the chip feed below (ir/VDD.current.csv and
-ir/VSS.current.csv of the run in runs/power_grid.rst). A via resistor of the solve stands
-for a whole array, so its current is divided by the cuts of that array.
+The worst currents come from the IR solve with the chip feed of run record "IR drop with
+the chip's TopMetal2 feed", on the layout of commit ``431ea83``. A via resistor of the
+solve stands for a whole array, so its current is divided by the cuts of that array. The
+TopMetal2 figure is the final layout's 107.0 mA shared by the eight straps of a net.
 
 Strap width
 ^^^^^^^^^^^
@@ -577,13 +591,13 @@ comes from the via arrays that it must hold:
 * A TopVia2 cut of 0.9 um with 0.5 um of enclosure takes 1.9 um, so the chip can land one
   column of cuts on every strap.
 
-Each stack has 18 ohms (four levels of five 20 ohm cuts and two 4 ohm TopVia1 cuts). The
-average stack carries 102.2 mA over 8,131 stacks, or 12.6 uA, and the worst 64 uA. A stack
-that carries 60 uA beside a large clock buffer drops 1.1 mV by itself, which is most of
-the 1.21 mV that the sign-off run found with the ideal feed.
+Each stack has 18 ohms (four levels of five 20 ohm cuts and two 4 ohm TopVia1 cuts). On
+the layout of ``431ea83`` the average stack carried 102.2 mA over 8,131 stacks, or 12.6 uA,
+and the worst 64 uA. A stack that carries 60 uA beside a large clock buffer drops 1.1 mV by
+itself, which is most of the 1.21 mV that sign-off found there with the ideal feed.
 
 Along a strap, the current of its column flows to the nearest chip feed. The busiest
-``VDD`` strap (x = 666.28 um) collects 4.8 mA over 2,865 um, so i = 1.67 uA/um, and
+``VDD`` strap of that layout (x = 666.28 um) collects 4.8 mA over 2,865 um, so i = 1.67 uA/um, and
 TopMetal1 has r = 0.021 / 2.2 = 9.5 mOhm/um. Between two feeds P apart the drop is
 i r P^2 / 8, and beyond the last feed, over a length L, it is i r L^2 / 2:
 
@@ -607,8 +621,8 @@ the share less the 1.5 mV of local drop. The chip's straps are placed much close
 Strap pitch
 ^^^^^^^^^^^
 
-A rail segment between two straps of its net is 75.6 um long. The rails hold
-617,500 um of ``VDD`` in all, so they carry 0.17 uA/um on average and 6.3 uA at each end
+A rail segment between two straps of its net is 75.6 um long. On the layout of
+``431ea83`` the rails hold 617,500 um of ``VDD`` in all, so they carry 0.17 uA/um on average and 6.3 uA at each end
 of a segment, against the 440 uA that a 0.44 um rail may carry. The worst rail segment
 found carries 76 uA. The rail drop over half a segment is below 0.1 mV on average,
 and it too is mostly local, beside the large clock buffers.
@@ -622,29 +636,32 @@ Measured drop
 ^^^^^^^^^^^^^
 
 With the supply applied only at the crossings of the chip's TopMetal2 straps (integration
-notes, Power), the sign-off IR check gives:
+notes, Power), 200 points on ``VDD`` and 208 on ``VSS``, the sign-off IR check of the
+closing run gives:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - drop, ideal feed
      - drop, chip feed
+     - worst at
      - block share
    * - ``VDD``
-     - 1.21 mV, 0.10%
-     - 1.48 mV, 0.12%
+     - 1.42 mV, 0.12%
+     - ``clkbuf_27_26_0_clk`` (476.6, 2,253.3 um)
      - 1%
    * - ``VSS``
-     - 1.17 mV, 0.10%
-     - 1.46 mV, 0.12%
+     - 1.56 mV, 0.13%
+     - ``clkbuf_30_22_0_clk`` (156.0, 2,309.9 um)
      - 1%
 
-The worst ``VDD`` drop stays at ``clkbuf_27_5_0_clk`` (695.0, 2,291.1 um), between the
-SRAM rows, and the strap feed adds only 0.27 mV to it. The chip feed points are listed in
-the sign-off configuration under ``[power]`` and are generated by ``scripts/feed_points.py``
-from the layout's TopMetal1 pin shapes. The figures are from the sign-off power and IR
-checks on the layout of commit ``431ea83`` (runs, IR drop with the chip's TopMetal2 feed).
+Both worst points lie in the product channel, between the SRAM rows. The chip feed points
+are listed in the sign-off configuration under ``[power]`` and are generated by
+``scripts/feed_points.py`` from the layout's TopMetal1 pin shapes. The final layout was not
+solved with the supply held on the whole of every pin. On the layout of ``431ea83`` the
+chip feed added only 0.27 mV to the drop of that ideal feed (1.21 to 1.48 mV on ``VDD``),
+so most of the drop is local to the rails and stacks. The drop is static, at the workload's
+average current. No dynamic drop was analysed.
 
 Spare cells
 -----------

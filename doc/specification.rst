@@ -673,10 +673,11 @@ design's cells. The sign-off figures ``placed_cells`` and ``cell_area_um2`` incl
 We divide the core into a grid of 7 columns by 10 rows, which gives tiles of 272.85 x
 286.52 um. Each tile holds one group, started at the row point nearest the tile centre
 that lies at least 50 um from every SRAM. That is the 10 um halo and 40 um for the group,
-which is about 36 um long, so the group stays outside the halos. On the current floorplan
-the four tiles of row 8 that lie over SRAMs (columns 0, 1, 2 and 6) hold none, so the core
-has 66 groups, 660 cells and 8,862 um2 (run record "Spare cells", tile selection on the
-floorplan alone).
+which is about 36 um long, so the group stays outside the halos. On the final floorplan
+the four tiles of row 8 that lie over SRAMs (columns 0, 1, 2 and 6) hold none. The closing
+run placed 66 groups, 660 cells and 8,862 um2, as the tile selection of run record "Spare
+cells" had found on the floorplan alone, and legalisation moved no spare cell by more than
+38 um.
 
 .. list-table::
    :header-rows: 1
@@ -715,7 +716,9 @@ legalised, so the design's own placement does not change. Run spares_n (run reco
 cells") was built on the floorplan before the passages between the SRAMs were opened, with
 65 groups. There the spares were 650 of 185,242 placed cells (0.35%) and took 8,727 um2,
 which is 0.29% of the design's cell area of 2,998,222 um2. The 65 extra clock sinks took 51
-more clock buffers, and routing ended with no DRC marker.
+more clock buffers, and routing ended with no DRC marker. In the closing run's sign-off the
+660 spares are 0.33% of the 198,089 placed cells and 0.28% of the 3,160,779 um2 of cell
+area. No run of the final floorplan was made without them.
 
 Timing plan
 -----------

@@ -10,10 +10,17 @@ Outline and pins
 * The die is 1,930.08 x 2,887.92 um and the core 1,909.92 x 2,865.24 um, a 3:2 rectangle
   with the long edge west, sized for 63% with the scan flops counted. The outline is fixed
   since RTL freeze.
+* The block is placed unrotated (R0), with its origin at the lower left corner of the die,
+  so that the west edge faces the baseband. The abstract declares no symmetry. A mirrored
+  block would have its pins off the west edge or in reverse order.
 * West edge, north to south, each bus LSB first: ``tone_valid``, ``tone_ready``,
   ``tone_header[7:0]``, ``tone_data[63:0]``, ``res_valid``, ``res_ready``, ``res_data[63:0]``.
-  The tone group stands beside the SRAM band and the result group further south.
-* South edge: ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``.
+  The 74 tone pins stand beside the SRAM band at a 1.68 um pitch (y = 2,737.14 down to
+  2,614.50 um), and the 66 result pins further south at 3.36 um (y = 480.48 down to
+  262.08 um), all on Metal3.
+* South edge, west to east: ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``,
+  ``scan_out[7:0]``, on Metal2 at a 3.84 um pitch from x = 928.80 to 997.92 um.
+* The pin-order list gives the position, layer and size of every pin.
 * Signals use Metal1 to Metal5, and TopMetal1 carries only the supply straps. TopMetal2 is
   free for the chip.
 
@@ -84,10 +91,18 @@ between the levels, because their drops add:
      - 21.6 mV
      - package, pads, ring, TopMetal2 mesh and the TopVia2 arrays
 
+The block draws 128.4 mW in the workload at the typical corner (1.2 V), or 107.0 mA on each
+rail, 36.2 mW of it in the clock tree (sign-off power check of the closing run, run record
+"Closing run"). The SRAMs' 0.14 mW of it rests on their Liberty model and is an estimate.
+Fed at exactly the crossings above, the block's static drop in the same run is 1.42 mV
+(0.12%) on ``VDD`` and 1.56 mV (0.13%) on ``VSS``, inside its share. The activity comes
+from a simulation without cell delays, so glitch power is left out, and no dynamic drop
+was analysed.
+
 Each strap should be fed from both of its ends. A 10 um TopMetal2 strap across the block
-has 2.8 ohms, and each of the eight on a net carries up to 13 mA of the block's 102 mA. Fed
-from both ends it drops 4.5 mV in the middle, and fed from one end 18 mV, which would leave
-little of the chip's share for the rest. A TopVia2 array of five cuts has 0.44 ohms.
+has 2.8 ohms, and each of the eight on a net carries about 13.4 mA of the block's 107.0 mA.
+Fed from both ends it drops 4.7 mV in the middle, and fed from one end 19 mV, which would
+leave little of the chip's share for the rest. A TopVia2 array of five cuts has 0.44 ohms.
 
 TopMetal2 density (TM2.c and TM2.d) and any fill are the chip's. The block's layout has no
 metal fill, and its TopMetal1 straps cover 5.8% of the die, below the kit's minimum TopMetal1
@@ -122,36 +137,51 @@ Clock and reset
 ---------------
 
 ``clk`` enters on the south edge and reaches the registers through one tree, with the SRAM
-clock pins on taps about 0.5 ns ahead of their read registers. Sign-off of the closing run
-(``runs/signoff_closing.rst``) gives the arrival at the registers as below. The chip's
-clock tree must allow for it when it times the block's ports against its own registers.
+clock pins on taps about 0.5 ns ahead of their read registers. The sign-off run of the
+closing run gives the mean arrival at the registers and its spread over the 235 port
+registers as below. The chip's clock tree must allow for the
+insertion when it times the block's ports against its own registers.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - clock arrival at the registers
+     - mean clock arrival at the registers
+     - spread over the port registers
    * - slow (1.08 V, 125 C)
      - 3.39 ns
+     - 0.21 ns
    * - typical (1.20 V, 25 C)
      - 2.16 ns
+     - 0.10 ns
    * - fast (1.32 V, -40 C)
      - 1.48 ns
+     - 0.04 ns
 
-The spread over the port registers is 0.21 ns at the slow corner, and 0.43 ns over all
-sinks with the early SRAM taps. ``rst_n`` must be held low for at least 2 cycles of a
-running ``clk``. The block leaves reset on the second rising edge after ``rst_n`` rises, and
-``tone_ready`` rises on the 259th edge, once the phasor memories are set (BELPER-FPE
-interface, Reset).
+Over all sinks, with the early SRAM taps, the skew is 0.43 ns at the slow corner. The
+clock slew is at most 61 ps at the typical corner.
+
+``rst_n`` must be held low for at least 2 cycles of a running ``clk``. The block leaves
+reset on the second rising edge after ``rst_n`` rises, and ``tone_ready`` rises on the
+259th edge, once the phasor memories are set (BELPER-FPE interface, Reset).
 
 Test
 ----
 
 Scan uses ``sg13g2_sdfrbp`` flops in 8 chains of 2,817 or 2,818 flops between
 ``scan_in[i]`` and ``scan_out[i]``, shifted at 25 MHz on ``clk`` with ``scan_en`` high.
-``scan_en`` also opens every clock gate. The synchroniser is not scanned. The chain
-description (``make scan``, ``belper_fpe.scan.json``) gives each chain's ports, length and
-flops in shift order, the first next to ``scan_in``.
+``scan_en`` also opens every clock gate. The synchroniser and the spare flops are not
+scanned. The chain description (``make scan``, ``belper_fpe.scan.json``) gives each chain's
+ports, length and flops in shift order, the first next to ``scan_in``.
+
+In scan shift (40 ns) the scan inputs and ``scan_en`` arrive 40% of the period after the
+clock, and the scan outputs must be taken 40% of the period before the next edge, from the
+reference register of the mode's SDC. Sign-off of the closing run gives the shift mode's
+data paths 20.8 ns of setup slack at the slow corner and 0.072 ns of hold slack at the
+fast corner. The smallest shift-mode slack that it prints, 2.648 ns, is the recovery of
+``rst_n`` at the synchroniser against its 3 ns bound, not a shift path. The chains were
+simulated in shift only (``make scan-shift`` of the closing run, ``SCAN SHIFT PASS``). No
+capture cycle and no test pattern has been run.
 
 Spare cells
 -----------
@@ -175,8 +205,8 @@ starts with ``spare_`` and the tile, so an ECO finds them by pattern:
 Column ``c`` spans x from 10.08 + 272.85 c um and row ``r`` spans y from 11.34 + 286.52 r um,
 so the tile of a point is found by dividing its offset from the core corner by the tile
 size. A group starts within 35 um of its tile centre, or up to 130 um from it where an
-SRAM covers the centre (rows 7 and 8), and legalisation moves its cells by up to about
-60 um. Row 8 has no group in columns 0, 1, 2 and 6.
+SRAM covers the centre (rows 7 and 8), and legalisation moved no cell by more than 38 um
+in the closing run. Row 8 has no group in columns 0, 1, 2 and 6.
 
 In OpenROAD, ``get_cells spare_c3r4_*`` lists one group and ``get_cells spare_*_nand2_*``
 every spare NAND gate. A spare is still free while its inputs are on its tie nets, which
@@ -184,16 +214,20 @@ every spare NAND gate. A spare is still free while its inputs are on its tie net
 
 To take up a spare gate, clear dont_touch on it and on its tie net (``unset_dont_touch``),
 because the database refuses to connect or disconnect a pin of either while it is set.
-Then move its inputs from the tie net, connect its output, and route only the touched nets. A spare flop is already a sink of the
-clock tree. Its ``RESET_B`` must go to the reset of the logic it joins, and it is not on a
+Then move its inputs from the tie net, connect its output, and route only the touched
+nets. A spare flop is already a sink of the clock tree. Its ``RESET_B`` must go to the reset of the logic it joins, and it is not on a
 scan chain.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes every view of the signed-off layout (the routed ECO, variant
-``eco``) into ``build/handoff/``, and builds that layout first if it is missing. The results
-folder that it reads can be named with ``VIEWS_RESULTS``.
+``eco``) into ``build/handoff/``, and builds that layout first if it is missing. It copies
+the layout, the timing netlist, the corner parasitics (``make extract``) and the scan
+description (``make scan``) from the results folder of the routed ECO,
+``build/flow/results/ihp-sg13g2/belper_fpe/eco/``, and writes the rest itself, with its work
+files and logs in ``build/views/``. The results folder that it reads can be named with
+``VIEWS_RESULTS``.
 
 .. list-table::
    :header-rows: 1
@@ -220,10 +254,11 @@ folder that it reads can be named with ``VIEWS_RESULTS``.
      - ``belper_fpe.scan.json``
 
 The LEF, the slow and fast Liberty, the pin order and the scan chains are also kept in
-``handoff/``. Sign-off holds each of them to the rebuilt file.
+``handoff/``. Sign-off holds each of them to the rebuilt file, and the closing run found
+each equal.
 
-The layout has no tap cells. The physical netlist adds the fill cells and the 69 antenna
-diodes to the timing netlist.
+The layout has no tap cells. The physical netlist adds the fill cells and the 61 antenna
+diodes to the timing netlist (``make handoff`` of the closing run).
 
 Abstract
 ~~~~~~~~
@@ -238,20 +273,24 @@ block. An input that ends on an antenna diode also has the diode's diffusion are
 Timing views
 ~~~~~~~~~~~~
 
-The Liberty models are written from the sign-off extraction of each corner. Both modes'
-paths are in one model, since ``scan_en`` is left free.
+The Liberty models are written from the layout's own extraction of each corner (``make
+extract``), which extracts and scales as sign-off does. Both modes' paths are in one model,
+since ``scan_en`` is left free.
 
 * Setup, hold and the minimum period include the block's 5% OCV.
 * Clock-to-output and clock tree arcs are nominal, so the chip's own cell derate applies to
   them at the chip.
 * No arc includes clock uncertainty. The chip sets its own.
-* The output pins' capacitance holds the block's own wire to the pin (up to 116 fF on
-  ``res_data``), which the chip's timer adds to its load.
+* The pins' capacitance holds the block's own wire to the pin (up to 145 fF on
+  ``res_data`` and 133 fF on ``res_ready``), which the chip's timer adds to the load.
 
-At the slow corner the clock reaches the registers 2.3 to 3.2 ns after the ``clk`` pin, so
-the chip's tree must allow for that insertion. The hold arcs at the input pins are about
-2 ns for the same reason. ``rst_n`` has only a setup arc. The models agree with flat timing
-of the layout within 6 ps (``runs/handoff_views.rst``).
+In the slow model the clock tree arcs run from 2.9 to 3.7 ns at 0.1 ns of slew on ``clk``,
+and the chip's tree must allow for that insertion. The hold arcs at the input pins are
+about 2.5 to 2.7 ns at the slow corner for the same reason. ``rst_n`` has only a setup arc.
+In the closing run ``make handoff`` held the models to flat timing of the layout at four
+inputs and four outputs of each corner, and they agreed within 7 ps. How the models were
+built and checked is in run record "Hand-off views of the signed-off layout", which was
+made on the layout of commit ``431ea83``.
 
 The SPEF files divide the hierarchy with ``|``, because the flat instance names hold ``/``.
 A timer must read them with that divider.
@@ -270,3 +309,18 @@ files time the block alone. In the chip:
   control, and
 * ``rst_n`` keeps its bound of 3 ns with no hold check, since it is asynchronous and
   reaches only the synchroniser.
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Power. The Liberty models carry no leakage or internal power, and no view holds a current
+  map of the grid. The chip's power and IR budgets must take the figures under Power.
+* Test beyond shift. The scan description gives the chains for shift alone. No capture
+  constraints, test protocol or patterns are delivered.
+* Coupling to the chip. The SPEF files hold the block's own wires. Wires that the chip
+  routes over the block on TopMetal2, and its wires to the pins, are the chip's to add.
+* Checks inside the block that sign-off left out. The block's DRC ran without the kit's
+  extra rules and without the density rules, and the SRAMs were black boxes in its DRC and
+  LVS. The chip's own DRC and LVS over the merged GDS must cover them.
+* A common fast corner for the SRAMs. The SRAMs' fast Liberty is characterised at -55 C and
+  the cells' at -40 C, and the fast model mixes the two.

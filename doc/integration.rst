@@ -158,7 +158,7 @@ insertion when it times the block's ports against its own registers.
      - 1.48 ns
      - 0.04 ns
 
-Over all sinks, with the early SRAM taps, the skew is 0.43 ns at the slow corner. The
+Over all sinks, with the early SRAM taps, the skew is 0.43 ns in the same run, and the
 clock slew is at most 61 ps at the typical corner.
 
 ``rst_n`` must be held low for at least 2 cycles of a running ``clk``. The block leaves

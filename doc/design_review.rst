@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the BELPER-FPE hand-off sheet by readers who had no part in
 it, working concrete cases through it. Each fault they could show is listed with its fix
 and the test or run that covers it. A second set of cases came from a later reading of the
-plan (C1 and C2), and a third from a review of the signed-off layout (L1 to L6).
+plan (C1 and C2), and a third from a review of the layout signed off on commit ``431ea83``
+(L1 to L6). The final layout carries the fixes of L1 to L5, and the closing run signed it
+off (run record "Closing run").
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +56,7 @@ plan (C1 and C2), and a third from a review of the signed-off layout (L1 to L6).
        full-adder cell, so the block is 150,000 to 170,000 cells at four lanes.
      - Estimates raised. Schedule, register-file ports and floorplan drawn for ``LANES``
        from 2 to 4, chosen at the first synthesis.
-     - first-synthesis cell count per unit and the choice of ``LANES`` in ``runs/``
+     - run record "First synthesis: cells per unit and the choice of LANES"
    * - R6
      - medium
      - 2,192 complex lag products take about 2,200 cycles on one complex multiplier, not
@@ -92,7 +94,8 @@ plan (C1 and C2), and a third from a review of the signed-off layout (L1 to L6).
      - SRAMs 80 um from the west core edge, the last SRAM of each row against the east core
        edge with a passage of at least 100 um west of it, logic channels of 160 um, tone
        pins inside the raw channel's span, and smaller global-route reserves.
-     - ``runs/route_overflow.rst``
+     - run record "Global-route overflow and the SRAM passages"; no overflow in the closing
+       run
    * - L2
      - high
      - The flow read setup 0.26 ns better than sign-off on the same layout, because it
@@ -100,7 +103,8 @@ plan (C1 and C2), and a third from a review of the signed-off layout (L1 to L6).
        short of sign-off.
      - The flow extracts with OpenRCX and sign-off's corner scaling and cut resistances,
        and scales its estimates per corner.
-     - ``runs/parasitics.rst``, ``make timing``
+     - run record "Flow parasitics against sign-off's", ``make timing``; +0.255 against
+       +0.256 ns at slow in the closing run
    * - L3
      - low
      - ``fpe_ingest`` read ``seen[tone_path][channel]`` past channel 71 in cycles with no
@@ -113,17 +117,22 @@ plan (C1 and C2), and a third from a review of the signed-off layout (L1 to L6).
        with the supply at every TopMetal1 pin shape.
      - The grid is described as built and derived from the block's current. The chip's
        TopMetal2 feed is stated, and sign-off's IR check is fed at exactly its crossings.
-     - ``runs/power_grid.rst``, sign-off ``ir``
+     - run record "IR drop with the chip's TopMetal2 feed", sign-off ``ir`` (0.13% in the
+       closing run)
    * - L5
      - low
      - A late functional fix would need new base layers, because the core held no spare
        cells.
      - 66 spare groups of gates and a flop, tied and spread over the core.
-     - ``runs/spare_cells.rst``
+     - run record "Spare cells"; 66 groups placed in the closing run
    * - L6
      - low
-     - Placement does not follow the plan's middle and south bands: the lanes fill the south
-       band, and the covariance builder lies 0.8 to 1.6 mm from the product SRAMs.
+     - Placement does not follow the plan's middle and south bands. On the layout of
+       ``431ea83`` the lanes fill the south band, and the covariance builder lies 0.8 to
+       1.6 mm from the product SRAMs. On the final layout the lanes flank the register file,
+       but the rooting engine lies west of the middle and the result output 2.1 mm from the
+       result pins.
      - None in the flow. Placement regions kept the units in the plan's bands, but the clock
        tree built on them had 3.4 ns of skew, so the guides stay a trial.
-     - ``runs/floorplan_units.rst``, ``runs/route_overflow.rst``
+     - run records "Unit placement against the floorplan" and "Global-route overflow and
+       the SRAM passages"

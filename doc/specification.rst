@@ -598,8 +598,8 @@ and the worst 64 uA. A stack that carries 60 uA beside a large clock buffer drop
 itself, which is most of the 1.21 mV that sign-off found there with the ideal feed.
 
 Along a strap, the current of its column flows to the nearest chip feed. The busiest
-``VDD`` strap of that layout (x = 666.28 um) collects 4.8 mA over 2,865 um, so i = 1.67 uA/um, and
-TopMetal1 has r = 0.021 / 2.2 = 9.5 mOhm/um. Between two feeds P apart the drop is
+``VDD`` strap of that layout (x = 666.28 um) collects 4.8 mA over 2,865 um, so
+i = 1.67 uA/um, and TopMetal1 has r = 0.021 / 2.2 = 9.5 mOhm/um. Between two feeds P apart the drop is
 i r P^2 / 8, and beyond the last feed, over a length L, it is i r L^2 / 2:
 
 .. list-table::
@@ -623,8 +623,9 @@ Strap pitch
 ^^^^^^^^^^^
 
 A rail segment between two straps of its net is 75.6 um long. On the layout of
-``431ea83`` the rails hold 617,500 um of ``VDD`` in all, so they carry 0.17 uA/um on average and 6.3 uA at each end
-of a segment, against the 440 uA that a 0.44 um rail may carry. The worst rail segment
+``431ea83`` the rails hold 617,500 um of ``VDD`` in all, so they carry 0.17 uA/um on
+average and 6.3 uA at each end of a segment, against the 440 uA that a 0.44 um rail may
+carry. The worst rail segment
 found carries 76 uA. The rail drop over half a segment is below 0.1 mV on average,
 and it too is mostly local, beside the large clock buffers.
 

@@ -124,8 +124,8 @@ the sign-off command, and the other rows come from the sign-off run.
      - equivalent, with ``scan_en`` at 0
    * - sign-off ``equiv`` and ``rtl``
      - the routed netlist equals the synthesized one on every output, register and macro
-       input. Against the RTL, 1,330 of 69,733 compare points rest on 20,000 random cycles
-       and are not proved.
+       input. In the comparison with the RTL, 1,330 of 69,733 compare points rest on
+       20,000 random cycles and are not proved.
 
 Scan is simulated in shift only. No capture cycle and no test pattern has been run.
 
@@ -134,9 +134,9 @@ Mutant analysis
 
 The mutant check of the sign-off command plants one fault at a time in the RTL and runs
 every testbench run on each. Six mutants of its default draw passed every run before the
-``collision`` and ``saturation`` cases were added. We read
-each against the RTL to decide whether it can change anything at the ports: the result
-and readout words, the timing of ``tone_ready`` and ``res_valid``, or the order of words.
+``collision`` and ``saturation`` cases were added. We read each against the RTL to decide
+whether it can change anything at the ports: the result and readout words, the timing of
+``tone_ready`` and ``res_valid``, or the order of words.
 
 * Mutant 97 can, and the ``collision`` case now catches it.
 * Mutant 5 can, and the ``saturation`` case now catches it in the simulator.

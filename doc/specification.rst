@@ -39,10 +39,10 @@ Data flow
      - job
    * - packet decoder
      - ``fpe_pkt_dec``
-     - splits tones from configuration words, writes phasors, holds the settings
+     - skid buffer, splits tones from configuration words, writes phasors, holds the settings
    * - tone ingest
      - ``fpe_ingest``
-     - skid buffer, raw and product writes, seen bitmap, slot fill
+     - raw and product writes, seen bitmap, slot fill
    * - slot control
      - ``fpe_ctrl``
      - slot states and the solve sequence
@@ -388,8 +388,8 @@ Clocks, reset and test
   rooting engine.
 * The SRAM clock pins are scheduled about 0.5 ns ahead of the flops, to give the read
   registers margin. Address and data inputs have over 0.7 ns of negative setup, so this
-  costs nothing. In the layout each SRAM clock pin is taken from a tap of the built tree
-  about 0.47 ns ahead of its own leaf.
+  costs nothing. In the layout each SRAM clock pin is moved to the nearest tap of the built
+  tree of the same polarity that is at least 0.45 ns ahead of its own leaf.
 * Data slew is limited to 0.75 ns in the constraints, well under the library's 2.5 ns, so
   that long routed nets get buffered.
 * ``rst_n`` asserts asynchronously and releases through the two-flop synchroniser
@@ -415,7 +415,7 @@ with Metal5 straps over the SRAMs alone. TopMetal2 belongs to the chip.
   four rows west of it (260 um in the raw rows, 560 um in the product rows). Both logic
   channels are 160 um high. The SRAM rows block Metal1 to Metal4, so the west margin and
   the passage carry every signal between the channels and the rest of the core
-  (``runs/route_overflow.rst``).
+  (run record "Global-route overflow and the SRAM passages").
 * The tone pins sit on the west edge at a 1.68 um pitch, all within the raw channel's span,
   so that none of them turns along an SRAM.
 * The middle holds the covariance back end at the top and the register file and scheduler
@@ -423,6 +423,16 @@ with Metal5 straps over the SRAMs alone. TopMetal2 belongs to the chip.
 * The south band holds the rooting engine, the selector and the result output at its west
   end beside the result pins. The raw readout runs down the west side through two register
   stages.
+
+The floorplan scripts place only the SRAMs and the pins, and placement arranges the logic
+itself. On the final layout the packet decoder, the ingest and every SRAM read register lie
+in the SRAM band, and the register file lies in the middle of the south half with a lane to
+each side. The covariance builder lies under the eastern product SRAMs, the rooting engine
+west of the middle, and the result output under the SRAM band by the west edge, 2.1 mm from
+the result pins (run record "Unit placement against the floorplan", Final layout). The
+result outputs still meet their budget, with 0.99 ns of output setup slack at the slow
+corner in the sign-off of the closing run, the last run of the final layout (run record
+"Closing run").
 
 The outline follows from the synthesized area with scan flops at 63% and was frozen with
 the RTL: die 1,930.08 x 2,887.92 um, core 1,909.92 x 2,865.24 um.
@@ -473,25 +483,38 @@ inside each stack, so they are left to signals. TopMetal2 is not used in the blo
      - 1 x 2 cuts
      - 456 on ``VDD``, 444 on ``VSS``
 
-Every TopMetal1 strap runs the full height of the die. With the SRAMs 40 um from the west
-core edge, the rails of that channel were cut off from every full ``VDD`` strap, and the
-grid generator added three short ``VDD`` straps there that the chip had to feed one by one
-(runs, IR drop with the chip's TopMetal2 feed). The 80 um west margin of the current
-floorplan puts a full strap of each net over the channel, so the short straps are gone.
+Every TopMetal1 strap runs the full height of the die, 25 on ``VDD`` and 26 on ``VSS``.
+With the SRAMs 40 um from the west core edge, the rails of that channel were cut off from
+every full ``VDD`` strap, and the grid generator added three short ``VDD`` straps there
+that the chip had to feed one by one (run record "IR drop with the chip's TopMetal2 feed").
+The 80 um west margin of the final floorplan puts a full strap of each net over the
+channel, so the short straps are gone.
+
+The via counts in the table, and the currents and drops used in the derivation below, were
+read on the layout of commit ``431ea83``. Its grid came from the same script, but its SRAMs
+stood 40 um from the west core edge with 20 um between them. The run records of the final
+layout give neither the via counts nor the currents of its IR solve. The final layout's own
+power and drop are given under Current and Measured drop.
 
 Current
 ^^^^^^^
 
-The sign-off power check gives 122.6 mW in the workload at the typical corner (1.2 V), so
-102.2 mA flows in each rail. The via currents of the IR solve on the signed-off layout add
-up to the same 102.2 mA. The sign-off power check defaults to the typical corner, so we
-ran it once more with the slow corner (1.08 V, 125 C) on the same workload and slow
-parasitics. It gives 99.6 mW, or 92.2 mA, close to the typical figure scaled by the square
-of the supply (99.3 mW). The typical current is the larger, so the grid is derived from
-102.2 mA.
-The SRAMs draw 0.14 mW in their Liberty model, and that figure is an estimate because the
-model gives little internal power. Their current reaches the grid over the Metal5 straps
-and TopVia1 arrays, which hold far more than that.
+The sign-off power check of the closing run gives 128.4 mW in the workload at the typical
+corner (1.2 V), 36.2 mW of it in the clock tree, so 107.0 mA flows in each rail.
+
+The grid was derived on the layout of commit ``431ea83``, whose workload drew 122.6 mW, or
+102.2 mA, and the via currents of its IR solve add up to the same 102.2 mA. The sign-off
+power check defaults to the typical corner, so on that layout we ran it once more with the
+slow corner (1.08 V, 125 C) on the same workload and slow parasitics. It gives 99.6 mW, or
+92.2 mA, close to the typical figure scaled by the square of the supply (99.3 mW). The
+typical current is the larger, so the derivation below uses 102.2 mA. The final layout
+draws 5% more in all. Its currents were not read layer by layer, but the worst share of a
+limit on the older layout, 17%, leaves a wide margin for that. The slow-corner power was
+not run on the final layout.
+
+The SRAMs draw 0.14 mW in their Liberty model (closing run), and that figure is an estimate
+because the model gives little internal power. Their current reaches the grid over the
+Metal5 straps and TopVia1 arrays, which hold far more than that.
 
 Current density limits
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -500,7 +523,7 @@ The kit's limits hold for 11 years at 105 C (SG13G2 Process Specification, Maxim
 Densities). They are given per um of width for wires and per cut for vias, and the
 technology LEF repeats them as ``DCCURRENTDENSITY``. The slow corner's 125 C lies above
 the qualified temperature, so the grid should keep a wide margin. The worst use of any
-layer is 17%, on a Metal1 rail.
+layer on the layout of ``431ea83`` is 17%, on a Metal1 rail.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +531,7 @@ layer is 17%, on a Metal1 rail.
    * - layer
      - limit
      - in the grid
-     - worst found, chip feed
+     - worst found, chip feed (``431ea83``)
      - share of the limit
    * - Metal1
      - 1 mA/um
@@ -548,12 +571,13 @@ layer is 17%, on a Metal1 rail.
    * - TopMetal2 (chip)
      - 16 mA/um
      - straps, 10 um
-     - up to 13 mA (integration notes)
+     - 13.4 mA (integration notes)
      - 8%
 
-The worst currents come from the IR solve with the chip feed below (ir/VDD.current.csv and
-ir/VSS.current.csv of the run in runs/power_grid.rst). A via resistor of the solve stands
-for a whole array, so its current is divided by the cuts of that array.
+The worst currents come from the IR solve with the chip feed of run record "IR drop with
+the chip's TopMetal2 feed", on the layout of commit ``431ea83``. A via resistor of the
+solve stands for a whole array, so its current is divided by the cuts of that array. The
+TopMetal2 figure is the final layout's 107.0 mA shared by the eight straps of a net.
 
 Strap width
 ^^^^^^^^^^^
@@ -568,14 +592,14 @@ comes from the via arrays that it must hold:
 * A TopVia2 cut of 0.9 um with 0.5 um of enclosure takes 1.9 um, so the chip can land one
   column of cuts on every strap.
 
-Each stack has 18 ohms (four levels of five 20 ohm cuts and two 4 ohm TopVia1 cuts). The
-average stack carries 102.2 mA over 8,131 stacks, or 12.6 uA, and the worst 64 uA. A stack
-that carries 60 uA beside a large clock buffer drops 1.1 mV by itself, which is most of
-the 1.21 mV that the sign-off run found with the ideal feed.
+Each stack has 18 ohms (four levels of five 20 ohm cuts and two 4 ohm TopVia1 cuts). On
+the layout of ``431ea83`` the average stack carried 102.2 mA over 8,131 stacks, or 12.6 uA,
+and the worst 64 uA. A stack that carries 60 uA beside a large clock buffer drops 1.1 mV by
+itself, which is most of the 1.21 mV that sign-off found there with the ideal feed.
 
 Along a strap, the current of its column flows to the nearest chip feed. The busiest
-``VDD`` strap (x = 666.28 um) collects 4.8 mA over 2,865 um, so i = 1.67 uA/um, and
-TopMetal1 has r = 0.021 / 2.2 = 9.5 mOhm/um. Between two feeds P apart the drop is
+``VDD`` strap of that layout (x = 666.28 um) collects 4.8 mA over 2,865 um, so
+i = 1.67 uA/um, and TopMetal1 has r = 0.021 / 2.2 = 9.5 mOhm/um. Between two feeds P apart the drop is
 i r P^2 / 8, and beyond the last feed, over a length L, it is i r L^2 / 2:
 
 .. list-table::
@@ -598,9 +622,10 @@ the share less the 1.5 mV of local drop. The chip's straps are placed much close
 Strap pitch
 ^^^^^^^^^^^
 
-A rail segment between two straps of its net is 75.6 um long. The rails hold
-617,500 um of ``VDD`` in all, so they carry 0.17 uA/um on average and 6.3 uA at each end
-of a segment, against the 440 uA that a 0.44 um rail may carry. The worst rail segment
+A rail segment between two straps of its net is 75.6 um long. On the layout of
+``431ea83`` the rails hold 617,500 um of ``VDD`` in all, so they carry 0.17 uA/um on
+average and 6.3 uA at each end of a segment, against the 440 uA that a 0.44 um rail may
+carry. The worst rail segment
 found carries 76 uA. The rail drop over half a segment is below 0.1 mV on average,
 and it too is mostly local, beside the large clock buffers.
 
@@ -613,29 +638,32 @@ Measured drop
 ^^^^^^^^^^^^^
 
 With the supply applied only at the crossings of the chip's TopMetal2 straps (integration
-notes, Power), the sign-off IR check gives:
+notes, Power), 200 points on ``VDD`` and 208 on ``VSS``, the sign-off IR check of the
+closing run gives:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - drop, ideal feed
      - drop, chip feed
+     - worst at
      - block share
    * - ``VDD``
-     - 1.21 mV, 0.10%
-     - 1.48 mV, 0.12%
+     - 1.42 mV, 0.12%
+     - ``clkbuf_27_26_0_clk`` (476.6, 2,253.3 um)
      - 1%
    * - ``VSS``
-     - 1.17 mV, 0.10%
-     - 1.46 mV, 0.12%
+     - 1.56 mV, 0.13%
+     - ``clkbuf_30_22_0_clk`` (156.0, 2,309.9 um)
      - 1%
 
-The worst ``VDD`` drop stays at ``clkbuf_27_5_0_clk`` (695.0, 2,291.1 um), between the
-SRAM rows, and the strap feed adds only 0.27 mV to it. The chip feed points are listed in
-the sign-off configuration under ``[power]`` and are generated by ``scripts/feed_points.py``
-from the layout's TopMetal1 pin shapes. The figures are from the sign-off power and IR
-checks on the layout of commit ``431ea83`` (runs, IR drop with the chip's TopMetal2 feed).
+Both worst points lie in the product channel, between the SRAM rows. The chip feed points
+are listed in the sign-off configuration under ``[power]`` and are generated by
+``scripts/feed_points.py`` from the layout's TopMetal1 pin shapes. The final layout was not
+solved with the supply held on the whole of every pin. On the layout of ``431ea83`` the
+chip feed added only 0.27 mV to the drop of that ideal feed (1.21 to 1.48 mV on ``VDD``),
+so most of the drop is local to the rails and stacks. The drop is static, at the workload's
+average current. No dynamic drop was analysed.
 
 Spare cells
 -----------
@@ -647,10 +675,11 @@ design's cells. The sign-off figures ``placed_cells`` and ``cell_area_um2`` incl
 We divide the core into a grid of 7 columns by 10 rows, which gives tiles of 272.85 x
 286.52 um. Each tile holds one group, started at the row point nearest the tile centre
 that lies at least 50 um from every SRAM. That is the 10 um halo and 40 um for the group,
-which is about 36 um long, so the group stays outside the halos. On the current floorplan
-the four tiles of row 8 that lie over SRAMs (columns 0, 1, 2 and 6) hold none, so the core
-has 66 groups, 660 cells and 8,862 um2 (run record "Spare cells", tile selection on the
-floorplan alone).
+which is about 36 um long, so the group stays outside the halos. On the final floorplan
+the four tiles of row 8 that lie over SRAMs (columns 0, 1, 2 and 6) hold none. The closing
+run placed 66 groups, 660 cells and 8,862 um2, as the tile selection of run record "Spare
+cells" had found on the floorplan alone, and legalisation moved no spare cell by more than
+38 um.
 
 .. list-table::
    :header-rows: 1
@@ -689,7 +718,9 @@ legalised, so the design's own placement does not change. Run spares_n (run reco
 cells") was built on the floorplan before the passages between the SRAMs were opened, with
 65 groups. There the spares were 650 of 185,242 placed cells (0.35%) and took 8,727 um2,
 which is 0.29% of the design's cell area of 2,998,222 um2. The 65 extra clock sinks took 51
-more clock buffers, and routing ended with no DRC marker.
+more clock buffers, and routing ended with no DRC marker. In the closing run's sign-off the
+660 spares are 0.33% of the 198,089 placed cells and 0.28% of the 3,160,779 um2 of cell
+area. No run of the final floorplan was made without them.
 
 Timing plan
 -----------
@@ -703,7 +734,9 @@ Timing plan
      - no logic, register at the pins, SRAM clock early
    * - CORDIC stage
      - two micro-rotations with prefix adders, about 4.5 ns at slow; quadrant, gain and
-       rounding stages filled to match, all stages of a lane within 15% of the period (0.9375 ns) of the longest
+       rounding stages filled to match, all stages of a lane within 15% of the period
+       (0.9375 ns) of the longest. In the final layout the longest stages take 5.52 ns
+       (lane 0) and 5.56 ns (lane 1) at slow (``make balance`` of the closing run).
    * - multipliers (12x12, 25x16, 16x16, 32x20)
      - two or three pipeline stages
    * - direction bits and scheduler selects

@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the BELPER-FPE hand-off sheet by readers who had no part in
-it, working concrete cases through it. Each fault they could show is listed with its fix
-and the test or run that covers it. A second set of cases came from a later reading of the
+The plan's design review worked concrete cases through it against the BELPER-FPE hand-off
+sheet. Each fault that a case showed is listed with its fix and the test or run that
+covers it. A second set of cases came from a later reading of the
 plan (C1 and C2), and a third from a review of the layout signed off on commit ``431ea83``
 (L1 to L6). The final layout carries the fixes of L1 to L5, and the closing run signed it
 off (run record "Closing run").

@@ -176,7 +176,8 @@ Other checks
 ------------
 
 * The abstract's 159 signal pins and both supply pins match the DEF shape for shape. The
-  obstructions cover the core on Metal1 to Metal5, and the antenna areas of every pin equal
+  obstructions cover the whole die on Metal1 to Metal5 and TopMetal1 (the check asks for
+  the core on Metal1 to Metal5 at least), and the antenna areas of every pin equal
   the sums over the cells on its net from the cells' LEF. The abstract writer already gave
   every antenna figure, so nothing is added to it.
 * The pin-order list has 140 west pins in the baseband's order and 19 south pins.

@@ -29,6 +29,7 @@ run lane bash tests/unit/lane/run.sh
 run solver bash tests/unit/solver/run.sh
 run cov bash tests/unit/cov/run.sh
 run root bash tests/unit/root/run.sh
+run cmac bash tests/unit/cmac/run.sh
 
 # TOP LEVEL
 run bench bash tests/run_bench.sh

@@ -209,3 +209,22 @@ logic.
        accepted seed among 94 saturating polynomials). The search in ``model.saturation``
        found it on synthetic products. Three other seeds of the search found nothing in
        about 740 bit-exact evaluations.
+
+The unit test of the complex multiplier checks the saturation of ``fpe_root_cmac`` apart
+from the solver's path. It streams 7,711 operand sets from ``tests/unit/cmac/vectors.py``
+back to back, with idle cycles between some, and compares ``exact_re`` and ``exact_im``
+three cycles and ``sum_re`` and ``sum_im`` four cycles after each with the reference
+model's Horner step (``root._mulz`` and ``root._add``, truncating where ``round`` is off,
+since the model has no such step). Each sum is driven to both bounds, at them and one LSB
+either side, through the product and through the addend, at every setting of ``conj``
+and ``round``. In 527 vectors the real sum falls below ``-2^31``. We ran it with seed 1:
+
+* ``bash tests/unit/cmac/run.sh`` passes in the simulator, and so does ``--verilator``.
+* ``--break`` fails on the one spoiled expected value.
+* ``--mutant re_sum_low``, a copy of the RTL under ``build/`` that gives ``-1`` where the
+  real sum saturates low (the change of mutant 5), fails 527 vectors.
+* The seven other copies, with ``-1`` in the other part, at the product's saturation or at
+  the high bound, fail 465 to 710 vectors each.
+
+The unit test is not part of the sign-off bench, so the sign-off mutant check still rests
+on the ``saturation`` case.

@@ -200,3 +200,25 @@ Not checked
   (10 clock leaf buffers, ``rebuffer26928`` and one register-file gate). The compared arcs
   do not pass through them, and the cause was not found.
 * Only four inputs and four outputs were compared, at one slew and one load.
+
+Release layout
+--------------
+
+``make handoff`` ran again inside the release run (run record "Release 1.0"), from a clean
+checkout of ``131ef2f``, on the flow's own corner extraction. Its views of the LEF, the slow
+and fast Liberty, the pin order and the scan chains were byte for byte equal to the
+committed ones, and sign-off's ``rebuilt`` check passed all five. The check of the views
+printed, among the 48 compared arcs:
+
+.. code-block:: text
+
+   corner port         arc       model     flat  nominal model - flat
+   slow   res_data[0]  late     5.1354   5.3913   5.1346       0.0008
+   slow   tone_ready   early    4.7195   4.4900   4.7263      -0.0068
+   slow   tone_valid   setup   -0.6413  -0.6411  -0.9224      -0.0002
+   slow   tone_valid   hold     2.7140   2.7140   2.4929      -0.0000
+   fast   res_valid    late     2.0539   2.1569   2.0542      -0.0003
+   fast   tone_valid   hold     1.1730   1.1729   1.0790       0.0001
+   ok: LEF and Liberty views agree with the netlist, the layout and the flat timing
+
+The largest difference is 6.8 ps, on the early clock-to-output of ``tone_ready`` at slow.

@@ -3,6 +3,9 @@ Integration notes
 
 These notes are for placing ``belper_fpe`` in the chip. The block has one clock, no
 asynchronous domain and one reset, and every wide pin faces the baseband on the west edge.
+They describe release 1.0. Its release run (run record "Release 1.0") rebuilt the layout of
+the closing run byte for byte in the DEF and gave the same sign-off figures, so figures
+cited from the closing run hold for the release.
 
 Outline and pins
 ----------------

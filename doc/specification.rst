@@ -431,8 +431,8 @@ each side. The covariance builder lies under the eastern product SRAMs, the root
 west of the middle, and the result output under the SRAM band by the west edge, 2.1 mm from
 the result pins (run record "Unit placement against the floorplan", Final layout). The
 result outputs still meet their budget, with 0.99 ns of output setup slack at the slow
-corner in the sign-off of the closing run, the last run of the final layout (run record
-"Closing run").
+corner in the sign-off of the closing run (run record "Closing run") and again in the
+release run of 1.0.
 
 The outline follows from the synthesized area with scan flops at 63% and was frozen with
 the RTL: die 1,930.08 x 2,887.92 um, core 1,909.92 x 2,865.24 um.

@@ -92,8 +92,9 @@ longer tells the two apart, so the search must be run again after such a change.
 Results
 -------
 
-These are the results of the closing run (run record "Closing run"), the last run of the
-final layout. Rows that name a command are project checks that ``make signoff`` ran before
+These are the results of the closing run (run record "Closing run"). The release run of
+1.0 (run record "Release 1.0") built the same layout from a clean checkout and gave the same
+results. Rows that name a command are project checks that ``make signoff`` ran before
 the sign-off command, and the other rows come from the sign-off run.
 
 .. list-table::

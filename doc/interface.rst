@@ -84,7 +84,7 @@ Tone-stream words
      - other header bits
    * - 0
      - tone
-     - ``[3:2]`` path 0 to 3
+     - ``[3:2]`` path 0 to 3, ``[7:4]`` tone tag (release 1.1)
    * - 1
      - configuration
      - ``[7:4]`` configuration type
@@ -95,7 +95,27 @@ Tone-stream words
      - reserved, a bad word
      - none
 
-Header bits that a kind does not use are ignored.
+Header bits that a kind does not use are ignored. The baseband sets the tone tag on a tone
+that it captured while its antenna switch was settling. Release 1.1 drops such a tone as a
+bad word, and release 1.0 ignores the tag, as in the table below.
+
+.. list-table:: Tone tag by release
+   :header-rows: 1
+
+   * - ``tone_header[7:4]`` of a tone
+     - release 1.0
+     - release 1.1
+   * - 0
+     - a tone
+     - a tone
+   * - 1 to 15
+     - a tone, the tag is ignored
+     - a bad word
+
+Under release 1.1 a tagged tone is neither a tone nor a repeat. Its (channel, path) pair
+stays free, so the procedure is INCOMPLETE unless the same pair arrives again untagged, in
+which case it is solved and still carries the bad-word flag. The header bits that
+configuration and procedure-end words do not use stay ignored in both releases.
 
 .. list-table:: Tone word payload
    :header-rows: 1
@@ -132,9 +152,9 @@ Header bits that a kind does not use are ignored.
      - ``[15:0]`` lower and ``[31:16]`` upper bound on ``|z|``, unsigned Q2.14 (1.0 = 16,384)
 
 A bad word is dropped, changes nothing and sets the bad-word flag of the procedure being
-collected. Bad words are: kind 3, a tone or phasor write with a channel above 71, solver
-settings with order 0, sweep count 0 or sweep count above 8, and an unknown configuration
-type. A lower window bound above the upper one is legal and gives an empty window.
+collected. Bad words are: kind 3, a tone or phasor write with a channel above 71, a tagged
+tone (release 1.1 only), solver settings with order 0, sweep count 0 or sweep count above
+8, and an unknown configuration type. A lower window bound above the upper one is legal and gives an empty window.
 
 .. list-table:: Settings after reset
    :header-rows: 1
@@ -192,8 +212,8 @@ distinct tones of the filling slot, counted together with every word in the skid
 and the word being accepted, reach 287, and the skid buffer stops draining at 287 distinct
 tones. The 288th distinct tone of a queued procedure is therefore accepted at the port only
 when the solver can take that slot. Near that count ``tone_ready`` can fall for words that
-turn out not to be new tones (a repeat, a configuration word), which costs a few cycles and
-never a word.
+turn out not to be new tones (a repeat, a configuration word, a tagged tone under release
+1.1), which costs a few cycles and never a word.
 
 Otherwise the block accepts one word per cycle. The solve time of a procedure is counted
 from the cycle in which its last tone word is accepted to the cycle in which its result

@@ -6,7 +6,7 @@ sheet. Each fault that a case showed is listed with its fix and the test or run 
 covers it. A second set of cases came from a later reading of the
 plan (C1 and C2), and a third from a review of the layout signed off on commit ``431ea83``
 (L1 to L6). The final layout carries the fixes of L1 to L5, and the closing run signed it
-off (run record "Closing run").
+off (run record "Closing run"). E1 is the functional change of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +136,13 @@ off (run record "Closing run").
        tree built on them had 3.4 ns of skew, so the guides stay a trial.
      - run records "Unit placement against the floorplan" and "Global-route overflow and
        the SRAM passages"
+   * - E1
+     - high
+     - Under the rule of release 1.0 a tagged tone enters the procedure. A tone that the
+       baseband captured while its antenna switch was settling is solved as a good tone,
+       and the result word gives no sign of it.
+     - Release 1.1 drops a tagged tone as a bad word and sets the bad-word flag. The RTL
+       change is a patch on a copy of the 1.0 sources, and the layout of 1.0 takes it as a
+       metal-only ECO on six spare gates.
+     - case ``tone_tag`` in the run ``errors`` of the bench of release 1.1; the fault
+       ``tag_condition_removed`` of its sign-off configuration

@@ -5,7 +5,9 @@ These notes are for placing ``belper_fpe`` in the chip. The block has one clock,
 asynchronous domain and one reset, and every wide pin faces the baseband on the west edge.
 They describe release 1.0. Its release run (run record "Release 1.0") rebuilt the layout of
 the closing run byte for byte in the DEF and gave the same sign-off figures, so figures
-cited from the closing run hold for the release.
+cited from the closing run hold for the release. Release 1.1 changes only the decoding of
+tagged tones, in metal alone, and the sections Tone tag, Spare cells and Hand-off views say
+what that means for the chip.
 
 Outline and pins
 ----------------
@@ -136,6 +138,18 @@ Inputs are assumed to be driven by ``sg13g2_buf_4`` and outputs to load 20 fF. E
 comes from a flop, and every input lands in a flop after at most one level of decode.
 ``rst_n`` is asynchronous and released inside the block through a two-flop synchroniser.
 
+Tone tag
+--------
+
+The baseband sets the tone tag (``tone_header[7:4]``) on a tone that it captured while its
+antenna switch was settling. Release 1.1 drops such a tone as a bad word and sets the
+bad-word flag, bit 60 of the procedure's result word. The pair of that tone stays free, so
+the baseband must send it again untagged within the same procedure, or the procedure is
+reported INCOMPLETE. Release 1.0 ignores the tag and solves a tagged tone as a good one.
+Near the 287th distinct tone ``tone_ready`` can fall for a cycle or two on account of a
+tagged tone, and no word is lost. The pins and the rules for every other word are as in
+1.0 (BELPER-FPE interface, Tone-stream words).
+
 Clock and reset
 ---------------
 
@@ -221,6 +235,12 @@ Then move its inputs from the tie net, connect its output, and route only the to
 nets. A spare flop is already a sink of the clock tree. Its ``RESET_B`` must go to the reset of the logic it joins, and it is not on a
 scan chain.
 
+Release 1.1 takes six gates of group ``c1r9``: ``spare_c1r9_nor2_0``, ``spare_c1r9_nor2_1``,
+``spare_c1r9_nand2_0``, ``spare_c1r9_nand2_1``, ``spare_c1r9_inv_0`` and
+``spare_c1r9_inv_1`` (specification, Release 1.1). ``spare_c1r9_buf_0`` and
+``spare_c1r9_flop_0`` stay free on the group's tie cells, and the other 65 groups are
+untouched. A later ECO that needs a full group must take another one.
+
 Hand-off views
 --------------
 
@@ -262,6 +282,33 @@ each equal.
 
 The layout has no tap cells. The physical netlist adds the fill cells and the 61 antenna
 diodes to the timing netlist (``make handoff`` of the closing run).
+
+The views of release 1.1 come from the ECO's layout (variant ``tone_tag``).
+``make tone-tag-handoff`` writes the same set of views as ``make handoff`` from
+``build/flow/results/ihp-sg13g2/belper_fpe/tone_tag/`` into ``build/handoff_tone_tag/``,
+with its work files in ``build/views_tone_tag/``. Its LEF, slow and fast Liberty, pin-order
+list and scan-chain description are committed in ``handoff/tone_tag/``, and the sign-off
+configuration of release 1.1 holds each to the rebuilt file. Those of 1.0 stay in
+``handoff/`` under the configuration of 1.0.
+
+.. list-table:: Views of release 1.1 against 1.0
+   :header-rows: 1
+
+   * - view
+     - release 1.1
+   * - LEF, pin-order list, scan-chain description, SDC of both modes
+     - equal, byte for byte
+   * - GDS, DEF, timing and physical netlists
+     - changed in the 13 nets of the ECO (specification, Release 1.1)
+   * - SPEF at every corner
+     - changed in those nets and in the coupling of their neighbours
+   * - Liberty at slow, typical and fast
+     - changed in the arcs of 67 input pins, by up to 46 ps at slow and 14 ps at fast
+       (the setup of ``tone_data[39]``)
+
+The new wires pass near the input nets of the skid buffer and add coupling to them, which
+moves those arcs. The ports keep positive slack, and the models of 1.1 lie within 6.8 ps of
+flat timing of its layout at the compared ports, as those of 1.0 do.
 
 Abstract
 ~~~~~~~~

@@ -119,6 +119,35 @@ tone word as received to the raw SRAM of path ``p`` at the same address. The pha
 read from the calibration SRAM ``cal[p >> 1]`` at ``{p[0], n}``. The multipliers are 12x12
 and 25x16, each pipelined over two stages.
 
+The packet decoder hands a word of kind 0 (``tone_header[1:0]`` = 0) to the ingest as a tone
+when its channel is at most 71. Release 1.1 also requires the tone tag in
+``tone_header[7:4]`` to be 0, while release 1.0 ignores the tag. Any other word of kind 0
+is a bad word. It is dropped, changes nothing and sets the bad-word flag (result bit 60) of
+the procedure being collected.
+
+.. list-table:: Tone words by release
+   :header-rows: 1
+
+   * - word of kind 0
+     - release 1.0
+     - release 1.1
+   * - channel 0 to 71, tag 0
+     - tone
+     - tone
+   * - channel 0 to 71, tag 1 to 15
+     - tone
+     - bad word
+   * - channel above 71
+     - bad word
+     - bad word
+
+Under release 1.1 a tagged tone is no repeat, and its (channel, path) pair stays free. The
+procedure is INCOMPLETE unless the pair arrives again untagged, and it is then solved with
+the flag set. The hold of the 288th distinct tone (Cycle budget) can count a tagged tone for
+a cycle or two, which delays the stream but never loses a word. The header bits that
+configuration and procedure-end words do not use stay ignored. The full list of bad words
+is in the interface note (BELPER-FPE interface, Tone-stream words).
+
 Covariance builder
 ------------------
 
@@ -722,6 +751,10 @@ more clock buffers, and routing ended with no DRC marker. In the closing run's s
 660 spares are 0.33% of the 198,089 placed cells and 0.28% of the 3,160,779 um2 of cell
 area. No run of the final floorplan was made without them.
 
+Release 1.1 takes six gates of group ``c1r9``, both inverters, both NAND gates and both NOR
+gates, as given under Release 1.1. The buffer and the flop of that group stay free on its tie cells, and
+the other 65 groups are untouched.
+
 Timing plan
 -----------
 
@@ -748,3 +781,110 @@ Timing plan
      - one register at the pins on each side
    * - raw readout and result path to the west edge
      - registered hops of at most 1 mm
+
+Release 1.1
+-----------
+
+Release 1.0 is commit ``131ef2f`` (tag ``v1.0``). Release 1.1, named ``tone_tag``, is its
+first functional change, which makes a tagged tone a bad word (Tone ingest). It is made as a
+metal-only ECO on the routed layout of 1.0 with the spare cells that 1.0 carries, so the
+base layers of 1.0 are reused.
+
+The RTL, model, testbench, cases and flow scripts of 1.0 are not changed, so make still
+rebuilds the database of 1.0. The change is held as patches to the RTL, the model, the
+cases and the testbench, which ``make tone-tag-sources`` applies to a copy in
+``build/tone_tag/src/``. The patched RTL is synthesized on its own as the reference for
+equivalence, and none of its cells enters the layout. The ECO script ``flow/tone_tag.tcl``
+edits the routed database of 1.0, and the change has its own sign-off configuration with
+the limits of 1.0 and a frozen table that holds it to the layout of 1.0.
+
+The script finds the tone decode gate by query. It is ``u_pkt_dec/_0784_``, an
+``sg13g2_nor3_1`` at about (580, 2,678) um, and the only gate that reads both kind bits
+(``head_header[1:0]``) straight from the head register of the skid buffer. Its third
+input, ``u_pkt_dec/_0048_``, is high for a channel above 71 and depends on
+``head_data[54:51]`` alone, because such a channel has bit 6 set and one of bits 5 to 3.
+The ECO drives that input with the OR of the channel check and the tag instead, so the
+gate decodes a tone only for kind 0, a channel of at most 71 and tag 0.
+
+.. list-table:: Spare gates of release 1.1
+   :header-rows: 1
+
+   * - gate
+     - inputs
+     - output net
+     - high when
+   * - ``spare_c1r9_nor2_0``
+     - ``head_header[4]``, ``head_header[5]``
+     - ``tone_tag_low45``
+     - tag bits 4 and 5 are 0
+   * - ``spare_c1r9_nor2_1``
+     - ``head_header[6]``, ``head_header[7]``
+     - ``tone_tag_low67``
+     - tag bits 6 and 7 are 0
+   * - ``spare_c1r9_nand2_0``
+     - ``tone_tag_low45``, ``tone_tag_low67``
+     - ``tone_tag_tagged``
+     - the tag is not 0
+   * - ``spare_c1r9_inv_0``
+     - ``tone_tag_tagged``
+     - ``tone_tag_untagged``
+     - the tag is 0
+   * - ``spare_c1r9_inv_1``
+     - ``u_pkt_dec/_0048_``
+     - ``tone_tag_channel_ok``
+     - the channel is at most 71
+   * - ``spare_c1r9_nand2_1``
+     - ``tone_tag_channel_ok``, ``tone_tag_untagged``
+     - ``tone_tag_not_tone``, to pin ``C`` of ``u_pkt_dec/_0784_``
+     - the channel is above 71 or the tag is not 0
+
+Group ``c1r9`` (tile column 1, row 9) has its middle at (429.2, 2,700.8) um. Of the free
+groups it has the least summed distance to the six pins that it joins, 593 um, ahead of
+``c2r9`` (1,163 um) and ``c0r9`` (2,234 um).
+
+Only the 13 touched nets are routed, and every other net is held as an obstacle. Six nets
+are new. Three are routed anew because they lost pins (``u_pkt_dec/_0048_`` and the tie nets
+``spare_c1r9_low`` and ``spare_c1r9_high``). The four tag bits ``head_header[7:4]`` keep
+their wire and get a branch to the new load. New wire lies on Metal2 and Metal3 only, and
+the router reported no violation. The final DEF differs from that of 1.0 in those 13 nets
+alone, with equal components, pins and supply nets.
+
+.. list-table:: Masks of release 1.1 against 1.0
+   :header-rows: 1
+
+   * - masks
+     - release 1.1
+   * - Metal1, Via1, Metal2, Via2, Metal3
+     - changed
+   * - Metal4, Via3, Metal5, Via4, TopMetal1
+     - unchanged
+   * - every base layer, fill
+     - unchanged
+
+No cell is added, removed, moved or resized.
+
+``make tone-tag-paths`` times the paths through the decode gate's channel input, the spare
+gates and the tag registers on the layouts of 1.0 and 1.1, each on its own corner
+extraction and read as sign-off reads it. The worst of each group is given below.
+
+.. list-table:: Changed paths, worst slack
+   :header-rows: 1
+
+   * - paths
+     - setup at slow, 1.0
+     - setup at slow, 1.1
+     - hold at fast, 1.0
+     - hold at fast, 1.1
+   * - through the channel input of ``u_pkt_dec/_0784_``
+     - +1.148 ns
+     - +0.465 ns
+     - +0.638 ns
+     - +0.567 ns
+   * - from ``head_header[7:4]``
+     - +1.273 ns
+     - +1.220 ns
+     - +0.125 ns
+     - +0.145 ns
+
+The channel check now passes two more gates and about 400 um of wire, which costs its
+paths 0.68 ns. The block's worst setup path is still the read of SRAM ``u_cal1``, as in 1.0.

@@ -72,7 +72,7 @@ endif
 # The paths through the decode gate's channel input, through the spare gates and from the
 # tag registers, at the slow corner for setup and the fast one for hold, before the ECO (the
 # layout of 1.0) and after it. Each is timed on its own layout's extraction, as sign-off does.
-TONE_TAG_PATHS_BEFORE = decode u_pkt_dec/_0784_/C tag_registers u_pkt_dec/head_header?[4-7]?*/Q
+TONE_TAG_PATHS_BEFORE = decode u_pkt_dec/_0784_/C $(foreach bit,4 5 6 7,tag$(bit) u_pkt_dec/head_header?$(bit)?*/Q)
 TONE_TAG_PATHS_AFTER = $(TONE_TAG_PATHS_BEFORE) tag spare_*_nand2_0/Y channel_ok spare_*_inv_1/Y
 TONE_TAG_PATHS_WORK = $(CURDIR)/build/tone_tag/paths
 
@@ -95,8 +95,10 @@ tone-tag-paths: $(TONE_TAG_RESULTS)/6_final_slow.spef $(ECO_RESULTS)/6_final_slo
 	done
 
 # PROJECT CHECKS ON THE ECO LAYOUT
-# The checks of release 1.0, on the ECO's layout and the patched RTL. The floorplan and
-# scan check reads the final layout, since the ECO has no placed one of its own.
+# The checks of release 1.0, on the ECO's layout and the patched RTL. The floorplan and scan
+# check judges a placed layout, whose utilisation window leaves out the clock tree and the
+# routed repair. The ECO keeps 1.0's placement, which sign-off's frozen check holds it to,
+# so the check reads 1.0's placed layout, and make scan traces the chains on the ECO's.
 TONE_TAG_CHECKS = timing fanout balance scan-shift equiv
 
 .PHONY: tone-tag-checks tone-tag-floorplan tone-tag-xcheck tone-tag-handoff
@@ -104,12 +106,8 @@ TONE_TAG_CHECKS = timing fanout balance scan-shift equiv
 tone-tag-xcheck: $(TONE_TAG_SRC)/applied
 	XCHECK_EXTRA="$(TONE_TAG_RTL)" XCHECK_BUILD=build/tone_tag/xcheck tests/run_xcheck.sh
 
-tone-tag-floorplan: $(TONE_TAG_RESULTS)/6_final.def
-	mkdir -p $(TONE_TAG)/logs
-	LAYOUT_DEF=$< FLOW_CONFIG=flow/config.mk \
-		openroad -exit -no_splash scripts/check_floorplan.tcl > $(TONE_TAG)/logs/floorplan.log 2>&1 \
-		|| (grep -E "^(FAIL|Error)" $(TONE_TAG)/logs/floorplan.log; exit 1)
-	grep -E "^ok|passed" $(TONE_TAG)/logs/floorplan.log
+tone-tag-floorplan:
+	$(MAKE) --no-print-directory VARIANT=base check
 
 tone-tag-checks:
 	status=0; \
@@ -124,3 +122,23 @@ tone-tag-checks:
 tone-tag-handoff: $(TONE_TAG_RESULTS)/6_final_slow.spef
 	$(MAKE) --no-print-directory handoff VIEWS_VARIANT=tone_tag HANDOFF=$(CURDIR)/build/handoff_tone_tag \
 		VIEWS_WORK=$(CURDIR)/build/views_tone_tag
+
+# CLOSE-UP
+# The changed region of the ECO's layout: the spare gates that it took, the nets that it
+# routed, and the decode gate and tag registers that they join. The area spans the group
+# c1r9 and the decode gate, as the ECO's log names them.
+TONE_TAG_IMAGE_AREA = 400 2655 610 2725
+TONE_TAG_IMAGE = doc/images/tone_tag_eco.png
+
+.PHONY: tone-tag-image
+
+tone-tag-image: $(TONE_TAG_RESULTS)/6_final.def
+	mkdir -p $(TONE_TAG)/image
+	LAYOUT_DEF=$< IMAGE=$(TONE_TAG)/image/eco.png IMAGE_AREA="$(TONE_TAG_IMAGE_AREA)" \
+		IMAGE_CELLS="spare_*_nor2_* spare_*_nand2_* spare_*_inv_*" \
+		IMAGE_NETS="tone_tag_* u_pkt_dec/_0048_ spare_*_low spare_*_high" \
+		IMAGE_LOGIC="u_pkt_dec/_0784_ u_pkt_dec/_0783_ $(foreach bit,4 5 6 7,u_pkt_dec/head_header?$(bit)?*)" \
+		QT_QPA_PLATFORM=offscreen timeout 900 openroad -gui -no_splash -threads 4 scripts/eco_image.tcl \
+		> $(TONE_TAG)/image/image.log 2>&1 || (tail -20 $(TONE_TAG)/image/image.log; exit 1)
+	test -s $(TONE_TAG)/image/eco.png
+	convert $(TONE_TAG)/image/eco.png -colors 32 -strip PNG8:$(TONE_TAG_IMAGE)

@@ -347,15 +347,19 @@ foreach net $touched {
       dict lappend changed_layers $layer [$net getName]
     }
   }
-  set length 0
-  foreach shape $after {
-    lassign $shape layer x0 y0 x1 y1
-    if {[string match Metal* $layer]} {
-      incr length [expr {max($x1 - $x0, $y1 - $y0)}]
+  set lengths {}
+  foreach shapes [list $before $after] {
+    set length 0
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      if {[string match Metal* $layer]} {
+        incr length [expr {max($x1 - $x0, $y1 - $y0)}]
+      }
     }
+    lappend lengths [expr {double($length) / $dbu}]
   }
-  utl::info FLW 965 [format "Net %s: %d shapes before, %d after, %.1f um of metal" [$net getName] \
-    [llength $before] [llength $after] [expr {double($length) / $dbu}]]
+  utl::info FLW 965 [format "Net %s: %d shapes and %.1f um of metal before, %d and %.1f um after" \
+    [$net getName] [llength $before] [lindex $lengths 0] [llength $after] [lindex $lengths 1]]
 }
 dict for {layer names} $changed_layers {
   utl::info FLW 966 "Mask $layer changed, on [llength $names] nets: [join $names]"

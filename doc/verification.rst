@@ -41,8 +41,9 @@ twelve runs, listed in ``design.json``.
      - ``window``
      - empty window, window above every root, window of every magnitude
    * - ``errors``
-     - ``errors``
-     - missing and repeated tones, every kind of bad word, a zero covariance with readout
+     - ``errors``, and ``tone_tag`` in the bench of release 1.1
+     - missing and repeated tones, every kind of bad word, a zero covariance with readout,
+       then tagged tones against the hold of ``tone_ready`` (release 1.1)
    * - ``near_anchor``
      - ``near_anchor``, ``saturation``
      - a seed that ends in the window but is no root, a direct path just below zero delay,
@@ -88,6 +89,39 @@ product is set by the phasor of its own tone (L = R = 2047), so the stimulus has
 phasor writes ahead of the tones. The effect rests on one chaotic jump. A change to the
 solver's arithmetic will most likely move it, and the case then still passes but no
 longer tells the two apart, so the search must be run again after such a change.
+
+In the bench of release 1.1 the run ``errors`` resets the block after its own case and
+plays the case ``tone_tag`` with both ports at full rate, again because the sign-off bench
+takes at most 12 runs. The case has three procedures, and the second and third stream in
+while the one before them is solved.
+
+.. list-table:: Case ``tone_tag``
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - procedure
+     - stimulus
+     - expected result
+   * - 0
+     - Model order 2, one sweep, readout, window 15,000 to 18,000. 15 tagged tones with
+       tags 1 to 15, one every 19 words, each with other IQ than the untagged tone of its
+       pair. A tone with an odd tag comes five words ahead of its pair, one with an even
+       tag five words after it. The settings, window, phasor and end words have header
+       bits set that their kinds do not use, and dropping any of them would change the
+       result word.
+     - OK at 27.73 m with the bad-word flag, and a readout of untagged words only
+   * - 1
+     - The tagged tone (tag 7) stands where the 287th distinct tone would be, so it is
+       taken in the cycle in which ``tone_ready`` falls for the hold. Its pair arrives
+       untagged after the 287th distinct tone.
+     - OK at 45.01 m with the bad-word flag
+   * - 2
+     - Channel 50 of path 0 arrives only tagged, with tag 9 in mid-procedure and tag 15
+       after the 287th distinct tone, where it waits at the port.
+     - INCOMPLETE with the bad-word flag
+
+The testbench counts a tagged tone as a bad word in its own bookkeeping. The run fails if
+no tagged tone of the case is taken in a cycle in which ``tone_ready`` falls.
 
 Results
 -------
@@ -229,3 +263,47 @@ and ``round``. In 527 vectors the real sum falls below ``-2^31``. We ran it with
 
 The unit test is not part of the sign-off bench, so the sign-off mutant check still rests
 on the ``saturation`` case.
+
+Release 1.1
+-----------
+
+The bench of release 1.1 is the testbench of 1.0 with its patch, run on the copy of the
+sources that ``make tone-tag-sources`` builds (specification, Release 1.1). On the patched
+RTL all 12 runs pass in a sign-off run of the change's configuration limited to its design
+and bench checks. We also ran the patched bench where it must fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - design and case
+     - result of the run ``errors``
+   * - RTL of 1.0
+     - fails on the first result word of ``tone_tag`` in cycle 6,214, with flag 0 and
+       status 2 where OK with the flag is expected
+   * - routed netlist of 1.0, gate simulation without delays
+     - fails on the same word
+   * - patched RTL without the new condition (the configuration's fault
+       ``tag_condition_removed``)
+     - fails on the same word
+   * - patched RTL, with the tag-7 tone of procedure 1 one word earlier
+     - fails on the check that a tagged tone is taken as ``tone_ready`` falls
+
+The sign-off mutant check on the patched RTL (``signoff run signoff/tone_tag.toml --only
+mutants``) caught 28 of 30 mutants over all modules and 18 of 20 in control logic, as for
+1.0. No mutant of its draw lies on the new condition, which is why the configuration plants
+that fault itself.
+
+The case leaves these gaps:
+
+* The check on the fall of ``tone_ready`` depends on the exact cycle of the hold. A change
+  of that cycle can make it fail wrongly, but never pass wrongly.
+* Nothing checks that ``tone_ready`` rises again within a cycle or two after a tagged
+  tone.
+* A fault that only mistimes the hold would be missed.
+
+The whole sign-off of release 1.1 passed on the ECO's layout (run record "Release 1.1: the
+tone tag ECO"). Its ``gatesim`` ran all 12 runs on the patched RTL's synthesis and on the
+ECO's netlist, its ``faults`` check planted ``tag_condition_removed`` and saw the bench fail,
+and its mutants and coverage equal those of 1.0: 93% of 30 and 90% of 20 caught, 98.8% of
+lines and 97.9% of branches.

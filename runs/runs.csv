@@ -33,3 +33,4 @@ route_p9,2,159677,1909.9 x 2865.2,69,detailed route,0.305,,0.061,53,0,,route_ove
 route_p10,2,159677,1909.9 x 2865.2,,detailed route,0.333,,0.050,36,0,,route_overflow.rst
 route_p12,2,159677,1909.9 x 2865.2,,detailed route,0.439,,0.058,2,0,,route_overflow.rst
 route_p15,2,159677,1909.9 x 2865.2,,detailed route,0.255,,0.069,0,0,,route_overflow.rst
+tone_tag_eco,2,158598,1909.9 x 2865.2,70.0,metal-only ECO on 1.0,0.256,,0.072,,0,3160779,tone_tag.rst

@@ -101,7 +101,11 @@ tone-tag-paths: $(TONE_TAG_RESULTS)/6_final_slow.spef $(ECO_RESULTS)/6_final_slo
 # so the check reads 1.0's placed layout, and make scan traces the chains on the ECO's.
 TONE_TAG_CHECKS = timing fanout balance scan-shift equiv
 
-.PHONY: tone-tag-checks tone-tag-floorplan tone-tag-xcheck tone-tag-handoff
+.PHONY: tone-tag-checks tone-tag-floorplan tone-tag-xcheck tone-tag-handoff tone-tag-old
+
+# The patched bench must fail on its new case with 1.0's RTL and routed netlist.
+tone-tag-old: $(TONE_TAG_SRC)/applied
+	tests/run_tone_tag_old.sh --netlist $(ECO_RESULTS)/6_final.v
 
 tone-tag-xcheck: $(TONE_TAG_SRC)/applied
 	XCHECK_EXTRA="$(TONE_TAG_RTL)" XCHECK_BUILD=build/tone_tag/xcheck tests/run_xcheck.sh
@@ -112,6 +116,7 @@ tone-tag-floorplan:
 tone-tag-checks:
 	status=0; \
 	$(MAKE) --no-print-directory tone-tag-xcheck || status=1; \
+	$(MAKE) --no-print-directory tone-tag-old || status=1; \
 	$(MAKE) --no-print-directory tone-tag-floorplan || status=1; \
 	for check in $(TONE_TAG_CHECKS); do $(TONE_TAG_MAKE) $$check || status=1; done; \
 	$(MAKE) --no-print-directory tone-tag-handoff || status=1; \

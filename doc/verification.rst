@@ -289,6 +289,11 @@ and bench checks. We also ran the patched bench where it must fail:
    * - patched RTL, with the tag-7 tone of procedure 1 one word earlier
      - fails on the check that a tagged tone is taken as ``tone_ready`` falls
 
+``make tone-tag-old`` (``tests/run_tone_tag_old.sh``) repeats the first two rows on every
+``make signoff``: it passes only where the bench fails after the case ``tone_tag`` was
+loaded. Given the patched RTL and the netlist of 1.1 instead, it fails, because the bench
+then passes.
+
 The sign-off mutant check on the patched RTL (``signoff run signoff/tone_tag.toml --only
 mutants``) caught 28 of 30 mutants over all modules and 18 of 20 in control logic, as for
 1.0. No mutant of its draw lies on the new condition, which is why the configuration plants

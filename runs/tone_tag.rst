@@ -211,6 +211,9 @@ Project checks
      - ``EQUIVALENT`` (exit 0) after 61 s
    * - the same netlist against the 1.0 RTL
      - ``NOT-EQUIVALENT`` (exit 1), first difference at ``u_cal0.u_mem.A_ADDR[7]``
+   * - ``make tone-tag-old`` (added after this build, run on it)
+     - the patched ``errors`` run fails on the case's first result word with the 1.0 RTL
+       and with the 1.0 routed netlist; given the 1.1 RTL and netlist, the check fails
    * - ``make tone-tag-handoff``
      - every view written; the models within 6.8 ps of flat timing at 8 ports and 3
        corners; pins in the baseband's order

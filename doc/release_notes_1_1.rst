@@ -19,9 +19,14 @@ Sign-off
 
 The change's own sign-off configuration includes the same locked limits as 1.0, names the
 patched RTL and testbench as its design, compares the ECO's netlist with the patched RTL's
-own synthesis, and holds the layout to 1.0's routed database by its frozen table. Its whole
-sign-off on the development build ended **SIGNOFF PASS** with 32 checks (run record
-"Release 1.1: the tone tag ECO").
+own synthesis, and holds the layout to 1.0's routed database by its frozen table.
+
+We ran ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release`` once from a clean checkout
+of ``6d84714`` with an empty build folder. It built release 1.0 to its routed ECO, ran the
+ECO of 1.1 on it, passed the project checks of both, wrote the views of both, and ended
+with the sign-off command's release run of both configurations: **SIGNOFF PASS** for 1.0
+with 31 checks and for 1.1 with 33 checks, nothing pending. The record is the run record
+"Release 1.1", and the ECO's is "Release 1.1: the tone tag ECO".
 
 .. list-table::
    :header-rows: 1

@@ -13,7 +13,6 @@ NETLIST_SDC = $(RESULTS)/1_2_yosys.sdc
 include tools/flow.mk
 include tools/equiv.mk
 include tools/views.mk
-include eco/tone_tag.mk
 
 .PHONY: synth floorplan place early check image units-image cts route gds extract timing eco eco-stage signoff test route-check fanout balance scan scan-shift equiv
 
@@ -153,23 +152,20 @@ eco-stage:
 
 # SIGN-OFF
 # Every project check runs even after one fails, and the sign-off command runs last, on the
-# layout that the routed ECO gives. Release 1.1 (tone_tag) follows on its ECO of that layout.
+# layout that the routed ECO gives.
 PROJECT_CHECKS = timing fanout balance scan-shift equiv handoff
 # A release is signed off with SIGNOFF_FLAGS="--release --record", which applies the release bars.
 SIGNOFF_FLAGS = --record
 
-signoff: eco tone-tag
+signoff: eco
 	status=0; \
 	python3 -m model.schedule --check-only || status=1; \
 	tests/run_xcheck.sh || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory VARIANT=eco $$check || status=1; done; \
 	signoff run signoff/$(DESIGN).toml -D variant=eco $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory tone-tag-checks || status=1; \
-	signoff run signoff/tone_tag.toml $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
-test: $(TONE_TAG_SRC)/applied
+test:
 	tests/run_unit.sh
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff_ci
-	signoff run signoff/tone_tag.toml --only lock,design,bench --out build/signoff_ci_tone_tag

@@ -172,10 +172,11 @@ def main(argv):
     parser = argparse.ArgumentParser(prog=COMMAND)
     parser.add_argument("--seed", type=int, default=12)
     parser.add_argument("--iterations", type=int, default=800)
+    parser.add_argument("--out", default=TABLE, help="table to write")
     args = parser.parse_args(argv)
     x = search(args.seed, args.iterations, sys.stdout)
-    write_table(x, args.seed)
-    print(f"wrote {TABLE}")
+    write_table(x, args.seed, args.out)
+    print(f"wrote {args.out}")
 
 
 if __name__ == "__main__":

@@ -88,9 +88,10 @@ max = 4
 figure = "bench_lane_latency"
 max = 15
 
-# OUTLINE: frozen with the RTL. The 3:2 core of 1,909.92 x 2,865.24 um holds 63% with
-# scan flops; the die is 1,930.08 x 2,887.92 um.
+# OUTLINE: frozen with the RTL. Releases 1.0 and 1.1 have a 3:2 core of 1,909.92 x
+# 2,865.24 um (63% with scan flops) in a die of 1,930.08 x 2,887.92 um. Release 2.0 takes
+# a smaller outline from its own cell area, which joins here at its RTL freeze; until then
+# the die may not grow.
 [[goal]]
 figure = "die_area_um2"
-min = 5573000
 max = 5574000

@@ -22,7 +22,7 @@ run() {
 # MODEL
 run schedule python3 -m model.schedule --check-only
 run model_check python3 -m model.check
-run cases_current bash -c 'python3 -m model.cases > /dev/null && git diff --quiet -- tests/cases'
+run cases bash tests/check_cases.sh
 
 # UNITS
 run lane bash tests/unit/lane/run.sh

@@ -133,7 +133,7 @@ balance: $(FINAL_SPEF)
 
 route-check: gds
 	$(MAKE) --no-print-directory timing TIMING_RUNS="func-slow func-fast"
-	python3 scripts/route_check.py $(REPORTS) signoff/pending
+	python3 scripts/route_check.py $(REPORTS) tb/pending
 
 # ROUTED ECO
 # The last misses of the routed layout are repaired on its own extraction, in a layout

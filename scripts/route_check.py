@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 reports = Path(sys.argv[1])
-pending_file = Path(sys.argv[2]) if len(sys.argv) > 2 else Path("signoff/pending")
+pending_file = Path(sys.argv[2]) if len(sys.argv) > 2 else Path("tb/pending")
 
 pending = []
 if pending_file.exists():

@@ -13,6 +13,7 @@ NETLIST_SDC = $(RESULTS)/1_2_yosys.sdc
 include tools/flow.mk
 include tools/equiv.mk
 include tools/views.mk
+include tools/census.mk
 
 .PHONY: synth floorplan place early check image units-image cts route gds extract timing eco eco-stage signoff test route-check fanout balance scan scan-shift equiv
 

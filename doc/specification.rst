@@ -782,6 +782,268 @@ Timing plan
    * - raw readout and result path to the west edge
      - registered hops of at most 1 mm
 
+Release 2.0: area recovery
+--------------------------
+
+Release 2.0 keeps the function of 1.1 bit for bit, with the same pins, clocks, corners,
+two lanes and lane latency of 13, and takes area out of the units outside the lanes. Its
+target is at most 126,500 synthesized cells at two lanes, the hand-off sheet's 115,000
+within 10%. The solve may take at most 12,600 cycles at two lanes, 10% inside the bound of
+14,000. The testbench and its cases are those of 1.1 and are not edited.
+
+The units outside the lanes hold 98,756 of 1.1's 158,598 cells. Half their area is flops,
+and most of the rest is multiplexers and multipliers built from simple gates, because the
+kit has no adder cell (run record "Release 2.0: what the units outside the lanes are made
+of"). The solve uses 8,487 of its 12,600 cycles, so we share the large datapaths over
+time, store only the state that is live at once, and let clock gates hold registers
+instead of enable multiplexers. Arithmetic stays exact: every product is the same integer,
+and every rounding and saturation is applied to the same value in the same order as in
+the model, which does not change.
+
+Units
+~~~~~
+
+Rooting engine (``fpe_root``)
+   * The complex multiply-accumulate forms one product every two cycles. Each multiplier
+     operand is split into two 12-bit digits that pass through three 33 x 12 multipliers
+     (Karatsuba form) on consecutive cycles, and a 54-bit accumulator adds the digit
+     products at weights 1 and 2^11. The accumulator also forms the projector sums, with an
+     initial value of 2^20, or ``8 * 2^36 + 2^20`` for ``c_0``, so that
+     ``cq_k = sat20(acc >>> 21)``.
+   * Horner takes 28 products an iteration instead of 29, because the product at
+     ``m = 12``, ``mulz(b[14] << 3, z)``, is the one already formed for ``q`` at ``m = 13``.
+   * Newton runs two tracks of two seeds. A track alternates its two seeds, so that one
+     seed's division runs while the other's Horner products issue. Batch ``k`` (0 to 3)
+     takes seeds ``4k`` to ``4k+3``, and results leave in seed order as before.
+   * The divider makes two restoring steps a cycle for the real and then the imaginary part.
+   * The eigenvectors are read through a read port of the register file, one 40-bit word a
+     cycle by a 6-bit index, two cycles after the request. The 2,560-wire eigenvector bus
+     and the engine's own 64:1 multiplexer go.
+   * Coefficients, seeds and track state are rows behind clock gates.
+
+First-path selector (``fpe_select``)
+   The gain stage ``sat20(rnd(x22 * 636752, 20))`` becomes a serial shift-and-add on the
+   CORDIC's own x adder, 20 cycles a seed, least significant bit first. The bit shifted out
+   last is bit 19 of the product, so ``rnd(P, 20) = (P >> 20) + P[19]``. A seed takes about
+   40 cycles, and results arrive at least 28 cycles apart.
+
+Matrix register file (``fpe_mrf``) and sweep scheduler (``fpe_sched``)
+   * The table gives each of the 192 20-bit register-file parts one fixed write bus, a
+     (lane, port, role) output of a lane, for all its writes in a round. Only the 32 parts
+     that both lanes write keep two. An operation whose operands do not fit the roles is
+     issued swapped, ``(y, x)`` with the inverse direction, which gives ``(y', x')``
+     exactly. A new table with 67-cycle rounds passes the schedule check, so the Jacobi
+     steps keep their 3,755 cycles.
+   * The part's clock gate is its only hold, and its enable is the OR of the round-token
+     taps of its write cycles, the load strobe and the start of the solve.
+   * Read multiplexers select by part (14 to 20 inputs, now 28 operations), steered by one
+     registered strobe per (port, role, part) beside the multiplexer, at most 20 loads each.
+   * The eigenvector identity is written at the start of the solve, not at each load.
+   * The permutation between rounds stays a second source of every part, selected by one
+     permute flop per part. Writing each part's last value of a round straight into its
+     permuted place would save about 6,000 more cells, but needs a table that is not found
+     yet. It is the second attempt if the first synthesis misses the target.
+   * The scheduler sends the MRF one copy of the 68-bit round token instead of 504
+     operation strobes. Its pair arithmetic runs on one 23-bit adder per lane, shared over
+     the two pairs of the lane, and its pair state is held by clock gates.
+
+Covariance builder (``fpe_cov``)
+   * Two passes over the product SRAMs, split by lag. Pass A takes lags 0, 1, 4 and 7, and
+     pass B lags 2, 3, 5 and 6. Forward-backward partners have the same lag, so each entry
+     lives in one pass, and pass A holds the diagonal, which gives the trace. After pass A
+     the shift is known, and its 20 entries are normalized and loaded before pass B starts.
+     Pass B's 16 entries are loaded at its end.
+   * One complex multiplier (three 16 x 17 products) forms one product a cycle, four a
+     channel in each pass. The lag-0 square uses the same multiplier.
+   * Each product is held for four cycles in one of four product registers with its own
+     window bits, so every accumulator slot takes it once, whatever the cycle.
+   * Four accumulator columns of four slots (16 complex slots, 1,280 flops instead of
+     2,560). Every entry takes its terms in (path, channel) order and saturates as now.
+   * The two partners of a forward-backward pair give one normalized value, which is
+     loaded at both indices on consecutive cycles.
+
+Tone ingest (``fpe_ingest``)
+   * Both complex products take three multipliers instead of four. With the phasor
+     ``C = Ci + jCq``, ``Cs = Ci + Cq``, and the conjugate product ``P = Pr + jPi``::
+
+        m1 = Pr * Cs + 2^23      m2 = Cq * (Pr + Pi)      m3 = Ci * (Pi - Pr)
+        Qr = m1 - m2             Qi = m1 + m3
+
+     which are exact integer identities, so ``rnd(Q, 24)`` and ``sat16`` are applied to the
+     same values as before. ``|Q| < 2^38.5``, so 40-bit sums hold every result.
+   * The two copies of the product sums that 1.0 added for timing go, because each
+     register now feeds one multiplier.
+   * The pipeline keeps its six stages, so the write cycles, the drain and every
+     collision keep their cycles. The bitmap and the 288th-tone hold are unchanged.
+
+Result output (``fpe_out``)
+   * The eight-word queue goes. The output stage beside the result pins holds
+     ``res_data`` and one spare word. Every word carries its index (0 for the result word,
+     ``1 + 72 p + n`` for raw words), and the stage takes only the index it expects next.
+   * When the expected word arrives and neither register can take it, the output sends its
+     expected index back and the read side starts again from there. Words already in
+     flight carry later indices and are dropped. The port therefore sees the words of 1.1
+     in the same order, and only their cycles under ``res_ready`` backpressure move.
+   * The read side runs at most eight words ahead of the returned index, and waits while
+     the spare word is full.
+   * One register hop halfway down the west side keeps each wire under about 1.1 mm.
+
+Packet decoder, slot control, top level
+   Unchanged, except that slot control moves ``report_slot`` on at ``report_done`` instead
+   of ``report_take``, so the result word stays stable for the whole report.
+
+Cell budget
+~~~~~~~~~~~
+
+Budgets count cells as the whole-design synthesis counts them, with unit borders kept.
+The estimates come from synthesis of sketches of the new datapaths and from counts of
+their parts, and hold about 7 to 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - 1.1
+     - 2.0 budget
+   * - rooting engine
+     - 25,899
+     - 13,500
+   * - matrix register file
+     - 23,367
+     - 18,000
+   * - covariance builder
+     - 20,723
+     - 13,000
+   * - tone ingest
+     - 13,277
+     - 10,500
+   * - sweep scheduler
+     - 6,676
+     - 3,000
+   * - first-path selector
+     - 3,622
+     - 3,000
+   * - result output
+     - 3,049
+     - 1,500
+   * - slot control, packet decoder
+     - 2,143
+     - 2,200
+   * - two rotator lanes
+     - 58,486
+     - 58,500
+   * - top level and SRAM read registers
+     - 1,356
+     - 1,400
+   * - reserve
+     - -
+     - 1,900
+   * - total
+     - 158,598
+     - 126,500
+
+Cycle budget at two lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycles from the last tone of the worst procedure of the workload run to its result word.
+The figures of 1.1 are measured by ``tests/step_cycles.sh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - 1.1
+     - 2.0 plan
+   * - ingest drain and slot hand-over
+     - 10
+     - 10
+   * - covariance builder and register-file load
+     - 1,257
+     - 2,385
+   * - Jacobi, 8 sweeps x 7 rounds of 67 cycles, with its hand-over
+     - 3,759
+     - 3,759
+   * - eigenvalue choice and projector sums
+     - 247
+     - 262
+   * - Newton, 16 seeds x 6 iterations
+     - 3,186
+     - 5,445
+   * - last selection, distance, phase
+     - 24
+     - 60
+   * - result word to the port
+     - 4
+     - 8
+   * - collisions with the next procedure
+     - 0 (1 refused read)
+     - up to 300 (287 tones)
+   * - total
+     - 8,487
+     - 11,929 (12,229 with every collision)
+
+The total leaves 371 cycles to the 12,600 of the target with every collision counted, and
+1,771 to the bound.
+
+Known risks under the new structure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Direction bits. The lanes do not change, so each direction bit is still registered per
+  follower and adder group. The swapped operations only flip the inverse flag, one flop per
+  follower as before.
+* Scheduler selects into the register-file read multiplexers. The selects become one
+  strobe per multiplexer, registered beside it from the round token, at most 20 loads. The
+  lane outputs now drive one write bus each instead of about 28 multiplexer inputs.
+* Result path to the west edge. The rooting engine and the selector are placed between the
+  register file and the result pins, and the output registers beside the pins.
+* New hazards. The rooting engine's interleave and reuse of the ``m = 13`` product, the
+  register file's write buses and the covariance builder's product registers are each
+  checked by a unit test against the model, and by assertions in the RTL.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is a 3:2 rectangle with its long edge west, whose core holds the cells (with
+scan flops and spare cells) and the SRAMs at 63%::
+
+   core area = (cell area + SRAM area) / 0.63,   width = sqrt(core area / 1.5)
+
+which is how 1.0's core of 1,909.92 x 2,865.24 um follows from 2,777,237 um2 of cells and
+669,653 um2 of SRAMs. At the budget of 126,500 cells and 1.0's 17.4 um2 a cell, about
+2.20 mm2 of cells give a core of about 4.56 mm2, 1,745 x 2,615 um. The outline is taken
+again from the area of the first synthesis of 2.0 and frozen at its RTL freeze.
+
+* SRAMs. A row of two 256x64 macros and a 20 um slot is 1,589 um wide, so 1.0's 80 um west
+  margin and 100 um passage no longer both fit beside it. The raw rows therefore stand
+  against the east core edge, and the whole free width, about 150 um, lies west of them as
+  one corridor. The product rows start at the same x, so the corridor runs straight through
+  all four rows, and their last macro stands against the east edge with a passage of about
+  300 um west of it. Rows, orientations and the 160 um channels are as in 1.0.
+* Pins keep 1.0's order, edges, pitches and layers: the tone pins within the raw channel's
+  span, the result pins centred an eighth of the core height above the south edge, and
+  clock, reset and scan in the middle of the south edge.
+* Units are held to the data flow by placement regions that the floorplan script sets by
+  query, sized from their members' cell area:
+
+  - the tone input registers, the packet decoder and the raw write path in the raw channel,
+    west, at the tone pins;
+  - the ingest in the product channel, between the raw and product SRAMs;
+  - the covariance builder in a band under the product SRAMs;
+  - the register file in a central strip, with the scheduler at its north end and a lane
+    on each side;
+  - the rooting engine and the selector in the south band between the register file and
+    the result pins;
+  - the result output stage (``res_data``, ``res_valid`` and the spare word) within 150 um
+    of the result pins.
+
+* The clock tree is built with the regions in place. In 1.0's trial with regions the tree
+  came out with 3.4 ns of skew. Cells that the tree builder and the repair steps add belong
+  to no region, and we take as the working cause that legalization moved them out of the
+  regions, away from the sinks that they drive. This is checked on the first trial, and
+  such cells are given the region of the place where they were put. ``make clock-report``
+  measures skew and insertion delay at each corner.
+* Spare cells are placed as in 1.0, with the same kinds in tiles scaled to the outline.
+
 Release 1.1
 -----------
 

@@ -90,6 +90,14 @@ phasor writes ahead of the tones. The effect rests on one chaotic jump. A change
 solver's arithmetic will most likely move it, and the case then still passes but no
 longer tells the two apart, so the search must be run again after such a change.
 
+The bench and its cases are those of release 1.1 and are held by the lock for the whole of
+release 2.0, so the model must keep writing them. ``tests/check_cases.sh`` (in ``make
+test``) writes every case and the saturation products from the model alone into
+``build/cases`` and compares them with ``tests/cases`` byte for byte, in about 85 seconds.
+A copy of the model that rounds half down failed it in three files (``fullscale`` and
+``reset``). The products come from the floating-point search above, so a numerical library
+that steps differently would fail the check as well, and that would have to be looked into.
+
 In the bench of release 1.1 the run ``errors`` resets the block after its own case and
 plays the case ``tone_tag`` with both ports at full rate, again because the sign-off bench
 takes at most 12 runs. The case has three procedures, and the second and third stream in

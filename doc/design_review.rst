@@ -6,7 +6,11 @@ sheet. Each fault that a case showed is listed with its fix and the test or run 
 covers it. A second set of cases came from a later reading of the
 plan (C1 and C2), and a third from a review of the layout signed off on commit ``431ea83``
 (L1 to L6). The final layout carries the fixes of L1 to L5, and the closing run signed it
-off (run record "Closing run"). E1 is the functional change of release 1.1.
+off (run record "Closing run"). E1 is the functional change of release 1.1. D1 to D7 come
+from the review of release 2.0's plan (specification, Release 2.0), which worked its cycle
+budget, the 288th-tone hold, register-file port conflicts, the new outline and the clock
+tree under the unit regions through concrete cases. The covering tests and runs of D1 to
+D7 are the ones planned for 2.0; the rows say which have been run.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +150,61 @@ off (run record "Closing run"). E1 is the functional change of release 1.1.
        metal-only ECO on six spare gates.
      - case ``tone_tag`` in the run ``errors`` of the bench of release 1.1; the fault
        ``tag_condition_removed`` of its sign-off configuration
+   * - D1
+     - high
+     - The output returned its expected index only on a replay. With the readout on and
+       ``res_ready`` held high no replay happens, so the read side issues words 0 to 8 and
+       waits, and the output waits for word 9 forever. The slot is never freed and
+       ``tone_ready`` stays low. With ``report_done`` taken when the read side sends word
+       288, a late replay would read the next procedure's raw words.
+     - The expected index is returned in every cycle with a separate replay signal, the
+       round trip is at most eight cycles, and ``report_done`` means that the output stage
+       took the last word.
+     - unit test ``tests/unit/out`` (``res_ready`` high for a whole readout, random stalls,
+       a stall at word 287, back-to-back readouts); runs ``backpressure`` and ``collision``
+       of the bench
+   * - D2
+     - medium
+     - The reserve of 1,900 cells is 3% of the 62,500 re-estimated cells, against estimates
+       that hold 7 to 10%. At 7% high the block has 128,975 cells.
+     - Each unit is synthesized alone against its budget line before it joins the design,
+       and the next two attempts are named with their gains.
+     - unit census of each reworked unit; the first synthesis of 2.0 (run record "Release
+       2.0: what the units outside the lanes are made of")
+   * - D3
+     - medium
+     - The spare cells are added after detailed placement and belong to no region. About 37
+       to 59 of the 66 groups start inside a region and would be pushed to its edge, moving
+       clock sinks away from the tree.
+     - Spare cells take the region in which they start, as the tree and repair cells do.
+     - floorplan record of 2.0 (spare moves and regions; skew at each corner)
+   * - D4
+     - medium
+     - At 10,500 cells the ingest needs about 290,000 um2 at 63%, more than the product
+       channel's 247,400 um2 clear of halos. With read registers and repair it would be
+       about 88% full.
+     - The ingest region extends into the west corridor and the product passage, and every
+       region has a density bound.
+     - floorplan check per region; global-route overflow of the first trial
+   * - D5
+     - low
+     - With the raw rows against the east edge the first readout wire runs up to 2.7 mm,
+       and a hop halfway down the west side lies in a lane's region and would be pushed out.
+     - A register at the west end of the raw channel and the hop, each in a small region
+       of its own, both counted in the round trip.
+     - readout path wire lengths and timing at the slow corner in the first full pass
+   * - D6
+     - low
+     - Three cycle lines close only under unstated choices: a path's refill in the
+       covariance passes (up to 64 cycles), the ends of sequential Newton batches (about
+       120) and three seeds reaching the serial selector together (about 96 against 60).
+     - The prefetch of the next path, overlapped batches and the seeds of each track are
+       stated, and the table budgets the larger figures (12,149 cycles, 12,449 with every
+       collision).
+     - ``tests/step_cycles.sh`` line by line against the table, at model order 3
+   * - D7
+     - low
+     - One round-token flop would drive the permute select of all 192 parts, 384 pins with
+       the clock-gate enables, against the limit of 32 loads.
+     - The permute select is registered a cycle early in at least six copies.
+     - ``make fanout`` on the placed register file and scheduler

@@ -814,7 +814,9 @@ Rooting engine (``fpe_root``)
      ``m = 12``, ``mulz(b[14] << 3, z)``, is the one already formed for ``q`` at ``m = 13``.
    * Newton runs two tracks of two seeds. A track alternates its two seeds, so that one
      seed's division runs while the other's Horner products issue. Batch ``k`` (0 to 3)
-     takes seeds ``4k`` to ``4k+3``, and results leave in seed order as before.
+     takes seeds ``4k`` and ``4k+1`` on one track and ``4k+2`` and ``4k+3`` on the other, and
+     results leave in seed order as before. The first products of a batch issue while the
+     last ones of the batch before it drain, so the batches overlap.
    * The divider makes two restoring steps a cycle for the real and then the imaginary part.
    * The eigenvectors are read through a read port of the register file, one 40-bit word a
      cycle by a 6-bit index, two cycles after the request. The 2,560-wire eigenvector bus
@@ -839,8 +841,9 @@ Matrix register file (``fpe_mrf``) and sweep scheduler (``fpe_sched``)
    * Read multiplexers select by part (14 to 20 inputs, now 28 operations), steered by one
      registered strobe per (port, role, part) beside the multiplexer, at most 20 loads each.
    * The eigenvector identity is written at the start of the solve, not at each load.
-   * The permutation between rounds stays a second source of every part, selected by one
-     permute flop per part. Writing each part's last value of a round straight into its
+   * The permutation between rounds stays a second source of every part. Its select is
+     registered one cycle early in at least six copies, each driving at most 32 parts and
+     their clock-gate enables. Writing each part's last value of a round straight into its
      permuted place would save about 6,000 more cells, but needs a table that is not found
      yet. It is the second attempt if the first synthesis misses the target.
    * The scheduler sends the MRF one copy of the 68-bit round token instead of 504
@@ -858,7 +861,10 @@ Covariance builder (``fpe_cov``)
    * Each product is held for four cycles in one of four product registers with its own
      window bits, so every accumulator slot takes it once, whatever the cycle.
    * Four accumulator columns of four slots (16 complex slots, 1,280 flops instead of
-     2,560). Every entry takes its terms in (path, channel) order and saturates as now.
+     2,560). The eight real diagonal sums share four complex slots, two in each. Every entry
+     takes its terms in (path, channel) order and saturates as now.
+   * The first words of the next path are read during the last frames of a path, so a pass
+     has no refill gap.
    * The two partners of a forward-backward pair give one normalized value, which is
      loaded at both indices on consecutive cycles.
 
@@ -880,13 +886,21 @@ Result output (``fpe_out``)
    * The eight-word queue goes. The output stage beside the result pins holds
      ``res_data`` and one spare word. Every word carries its index (0 for the result word,
      ``1 + 72 p + n`` for raw words), and the stage takes only the index it expects next.
-   * When the expected word arrives and neither register can take it, the output sends its
-     expected index back and the read side starts again from there. Words already in
-     flight carry later indices and are dropped. The port therefore sees the words of 1.1
-     in the same order, and only their cycles under ``res_ready`` backpressure move.
+   * The output stage returns its expected index to the read side in every cycle, through a
+     register, with a separate replay signal. When the expected word arrives and neither
+     register can take it, the output raises replay and the read side starts again from the
+     returned index. Words already in flight carry later indices and are dropped. The port
+     therefore sees the words of 1.1 in the same order, and only their cycles under
+     ``res_ready`` backpressure move.
    * The read side runs at most eight words ahead of the returned index, and waits while
-     the spare word is full.
-   * One register hop halfway down the west side keeps each wire under about 1.1 mm.
+     the spare word is full. The round trip from a read request to the returned index is
+     at most eight cycles, so the readout moves one word a cycle while ``res_ready`` is high.
+   * ``report_done`` means that the output stage took the last word (index 288, or the
+     result word alone without readout). Only then is the slot freed, so a late replay never
+     reads the next procedure's raw words.
+   * The raw read data pass a register at the west end of the raw channel and a hop halfway
+     down the west side, both plain flops without enable, and each wire stays under about
+     1.1 mm. Both are counted in the round trip.
 
 Packet decoder, slot control, top level
    Unchanged, except that slot control moves ``report_slot`` on at ``report_done`` instead
@@ -897,7 +911,11 @@ Cell budget
 
 Budgets count cells as the whole-design synthesis counts them, with unit borders kept.
 The estimates come from synthesis of sketches of the new datapaths and from counts of
-their parts, and hold about 7 to 10%.
+their parts, and hold about 7 to 10%. The reserve covers only 3% of the reworked units, so
+each unit is synthesized on its own against its line before it joins the design. If their
+sum passes the target, the register file's direct writes into the permuted places are the
+next attempt (about 6,000 cells), and the ingest's calibration on a shared half-rate engine
+the one after it (about 1,000).
 
 .. list-table::
    :header-rows: 1
@@ -959,7 +977,7 @@ The figures of 1.1 are measured by ``tests/step_cycles.sh``.
      - 10
    * - covariance builder and register-file load
      - 1,257
-     - 2,385
+     - 2,450
    * - Jacobi, 8 sweeps x 7 rounds of 67 cycles, with its hand-over
      - 3,759
      - 3,759
@@ -968,10 +986,10 @@ The figures of 1.1 are measured by ``tests/step_cycles.sh``.
      - 262
    * - Newton, 16 seeds x 6 iterations
      - 3,186
-     - 5,445
+     - 5,565
    * - last selection, distance, phase
      - 24
-     - 60
+     - 96
    * - result word to the port
      - 4
      - 8
@@ -980,10 +998,12 @@ The figures of 1.1 are measured by ``tests/step_cycles.sh``.
      - up to 300 (287 tones)
    * - total
      - 8,487
-     - 11,929 (12,229 with every collision)
+     - 12,149 (12,449 with every collision)
 
-The total leaves 371 cycles to the 12,600 of the target with every collision counted, and
-1,771 to the bound.
+The covariance, Newton and selection lines allow for a path's refill, batch ends and the
+last three seeds reaching the selector together, which the overlaps above are meant to
+hide. The total leaves 151 cycles to the 12,600 of the target with every collision counted,
+and 1,551 to the bound, so each unit's own cycle count is measured against its line.
 
 Known risks under the new structure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1027,20 +1047,27 @@ again from the area of the first synthesis of 2.0 and frozen at its RTL freeze.
 
   - the tone input registers, the packet decoder and the raw write path in the raw channel,
     west, at the tone pins;
-  - the ingest in the product channel, between the raw and product SRAMs;
+  - the ingest in the product channel, between the raw and product SRAMs, and in the west
+    corridor and the product passage, because the channel alone would be about 88% full;
   - the covariance builder in a band under the product SRAMs;
   - the register file in a central strip, with the scheduler at its north end and a lane
     on each side;
   - the rooting engine and the selector in the south band between the register file and
     the result pins;
   - the result output stage (``res_data``, ``res_valid`` and the spare word) within 150 um
-    of the result pins.
+    of the result pins;
+  - the readout register at the west end of the raw channel and the hop halfway down the
+    west side in small regions of their own.
+
+  Every region has a density bound, and the script stops when a region is fuller.
 
 * The clock tree is built with the regions in place. In 1.0's trial with regions the tree
   came out with 3.4 ns of skew. Cells that the tree builder and the repair steps add belong
   to no region, and we take as the working cause that legalization moved them out of the
   regions, away from the sinks that they drive. This is checked on the first trial, and
-  such cells are given the region of the place where they were put. ``make clock-report``
+  such cells are given the region of the place where they were put. The spare cells,
+  which are added after detailed placement, are given the region in which they start by
+  the same rule. ``make clock-report``
   measures skew and insertion delay at each corner.
 * Spare cells are placed as in 1.0, with the same kinds in tiles scaled to the outline.
 

@@ -12,6 +12,15 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(LAYOUT_PARASITICS)/6_final_$corner.spef
 }
 
+# CONSTRAINTS AFTER THE PARASITICS
+# The port budgets count from the register nearest the mean clock arrival, so the SDC is read
+# again once the extracted tree is in, as sign-off reads it. The flow's post-tree SDC chose that
+# register on the tree without wires.
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
 proc eco_figures {when} {
   set figures [dict create \
     slew [sta::max_slew_violation_count] \

@@ -34,3 +34,4 @@ route_p10,2,159677,1909.9 x 2865.2,,detailed route,0.333,,0.050,36,0,,route_over
 route_p12,2,159677,1909.9 x 2865.2,,detailed route,0.439,,0.058,2,0,,route_overflow.rst
 route_p15,2,159677,1909.9 x 2865.2,,detailed route,0.255,,0.069,0,0,,route_overflow.rst
 tone_tag_eco,2,158598,1909.9 x 2865.2,70.0,metal-only ECO on 1.0,0.256,,0.072,,0,3160779,tone_tag.rst
+census_1_1,2,97035 (units outside the lanes alone),,,unit synthesis,,,,,,1546315,unit_composition.rst

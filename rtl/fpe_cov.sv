@@ -1,4 +1,4 @@
-// Covariance builder: lag sums of the calibrated products, normalisation and matrix load.
+// Covariance builder: lag sums of the calibrated products in two passes, normalisation and matrix load.
 module fpe_cov (
   input  logic              clk,
   input  logic              rst_n,
@@ -23,52 +23,52 @@ module fpe_cov (
   output logic [19:0]       load_im
 );
 
-  localparam int COLUMNS = 9;
+  localparam int COLUMNS = 4;
   localparam int HISTORY = 8;
   localparam int LAST_CHANNEL = 71;
-  localparam int LAST_ENTRY = 35;
 
-  localparam int COMPLEX_COLUMNS = 7;
-
-  // Phase p of a group serves nine accumulators. Columns 0 to 6 take lag p + 1 from the low
-  // multiplier, or the lag that the high multiplier forms in that phase (7, 6 and 5 in
-  // phases 1 to 3). Columns 7 and 8 hold the diagonal entries (p, p) and (7 - p, 7 - p) and
-  // take the lag 0 product, which the high multiplier forms in phase 0. Columns 2q and
-  // 2q + 1 hold forward-backward partners, and column 6 an entry that is its own partner.
-  // An entry (i, j) takes the product of group m (the newest channel) while j <= m <= j + 64.
-  localparam logic [8:0] HIGH_COLUMNS [4] = '{
-    9'b000000000,
-    9'b001000000,
-    9'b000110000,
-    9'b001110000
-  };
-  localparam logic [2:0] WINDOW_START [4][COLUMNS] = '{
-    '{3'd1, 3'd7, 3'd2, 3'd6, 3'd3, 3'd5, 3'd4, 3'd0, 3'd7},
-    '{3'd2, 3'd7, 3'd3, 3'd6, 3'd4, 3'd5, 3'd7, 3'd1, 3'd6},
-    '{3'd3, 3'd7, 3'd4, 3'd6, 3'd6, 3'd7, 3'd5, 3'd2, 3'd5},
-    '{3'd4, 3'd7, 3'd5, 3'd6, 3'd5, 3'd7, 3'd6, 3'd3, 3'd4}
-  };
+  // Pair adder inputs of one read
+  localparam logic [2:0] READ_NONE = 3'd0;
+  localparam logic [2:0] READ_PAIR01 = 3'd1;    // partners in columns 0 and 1
+  localparam logic [2:0] READ_PAIR23 = 3'd2;
+  localparam logic [2:0] READ_SELF2 = 3'd3;     // own partner in column 2, doubled
+  localparam logic [2:0] READ_SELF3 = 3'd4;
+  localparam logic [2:0] READ_DIAG2 = 3'd5;     // two diagonal sums in column 2, re + im
+  localparam logic [2:0] READ_DIAG3 = 3'd6;
 
   typedef enum logic [2:0] {
     IDLE,
-    ACCUMULATE,
+    PASS_A,
     TRACE,
-    SCALE,
-    LOAD,
+    LOAD_A,
+    PASS_B,
+    LOAD_B,
     FINISH
   } state_t;
+
+  typedef struct packed {
+    logic [2:0] kind;
+    logic [5:0] first_index;
+    logic [5:0] second_index;
+    logic       twice;                        // loaded at both partner indices
+    logic       step;                         // last value at its ring place
+    logic       last;
+  } value_t;
 
   state_t      state;
   logic        slot_q;
   logic        run_start;
+  logic        pass_begin;
+  logic        pass_b;
 
   // READS
   logic [1:0]  read_path;
   logic [6:0]  read_channel;
+  logic        read_second;                   // reading for pass B
   logic        read_left;
   logic [3:0]  request;
   logic        granted;
-  logic [1:0]  reserved;                       // granted words not yet taken by a group
+  logic [1:0]  reserved;                       // granted words not yet taken by a frame
   logic [1:0]  reserved_next;
   logic        request_next;
   logic        granted_d1;
@@ -82,95 +82,186 @@ module fpe_cov (
   logic        fifo_push;
   logic        fifo_push_slot;
 
-  // GROUP ISSUE
+  // FRAME ISSUE
   logic        active;
   logic [1:0]  phase;
-  logic        group_start;
-  logic [6:0]  group_channel;
+  logic        frame_start;
+  logic        word_take;
+  logic        frame_flush;
+  logic [6:0]  frame_channel;
   logic [6:0]  next_channel;
   logic [1:0]  next_path;
-  logic        groups_left;
+  logic        next_flush;
+  logic        frames_left;
   logic        history_clk;
   logic [31:0] history [HISTORY];
-  logic [31:0] low_word;
-  logic [31:0] high_word;
+  logic [31:0] a_word;
   logic [7:0]  window;
 
   // MULTIPLIER OPERANDS
-  logic [15:0] low_re;
-  logic [15:0] low_im;
-  logic [16:0] low_sum;
-  logic [15:0] high_re;
-  logic [15:0] high_im;
-  logic [16:0] high_sum;
-  logic [15:0] common_re;
-  logic [16:0] common_sum;
-  logic [16:0] common_diff;
-  logic [32:0] low_product_re;
-  logic [32:0] low_product_im;
-  logic [32:0] high_product_re;
-  logic [32:0] high_product_im;
+  logic [15:0] a_re;
+  logic [15:0] a_im;
+  logic [16:0] a_sum;
+  logic [15:0] b_re;
+  logic [16:0] b_sum;
+  logic [16:0] b_diff;
+  logic [3:0][32:0] product_re;
+  logic [3:0][32:0] product_im;
 
   // PIPELINE TAGS
   logic        e0_valid;
   logic [1:0]  e0_phase;
   logic [7:0]  e0_window;
+  logic        e0_square;
   logic        e1_valid;
   logic [1:0]  e1_phase;
   logic [7:0]  e1_window;
-  logic        e2_valid;
-  logic [1:0]  e2_phase;
-  logic [COLUMNS-1:0] take_low;
-  logic [COLUMNS-1:0] take_high;
-  logic [32:0] square_hold;                    // lag 0 product of the group
-  logic [32:0] square_term;
+  logic        e1_square;
+  logic [7:0]  held_window [4];                // window bits of each product register
+  logic [7:0]  next_window [4];
+  logic [COLUMNS-1:0][3:0] take_re;
+  logic [COLUMNS-1:0][3:0] take_im;
+  logic [COLUMNS-1:0][3:0] take_re_next;
+  logic [COLUMNS-1:0][3:0] take_im_next;
+  logic        clearing;
 
   // ACCUMULATOR RING
   logic        ring_step;
   logic [1:0]  head_phase;
-  logic        clearing;
-  logic [1:0]  clear_count;
   logic [39:0] head_re [COLUMNS];
   logic [39:0] head_im [COLUMNS];
 
   // READOUT
-  logic [1:0]  trace_count;
-  logic        scale_wait;
-  logic [5:0]  entry;
-  logic        entry_imag;                     // real part picked, imaginary part next
-  logic        entries_issued;
-  logic [4:0]  entry_pick;
-  logic [4:0]  next_pick;
-  logic        at_phase;
-  logic        entry_ready;
+  logic [2:0]  trace_count;
+  logic        trace_step;
+  logic [3:0]  value;
+  logic        value_imag;                    // real part read, imaginary part next
+  logic        reads_done;
+  value_t      value_entry;
+  logic        reading;
   logic        load_step;
-  logic [2:0]  pick_pair;
-  logic        pick_imag;
+  logic [2:0]  read_kind;
+  logic        read_imag;
   logic [39:0] even_part;
   logic [39:0] odd_part;
   logic        pair_valid;
   logic        pair_trace;
   logic        pair_first;
   logic        pair_imag;
-  logic [5:0]  pair_index;
+  logic        pair_pass;
+  logic [3:0]  pair_value;
   logic [40:0] pair_sum;
   logic [41:0] half_trace;                     // T / 2
   logic [5:0]  scale_shift;
   logic        norm_valid;
   logic        norm_imag;
-  logic [5:0]  norm_index;
+  logic        norm_pass;
+  logic [3:0]  norm_value;
+  value_t      norm_entry;
   logic [19:0] part;
   logic [19:0] real_part;
+  logic        second_pending;
+  logic [5:0]  second_index;
+
+  // LAG TABLE
+  // Each frame forms four lag products of the newest channel m, x[m - k] * conj(x[m]), one
+  // a cycle. Forward-backward partners share a lag, so every entry lives in one pass.
+  function automatic logic [2:0] lag_of(input logic pass, input logic [1:0] frame_phase);
+    case ({pass, frame_phase})
+      3'b000: lag_of = 3'd0;
+      3'b001: lag_of = 3'd1;
+      3'b010: lag_of = 3'd4;
+      3'b011: lag_of = 3'd7;
+      3'b100: lag_of = 3'd2;
+      3'b101: lag_of = 3'd3;
+      3'b110: lag_of = 3'd5;
+      default: lag_of = 3'd6;
+    endcase
+  endfunction
+
+  // SLOT TABLE
+  // Product register and window bits of the real and imaginary sum of the slot at ring place
+  // (pass, position, column). The window bit of entry (i, j) is j, because it takes the
+  // product of channel m while j <= m <= j + 64. A diagonal slot holds (i, i) in its real
+  // half and (7 - i, 7 - i) in its imaginary half.
+  function automatic logic [7:0] slot_of(input logic pass, input logic [1:0] position,
+                                         input logic [1:0] column);
+    case ({pass, position, column})
+      5'b00000: slot_of = {2'd1, 3'd1, 3'd1};   // (0, 1)
+      5'b00001: slot_of = {2'd1, 3'd7, 3'd7};   // (6, 7)
+      5'b00010: slot_of = {2'd0, 3'd0, 3'd7};   // (0, 0) and (7, 7)
+      5'b00011: slot_of = {2'd0, 3'd1, 3'd6};   // (1, 1) and (6, 6)
+      5'b00100: slot_of = {2'd1, 3'd2, 3'd2};   // (1, 2)
+      5'b00101: slot_of = {2'd1, 3'd6, 3'd6};   // (5, 6)
+      5'b00110: slot_of = {2'd0, 3'd2, 3'd5};   // (2, 2) and (5, 5)
+      5'b00111: slot_of = {2'd0, 3'd3, 3'd4};   // (3, 3) and (4, 4)
+      5'b01000: slot_of = {2'd1, 3'd3, 3'd3};   // (2, 3)
+      5'b01001: slot_of = {2'd1, 3'd5, 3'd5};   // (4, 5)
+      5'b01010: slot_of = {2'd1, 3'd4, 3'd4};   // (3, 4)
+      5'b01011: slot_of = {2'd3, 3'd7, 3'd7};   // (0, 7)
+      5'b01100: slot_of = {2'd2, 3'd4, 3'd4};   // (0, 4)
+      5'b01101: slot_of = {2'd2, 3'd7, 3'd7};   // (3, 7)
+      5'b01110: slot_of = {2'd2, 3'd5, 3'd5};   // (1, 5)
+      5'b01111: slot_of = {2'd2, 3'd6, 3'd6};   // (2, 6)
+      5'b10000: slot_of = {2'd0, 3'd2, 3'd2};   // (0, 2)
+      5'b10001: slot_of = {2'd0, 3'd7, 3'd7};   // (5, 7)
+      5'b10010: slot_of = {2'd0, 3'd3, 3'd3};   // (1, 3)
+      5'b10011: slot_of = {2'd0, 3'd6, 3'd6};   // (4, 6)
+      5'b10100: slot_of = {2'd0, 3'd4, 3'd4};   // (2, 4)
+      5'b10101: slot_of = {2'd0, 3'd5, 3'd5};   // (3, 5)
+      5'b10110: slot_of = {2'd1, 3'd3, 3'd3};   // (0, 3)
+      5'b10111: slot_of = {2'd1, 3'd7, 3'd7};   // (4, 7)
+      5'b11000: slot_of = {2'd1, 3'd4, 3'd4};   // (1, 4)
+      5'b11001: slot_of = {2'd1, 3'd6, 3'd6};   // (3, 6)
+      5'b11010: slot_of = {2'd2, 3'd5, 3'd5};   // (0, 5)
+      5'b11011: slot_of = {2'd2, 3'd7, 3'd7};   // (2, 7)
+      5'b11100: slot_of = {2'd3, 3'd6, 3'd6};   // (0, 6)
+      5'b11101: slot_of = {2'd3, 3'd7, 3'd7};   // (1, 7)
+      5'b11110: slot_of = {2'd1, 3'd5, 3'd5};   // (2, 5)
+      default: slot_of = {2'd2, 3'd6, 3'd6};    // (1, 6)
+    endcase
+  endfunction
+
+  // VALUE TABLE
+  // Values in ring order, each with the load indices of its entries.
+  function automatic value_t value_of(input logic pass, input logic [3:0] number);
+    case ({pass, number})
+      5'h00: value_of = '{READ_PAIR01, 6'd1, 6'd34, 1'b1, 1'b0, 1'b0};
+      5'h01: value_of = '{READ_DIAG2, 6'd0, 6'd35, 1'b1, 1'b0, 1'b0};
+      5'h02: value_of = '{READ_DIAG3, 6'd8, 6'd33, 1'b1, 1'b1, 1'b0};
+      5'h03: value_of = '{READ_PAIR01, 6'd9, 6'd31, 1'b1, 1'b0, 1'b0};
+      5'h04: value_of = '{READ_DIAG2, 6'd15, 6'd30, 1'b1, 1'b0, 1'b0};
+      5'h05: value_of = '{READ_DIAG3, 6'd21, 6'd26, 1'b1, 1'b1, 1'b0};
+      5'h06: value_of = '{READ_PAIR01, 6'd16, 6'd27, 1'b1, 1'b0, 1'b0};
+      5'h07: value_of = '{READ_SELF2, 6'd22, 6'd22, 1'b0, 1'b0, 1'b0};
+      5'h08: value_of = '{READ_SELF3, 6'd7, 6'd7, 1'b0, 1'b1, 1'b0};
+      5'h09: value_of = '{READ_PAIR01, 6'd4, 6'd25, 1'b1, 1'b0, 1'b0};
+      5'h0a: value_of = '{READ_PAIR23, 6'd12, 6'd19, 1'b1, 1'b1, 1'b1};
+      5'h10: value_of = '{READ_PAIR01, 6'd2, 6'd32, 1'b1, 1'b0, 1'b0};
+      5'h11: value_of = '{READ_PAIR23, 6'd10, 6'd28, 1'b1, 1'b1, 1'b0};
+      5'h12: value_of = '{READ_PAIR01, 6'd17, 6'd23, 1'b1, 1'b0, 1'b0};
+      5'h13: value_of = '{READ_PAIR23, 6'd3, 6'd29, 1'b1, 1'b1, 1'b0};
+      5'h14: value_of = '{READ_PAIR01, 6'd11, 6'd24, 1'b1, 1'b0, 1'b0};
+      5'h15: value_of = '{READ_PAIR23, 6'd5, 6'd20, 1'b1, 1'b1, 1'b0};
+      5'h16: value_of = '{READ_PAIR01, 6'd6, 6'd14, 1'b1, 1'b0, 1'b0};
+      5'h17: value_of = '{READ_SELF2, 6'd18, 6'd18, 1'b0, 1'b0, 1'b0};
+      5'h18: value_of = '{READ_SELF3, 6'd13, 6'd13, 1'b0, 1'b1, 1'b1};
+      default: value_of = '{READ_NONE, 6'd0, 6'd0, 1'b0, 1'b1, 1'b1};
+    endcase
+  endfunction
 
   // SEQUENCE
   assign run_start = (state == IDLE) && start;
+  assign pass_begin = run_start
+                      || (state == TRACE && trace_count == 3'd5 && half_trace == '0)
+                      || (state == LOAD_A && reading && value_imag && value_entry.last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       slot_q <= 1'b0;
-      trace_count <= 2'd0;
-      scale_wait <= 1'b0;
+      pass_b <= 1'b0;
+      trace_count <= 3'd0;
       cov_done <= 1'b0;
       cov_zero <= 1'b0;
     end else begin
@@ -178,37 +269,43 @@ module fpe_cov (
       case (state)
         IDLE: begin
           if (start) begin
-            state <= ACCUMULATE;
+            state <= PASS_A;
             slot_q <= slot;
+            pass_b <= 1'b0;
             cov_zero <= 1'b0;
           end
         end
-        ACCUMULATE: begin
-          if (!groups_left && !active && !e0_valid && !e1_valid && !e2_valid) begin
+        PASS_A: begin
+          if (!frames_left && !active && !e0_valid && !e1_valid) begin
             state <= TRACE;
-            trace_count <= 2'd0;
+            trace_count <= 3'd0;
           end
         end
         TRACE: begin
-          trace_count <= trace_count + 2'd1;
-          if (trace_count == 2'd3) begin
-            state <= SCALE;
-            scale_wait <= 1'b1;
-          end
-        end
-        SCALE: begin
-          scale_wait <= 1'b0;
-          if (!scale_wait) begin
+          trace_count <= trace_count + 3'd1;
+          if (trace_count == 3'd5) begin
             if (half_trace == '0) begin
-              state <= FINISH;
+              state <= PASS_B;
+              pass_b <= 1'b1;
               cov_zero <= 1'b1;
             end else begin
-              state <= LOAD;
+              state <= LOAD_A;
             end
           end
         end
-        LOAD: begin
-          if (entries_issued && !pair_valid && !norm_valid && !load_valid) begin
+        LOAD_A: begin
+          if (pass_begin) begin
+            state <= PASS_B;
+            pass_b <= 1'b1;
+          end
+        end
+        PASS_B: begin
+          if (!frames_left && !active && !e0_valid && !e1_valid) begin
+            state <= cov_zero ? FINISH : LOAD_B;
+          end
+        end
+        LOAD_B: begin
+          if (reads_done && !pair_valid && !norm_valid && !load_valid && !second_pending) begin
             state <= FINISH;
           end
         end
@@ -225,10 +322,11 @@ module fpe_cov (
 
   // READ REQUESTS
   // A request is registered and held until it is granted. The cycle after a grant never
-  // requests, so each product SRAM is read at most every second cycle.
+  // requests, so each product SRAM is read at most every second cycle. The words of pass B
+  // are read as soon as the prefetch has room, so pass B starts without a refill.
   assign granted = |(request & rd_grant);
-  assign reserved_next = reserved + {1'b0, granted} - {1'b0, group_start};
-  assign request_next = (state == ACCUMULATE) && read_left && !granted && (reserved_next < 2'd2);
+  assign reserved_next = reserved + {1'b0, granted} - {1'b0, word_take};
+  assign request_next = (state != IDLE) && read_left && !granted && (reserved_next < 2'd2);
   assign rd_req = request;
 
   for (genvar p = 0; p < 4; p++) begin : g_address
@@ -239,6 +337,7 @@ module fpe_cov (
     if (!rst_n) begin
       read_path <= 2'd0;
       read_channel <= 7'd0;
+      read_second <= 1'b0;
       read_left <= 1'b0;
       request <= 4'd0;
       reserved <= 2'd0;
@@ -254,6 +353,7 @@ module fpe_cov (
       if (run_start) begin
         read_path <= 2'd0;
         read_channel <= 7'd0;
+        read_second <= 1'b0;
         read_left <= 1'b1;
         request <= 4'd0;
         reserved <= 2'd0;
@@ -265,7 +365,8 @@ module fpe_cov (
             read_channel <= 7'd0;
             read_path <= read_path + 2'd1;
             if (read_path == 2'd3) begin
-              read_left <= 1'b0;
+              read_second <= 1'b1;
+              read_left <= !read_second;
             end
           end else begin
             read_channel <= read_channel + 7'd1;
@@ -277,7 +378,7 @@ module fpe_cov (
 
   // PREFETCH
   assign fifo_push = granted_d2;
-  assign fifo_push_slot = (fifo_count == 2'd2) || (fifo_count == 2'd1 && !group_start);
+  assign fifo_push_slot = (fifo_count == 2'd2) || (fifo_count == 2'd1 && !word_take);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -285,12 +386,12 @@ module fpe_cov (
     end else if (run_start) begin
       fifo_count <= 2'd0;
     end else begin
-      fifo_count <= fifo_count + {1'b0, fifo_push} - {1'b0, group_start};
+      fifo_count <= fifo_count + {1'b0, fifo_push} - {1'b0, word_take};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (group_start) begin
+    if (word_take) begin
       fifo_word[0] <= fifo_word[1];
     end
     if (fifo_push) begin
@@ -298,37 +399,44 @@ module fpe_cov (
     end
   end
 
-  // GROUP ISSUE
-  // A group takes the newest channel m and issues x[m - k] * conj(x[m]) for k = p and
-  // k = 7 - p in phase p. History words left over from the previous path are issued too,
-  // but no accumulator window takes them.
-  assign group_start = (state == ACCUMULATE) && groups_left && (fifo_count != 2'd0)
-                       && (!active || phase == 2'd3);
+  // FRAME ISSUE
+  // A pass is 288 frames, one for each path and channel, and a flush frame whose products
+  // no window takes. The flush lets every slot take the last product and leaves the window
+  // bits of all four product registers clear for the next pass. History words left over
+  // from the previous path are issued too, but no window takes them either.
+  assign frame_start = (state == PASS_A || state == PASS_B) && frames_left
+                       && (next_flush || fifo_count != 2'd0) && (!active || phase == 2'd3);
+  assign word_take = frame_start && !next_flush;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       phase <= 2'd0;
-      group_channel <= 7'd0;
+      frame_flush <= 1'b0;
+      frame_channel <= 7'd0;
       next_channel <= 7'd0;
       next_path <= 2'd0;
-      groups_left <= 1'b0;
-    end else if (run_start) begin
+      next_flush <= 1'b0;
+      frames_left <= 1'b0;
+    end else if (pass_begin) begin
       active <= 1'b0;
       phase <= 2'd0;
       next_channel <= 7'd0;
       next_path <= 2'd0;
-      groups_left <= 1'b1;
-    end else if (group_start) begin
+      next_flush <= 1'b0;
+      frames_left <= 1'b1;
+    end else if (frame_start) begin
       active <= 1'b1;
       phase <= 2'd0;
-      group_channel <= next_channel;
-      if (next_channel == 7'(LAST_CHANNEL)) begin
+      frame_flush <= next_flush;
+      frame_channel <= next_channel;
+      if (next_flush) begin
+        next_flush <= 1'b0;
+        frames_left <= 1'b0;
+      end else if (next_channel == 7'(LAST_CHANNEL)) begin
         next_channel <= 7'd0;
         next_path <= next_path + 2'd1;
-        if (next_path == 2'd3) begin
-          groups_left <= 1'b0;
-        end
+        next_flush <= (next_path == 2'd3);
       end else begin
         next_channel <= next_channel + 7'd1;
       end
@@ -340,10 +448,10 @@ module fpe_cov (
     end
   end
 
-  // The history shifts once per group, so it sits behind a clock gate of its own.
+  // The history shifts once per frame, so it sits behind a clock gate of its own.
   fpe_clock_gate u_history_gate (
     .clk(clk),
-    .enable(group_start),
+    .enable(word_take),
     .test_enable(scan_en),
     .gated_clk(history_clk)
   );
@@ -355,48 +463,36 @@ module fpe_cov (
     end
   end
 
-  // MULTIPLIER OPERANDS
-  assign low_word = history[{1'b0, phase} + 3'd1];
-  assign high_word = history[3'd0 - {1'b0, phase}];             // lags 0, 7, 6 and 5
-
   for (genvar j = 0; j < 8; j++) begin : g_window
-    assign window[j] = (group_channel >= 7'(j)) && (group_channel <= 7'(j + 64));
+    assign window[j] = !frame_flush && (frame_channel >= 7'(j)) && (frame_channel <= 7'(j + 64));
   end
+
+  // MULTIPLIER OPERANDS
+  assign a_word = history[lag_of(pass_b, phase)];
 
   always_ff @(posedge clk) begin
-    low_re <= low_word[15:0];
-    low_im <= low_word[31:16];
-    low_sum <= $signed(low_word[15:0]) + $signed(low_word[31:16]);
-    high_re <= high_word[15:0];
-    high_im <= high_word[31:16];
-    high_sum <= $signed(high_word[15:0]) + $signed(high_word[31:16]);
-    common_re <= history[0][15:0];
-    common_sum <= $signed(history[0][15:0]) + $signed(history[0][31:16]);
-    common_diff <= $signed(history[0][15:0]) - $signed(history[0][31:16]);
+    a_re <= a_word[15:0];
+    a_im <= a_word[31:16];
+    a_sum <= $signed(a_word[15:0]) + $signed(a_word[31:16]);
+    b_re <= history[0][15:0];
+    b_sum <= $signed(history[0][15:0]) + $signed(history[0][31:16]);
+    b_diff <= $signed(history[0][15:0]) - $signed(history[0][31:16]);
   end
 
-  fpe_cov_mul u_mul_low (
+  fpe_cov_mul u_mul (
     .clk(clk),
-    .a_re(low_re),
-    .a_im(low_im),
-    .a_sum(low_sum),
-    .b_re(common_re),
-    .b_sum(common_sum),
-    .b_diff(common_diff),
-    .product_re(low_product_re),
-    .product_im(low_product_im)
-  );
-
-  fpe_cov_mul u_mul_high (
-    .clk(clk),
-    .a_re(high_re),
-    .a_im(high_im),
-    .a_sum(high_sum),
-    .b_re(common_re),
-    .b_sum(common_sum),
-    .b_diff(common_diff),
-    .product_re(high_product_re),
-    .product_im(high_product_im)
+    .scan_en(scan_en),
+    .a_re(a_re),
+    .a_im(a_im),
+    .a_sum(a_sum),
+    .b_re(b_re),
+    .b_sum(b_sum),
+    .b_diff(b_diff),
+    .square(e1_square),
+    .write(e1_valid),
+    .write_phase(e1_phase),
+    .product_re(product_re),
+    .product_im(product_im)
   );
 
   // PIPELINE TAGS
@@ -405,190 +501,173 @@ module fpe_cov (
       e0_valid <= 1'b0;
       e0_phase <= 2'd0;
       e0_window <= 8'd0;
+      e0_square <= 1'b0;
       e1_valid <= 1'b0;
       e1_phase <= 2'd0;
       e1_window <= 8'd0;
-      e2_valid <= 1'b0;
-      e2_phase <= 2'd0;
-      take_low <= '0;
-      take_high <= '0;
+      e1_square <= 1'b0;
     end else begin
       e0_valid <= active;
       e0_phase <= phase;
       e0_window <= window;
+      e0_square <= !pass_b && phase == 2'd0;
       e1_valid <= e0_valid;
       e1_phase <= e0_phase;
       e1_window <= e0_window;
-      e2_valid <= e1_valid;
-      e2_phase <= e1_phase;
-      for (int s = 0; s < COLUMNS; s++) begin
-        take_low[s] <= e1_valid && !HIGH_COLUMNS[e1_phase][s] && e1_window[WINDOW_START[e1_phase][s]];
-        take_high[s] <= e1_valid && HIGH_COLUMNS[e1_phase][s] && e1_window[WINDOW_START[e1_phase][s]];
+      e1_square <= e0_square;
+    end
+  end
+
+  // TERM SELECTION
+  // Product register r is rewritten when its phase comes round, and the slot at the adders
+  // in that cycle reads the registers as they were. A slot therefore takes the product of
+  // the current frame from a register of an earlier phase and the previous frame's from the
+  // others. Either way it meets every product exactly once, and the window bits held with
+  // the product decide whether it is taken. Take bits are registered one product ahead.
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      next_window[r] = (e1_phase == 2'(r)) ? e1_window : held_window[r];
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
+      logic [7:0] place;
+      place = slot_of(pass_b, e1_phase + 2'd1, 2'(c));
+      take_re_next[c] = (4'd1 << place[7:6]) & {4{next_window[place[7:6]][place[5:3]]}};
+      take_im_next[c] = (4'd1 << place[7:6]) & {4{next_window[place[7:6]][place[2:0]]}};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int r = 0; r < 4; r++) begin
+        held_window[r] <= 8'd0;
+      end
+      take_re <= '0;
+      take_im <= '0;
+      clearing <= 1'b0;
+    end else begin
+      if (e1_valid) begin
+        held_window[e1_phase] <= e1_window;
+        take_re <= take_re_next;
+        take_im <= take_im_next;
+      end
+      // The first frame of a pass starts every slot from zero.
+      if (pass_begin) begin
+        clearing <= 1'b1;
+      end else if (e1_valid && e1_phase == 2'd3) begin
+        clearing <= 1'b0;
       end
     end
   end
 
   // ACCUMULATOR RING
-  // The ring turns once per valid product, four times to clear at the start, and on demand
-  // while the entries are read out. head_phase names the accumulators at the adders.
-  assign ring_step = e2_valid || clearing || load_step || (state == TRACE);
-  assign square_term = (e2_phase == 2'd0) ? high_product_re : square_hold;
-
-  always_ff @(posedge clk) begin
-    if (e2_valid && e2_phase == 2'd0) begin
-      square_hold <= high_product_re;
-    end
-  end
+  // The ring turns once per product, and on demand while the sums are read out.
+  // head_phase names the slots at the adders.
+  assign ring_step = e1_valid || trace_step || load_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_phase <= 2'd0;
-      clearing <= 1'b0;
-      clear_count <= 2'd0;
     end else if (run_start) begin
       head_phase <= 2'd0;
-      clearing <= 1'b1;
-      clear_count <= 2'd0;
-    end else begin
-      if (ring_step) begin
-        head_phase <= head_phase + 2'd1;
-      end
-      if (clearing) begin
-        clear_count <= clear_count + 2'd1;
-        if (clear_count == 2'd3) begin
-          clearing <= 1'b0;
-        end
-      end
+    end else if (ring_step) begin
+      head_phase <= head_phase + 2'd1;
     end
   end
 
-  for (genvar s = 0; s < COMPLEX_COLUMNS; s++) begin : g_column
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     fpe_cov_column u_column (
       .clk(clk),
       .scan_en(scan_en),
       .step(ring_step),
       .clear(clearing),
-      .take_a(take_low[s]),
-      .take_b(take_high[s]),
-      .term_a_re(low_product_re),
-      .term_a_im(low_product_im),
-      .term_b_re(high_product_re),
-      .term_b_im(high_product_im),
-      .head_re(head_re[s]),
-      .head_im(head_im[s])
+      .take_re(take_re[c]),
+      .take_im(take_im[c]),
+      .term_re(product_re),
+      .term_im(product_im),
+      .head_re(head_re[c]),
+      .head_im(head_im[c])
     );
   end
 
-  for (genvar s = COMPLEX_COLUMNS; s < COLUMNS; s++) begin : g_diagonal
-    fpe_cov_column #(
-      .IMAGINARY(1'b0)
-    ) u_column (
-      .clk(clk),
-      .scan_en(scan_en),
-      .step(ring_step),
-      .clear(clearing),
-      .take_a(take_low[s]),
-      .take_b(1'b0),
-      .term_a_re(square_term),
-      .term_a_im(33'd0),
-      .term_b_re(33'd0),
-      .term_b_im(33'd0),
-      .head_re(head_re[s]),
-      .head_im(head_im[s])
-    );
-  end
+  // TRACE READS
+  // The diagonal slots stand in columns 2 and 3 at the first two ring places. Their four
+  // reads add up to half the trace, and the ring then turns on to its start.
+  assign trace_step = (state == TRACE) && (trace_count != 3'd0) && (trace_count != 3'd2);
 
-  // ENTRY ORDER
-  // Phase and column pair of every entry, in load_index order. Pair 3 is column 6 taken
-  // twice, and pair 4 the diagonal columns 7 and 8.
-  function automatic logic [4:0] pick_of(input logic [5:0] index);
-    case (index)
-      6'd0: pick_of = {2'd0, 3'd4};
-      6'd1: pick_of = {2'd0, 3'd0};
-      6'd2: pick_of = {2'd1, 3'd0};
-      6'd3: pick_of = {2'd2, 3'd0};
-      6'd4: pick_of = {2'd3, 3'd0};
-      6'd5: pick_of = {2'd3, 3'd2};
-      6'd6: pick_of = {2'd2, 3'd2};
-      6'd7: pick_of = {2'd1, 3'd3};
-      6'd8: pick_of = {2'd1, 3'd4};
-      6'd9: pick_of = {2'd0, 3'd1};
-      6'd10: pick_of = {2'd1, 3'd1};
-      6'd11: pick_of = {2'd2, 3'd1};
-      6'd12: pick_of = {2'd3, 3'd1};
-      6'd13: pick_of = {2'd3, 3'd3};
-      6'd14: pick_of = {2'd2, 3'd2};
-      6'd15: pick_of = {2'd2, 3'd4};
-      6'd16: pick_of = {2'd0, 3'd2};
-      6'd17: pick_of = {2'd1, 3'd2};
-      6'd18: pick_of = {2'd2, 3'd3};
-      6'd19: pick_of = {2'd3, 3'd1};
-      6'd20: pick_of = {2'd3, 3'd2};
-      6'd21: pick_of = {2'd3, 3'd4};
-      6'd22: pick_of = {2'd0, 3'd3};
-      6'd23: pick_of = {2'd1, 3'd2};
-      6'd24: pick_of = {2'd2, 3'd1};
-      6'd25: pick_of = {2'd3, 3'd0};
-      6'd26: pick_of = {2'd3, 3'd4};
-      6'd27: pick_of = {2'd0, 3'd2};
-      6'd28: pick_of = {2'd1, 3'd1};
-      6'd29: pick_of = {2'd2, 3'd0};
-      6'd30: pick_of = {2'd2, 3'd4};
-      6'd31: pick_of = {2'd0, 3'd1};
-      6'd32: pick_of = {2'd1, 3'd0};
-      6'd33: pick_of = {2'd1, 3'd4};
-      6'd34: pick_of = {2'd0, 3'd0};
-      default: pick_of = {2'd0, 3'd4};
-    endcase
-  endfunction
-
-  // READOUT CONTROL
-  // The ring only turns forward, so an entry waits until its phase reaches the adders. The
-  // real and imaginary sums of an entry are picked in two cycles, and the ring holds still
-  // between them.
-  assign entry_pick = pick_of(entry);
-  assign next_pick = pick_of(entry + 6'd1);
-  assign at_phase = (head_phase == entry_pick[4:3]);
-  assign entry_ready = (state == LOAD) && !entries_issued && at_phase;
-  assign load_step = (state == LOAD) && !entries_issued
-                     && (!at_phase || (entry_imag && entry != 6'(LAST_ENTRY) && next_pick[4:3] != head_phase));
-  assign pick_pair = (state == TRACE) ? 3'd4 : entry_pick[2:0];
-  assign pick_imag = (state == LOAD) && entry_imag;
+  // VALUE READS
+  // Every value takes two reads, the real and then the imaginary part. A diagonal value is
+  // real, and its second read adds nothing. The ring turns after the last value at a place.
+  assign value_entry = value_of(pass_b, value);
+  assign reading = (state == LOAD_A || state == LOAD_B) && !reads_done;
+  assign load_step = reading && value_imag && value_entry.step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry <= 6'd0;
-      entry_imag <= 1'b0;
-      entries_issued <= 1'b0;
-    end else if (state != LOAD) begin
-      entry <= 6'd0;
-      entry_imag <= 1'b0;
-      entries_issued <= 1'b0;
-    end else if (entry_ready) begin
-      entry_imag <= !entry_imag;
-      if (entry_imag) begin
-        entry <= entry + 6'd1;
-        if (entry == 6'(LAST_ENTRY)) begin
-          entries_issued <= 1'b1;
-        end
+      value <= 4'd0;
+      value_imag <= 1'b0;
+      reads_done <= 1'b0;
+    end else if (!(state == LOAD_A || state == LOAD_B)) begin
+      value <= 4'd0;
+      value_imag <= 1'b0;
+      reads_done <= 1'b0;
+    end else if (reading) begin
+      value_imag <= !value_imag;
+      if (value_imag) begin
+        value <= value + 4'd1;
+        reads_done <= value_entry.last;
       end
+    end
+  end
+
+  always_comb begin
+    if (state == TRACE) begin
+      read_kind = (trace_count > 3'd3) ? READ_NONE : trace_count[0] ? READ_DIAG3 : READ_DIAG2;
+      read_imag = 1'b0;
+    end else if (reading) begin
+      read_kind = value_entry.kind;
+      read_imag = value_imag;
+    end else begin
+      read_kind = READ_NONE;
+      read_imag = 1'b0;
     end
   end
 
   // FORWARD-BACKWARD SUM
   always_comb begin
-    even_part = pick_imag ? '0 : head_re[7];
-    odd_part = pick_imag ? '0 : head_re[8];
-    if (pick_pair == 3'd3) begin
-      even_part = pick_imag ? head_im[6] : head_re[6];
-      odd_part = even_part;
-    end
-    for (int q = 0; q < 3; q++) begin
-      if (pick_pair == 3'(q)) begin
-        even_part = pick_imag ? head_im[2*q] : head_re[2*q];
-        odd_part = pick_imag ? head_im[2*q+1] : head_re[2*q+1];
+    even_part = '0;
+    odd_part = '0;
+    case (read_kind)
+      READ_PAIR01: begin
+        even_part = read_imag ? head_im[0] : head_re[0];
+        odd_part = read_imag ? head_im[1] : head_re[1];
       end
-    end
+      READ_PAIR23: begin
+        even_part = read_imag ? head_im[2] : head_re[2];
+        odd_part = read_imag ? head_im[3] : head_re[3];
+      end
+      READ_SELF2: begin
+        even_part = read_imag ? head_im[2] : head_re[2];
+        odd_part = even_part;
+      end
+      READ_SELF3: begin
+        even_part = read_imag ? head_im[3] : head_re[3];
+        odd_part = even_part;
+      end
+      READ_DIAG2: begin
+        if (!read_imag) begin
+          even_part = head_re[2];
+          odd_part = head_im[2];
+        end
+      end
+      READ_DIAG3: begin
+        if (!read_imag) begin
+          even_part = head_re[3];
+          odd_part = head_im[3];
+        end
+      end
+      default: begin
+      end
+    endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -597,13 +676,15 @@ module fpe_cov (
       pair_trace <= 1'b0;
       pair_first <= 1'b0;
       pair_imag <= 1'b0;
-      pair_index <= 6'd0;
+      pair_pass <= 1'b0;
+      pair_value <= 4'd0;
     end else begin
-      pair_valid <= entry_ready;
-      pair_trace <= (state == TRACE);
-      pair_first <= (state == TRACE) && (trace_count == 2'd0);
-      pair_imag <= pick_imag;
-      pair_index <= entry;
+      pair_valid <= reading;
+      pair_trace <= (state == TRACE) && (trace_count <= 3'd3);
+      pair_first <= (state == TRACE) && (trace_count == 3'd0);
+      pair_imag <= read_imag;
+      pair_pass <= pass_b;
+      pair_value <= value;
     end
   end
 
@@ -612,12 +693,12 @@ module fpe_cov (
   end
 
   // TRACE
-  // Diagonal sums are never negative. The ring turns once through the diagonal pairs, so
-  // their sum is half the trace, and the leading one of that sum is the shift s + 15.
-  function automatic logic [5:0] leading_one(input logic [41:0] value);
+  // Diagonal sums are never negative, and the leading one of half the trace is the shift
+  // s + 15.
+  function automatic logic [5:0] leading_one(input logic [41:0] number);
     leading_one = 6'd0;
     for (int b = 0; b < 42; b++) begin
-      if (value[b]) begin
+      if (number[b]) begin
         leading_one = 6'(b);
       end
     end
@@ -627,12 +708,14 @@ module fpe_cov (
     if (pair_trace) begin
       half_trace <= (pair_first ? 42'd0 : half_trace) + {1'b0, pair_sum};
     end
-    if (state == SCALE) begin
+    if (state == TRACE && trace_count == 3'd5) begin
       scale_shift <= leading_one(half_trace);
     end
   end
 
   // NORMALISE AND LOAD
+  // A value is loaded at its first index with its imaginary part, and at the partner's
+  // index in the next cycle. Values come two cycles apart, so the loads never meet.
   fpe_cov_norm u_norm (
     .clk(clk),
     .sum(pair_sum),
@@ -640,20 +723,34 @@ module fpe_cov (
     .part(part)
   );
 
+  assign norm_entry = value_of(norm_pass, norm_value);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       norm_valid <= 1'b0;
       norm_imag <= 1'b0;
-      norm_index <= 6'd0;
+      norm_pass <= 1'b0;
+      norm_value <= 4'd0;
       load_valid <= 1'b0;
       load_index <= 6'd0;
+      second_pending <= 1'b0;
+      second_index <= 6'd0;
     end else begin
       norm_valid <= pair_valid;
       norm_imag <= pair_imag;
-      norm_index <= pair_index;
-      load_valid <= norm_valid && norm_imag;
+      norm_pass <= pair_pass;
+      norm_value <= pair_value;
       if (norm_valid && norm_imag) begin
-        load_index <= norm_index;
+        load_valid <= 1'b1;
+        load_index <= norm_entry.first_index;
+        second_pending <= norm_entry.twice;
+        second_index <= norm_entry.second_index;
+      end else begin
+        load_valid <= second_pending;
+        second_pending <= 1'b0;
+        if (second_pending) begin
+          load_index <= second_index;
+        end
       end
     end
   end
@@ -669,9 +766,11 @@ module fpe_cov (
   end
 
   // CHECKS
-  a_clear_before_terms: assert property (@(posedge clk) disable iff (!rst_n) !(clearing && e2_valid));
-  a_term_aligned: assert property (@(posedge clk) disable iff (!rst_n) e2_valid |-> (e2_phase == head_phase));
-  a_phase_aligned: assert property (@(posedge clk) disable iff (!rst_n) (state == TRACE) |-> (head_phase == trace_count));
-  a_reads_bounded: assert property (@(posedge clk) disable iff (!rst_n) !(fifo_push && fifo_count == 2'd2 && !group_start));
+  a_term_aligned: assert property (@(posedge clk) disable iff (!rst_n) e1_valid |-> (e1_phase == head_phase));
+  a_ring_shared: assert property (@(posedge clk) disable iff (!rst_n) !(e1_valid && (trace_step || load_step)));
+  a_trace_aligned: assert property (@(posedge clk) disable iff (!rst_n)
+                                    (state == TRACE && trace_count == 3'd2) |-> (head_phase == 2'd1));
+  a_loads_apart: assert property (@(posedge clk) disable iff (!rst_n) !(norm_valid && norm_imag && second_pending));
+  a_reads_bounded: assert property (@(posedge clk) disable iff (!rst_n) !(fifo_push && fifo_count == 2'd2 && !word_take));
 
 endmodule

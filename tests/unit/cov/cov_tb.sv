@@ -90,23 +90,49 @@ module cov_tb;
   end
 
   // LOAD CAPTURE
+  // Loads come in the order of the pass tables: pass A's 20 entries after its lag sums and
+  // pass B's 16 at the end. Where both partners of a forward-backward pair are loaded, the
+  // second load follows the first in the next cycle with the same data.
+  localparam int LOAD_ORDER [ENTRIES] = '{
+    1, 34, 0, 35, 8, 33, 9, 31, 15, 30, 21, 26, 16, 27, 22, 7, 4, 25, 12, 19,
+    2, 32, 10, 28, 17, 23, 3, 29, 11, 24, 5, 20, 6, 14, 18, 13
+  };
+  localparam bit SECOND_LOAD [ENTRIES] = '{
+    0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 0, 0, 1, 0, 1,
+    0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 0
+  };
+
   logic [19:0] got_re [ENTRIES];
   logic [19:0] got_im [ENTRIES];
   int          got_count [ENTRIES];
   int          loads = 0;
   int          order_errors = 0;
-  int          last_index = -1;
+  int          run_cycle = 0;
+  int          last_cycle = 0;
+  logic [19:0] last_re;
+  logic [19:0] last_im;
 
   always @(posedge clk) begin
+    run_cycle <= run_cycle + 1;
     if (load_valid) begin
       got_re[load_index] <= load_re;
       got_im[load_index] <= load_im;
       got_count[load_index] <= got_count[load_index] + 1;
       loads <= loads + 1;
-      if (int'(load_index) != last_index + 1) begin
+      if (loads >= ENTRIES || int'(load_index) != LOAD_ORDER[loads]) begin
+        if (order_errors < 4) begin
+          $display("load %0d: index %0d, expected %0d", loads, load_index,
+                   loads < ENTRIES ? LOAD_ORDER[loads] : -1);
+        end
+        order_errors++;
+      end else if (SECOND_LOAD[loads] && (run_cycle != last_cycle + 1 || load_re !== last_re
+                                          || load_im !== last_im)) begin
+        $display("load %0d: partner of index %0d not loaded with it", loads, load_index);
         order_errors++;
       end
-      last_index <= int'(load_index);
+      last_cycle <= run_cycle;
+      last_re <= load_re;
+      last_im <= load_im;
     end
   end
 
@@ -205,7 +231,6 @@ module cov_tb;
       end
       loads = 0;
       order_errors = 0;
-      last_index = -1;
       protocol_errors = 0;
 
       // START

@@ -31,8 +31,8 @@ module fpe_cov (
   localparam logic [2:0] READ_NONE = 3'd0;
   localparam logic [2:0] READ_PAIR01 = 3'd1;    // partners in columns 0 and 1
   localparam logic [2:0] READ_PAIR23 = 3'd2;
-  localparam logic [2:0] READ_SELF2 = 3'd3;     // own partner in column 2, doubled
-  localparam logic [2:0] READ_SELF3 = 3'd4;
+  localparam logic [2:0] READ_SELF0 = 3'd3;     // own partner in column 0, doubled
+  localparam logic [2:0] READ_SELF1 = 3'd4;
   localparam logic [2:0] READ_DIAG2 = 3'd5;     // two diagonal sums in column 2, re + im
   localparam logic [2:0] READ_DIAG3 = 3'd6;
 
@@ -77,10 +77,13 @@ module fpe_cov (
   logic [1:0]  path_d2;
 
   // PREFETCH
-  logic [31:0] fifo_word [2];
+  logic [31:0] prefetch_head;
+  logic [31:0] prefetch_next;
   logic [1:0]  fifo_count;
   logic        fifo_push;
   logic        fifo_push_slot;
+  logic [1:0]  fifo_load;
+  logic [1:0]  fifo_clk;
 
   // FRAME ISSUE
   logic        active;
@@ -119,10 +122,10 @@ module fpe_cov (
   logic        e1_square;
   logic [7:0]  held_window [4];                // window bits of each product register
   logic [7:0]  next_window [4];
-  logic [COLUMNS-1:0][3:0] take_re;
-  logic [COLUMNS-1:0][3:0] take_im;
-  logic [COLUMNS-1:0][3:0] take_re_next;
-  logic [COLUMNS-1:0][3:0] take_im_next;
+  logic [COLUMNS-1:0][1:0] take_re;            // one-hot of the column's two registers
+  logic [COLUMNS-1:0][1:0] take_im;
+  logic [COLUMNS-1:0][1:0] take_re_next;
+  logic [COLUMNS-1:0][1:0] take_im_next;
   logic        clearing;
 
   // ACCUMULATOR RING
@@ -132,7 +135,7 @@ module fpe_cov (
   logic [39:0] head_im [COLUMNS];
 
   // READOUT
-  logic [2:0]  trace_count;
+  logic [3:0]  trace_count;
   logic        trace_step;
   logic [3:0]  value;
   logic        value_imag;                    // real part read, imaginary part next
@@ -145,13 +148,11 @@ module fpe_cov (
   logic [39:0] even_part;
   logic [39:0] odd_part;
   logic        pair_valid;
-  logic        pair_trace;
-  logic        pair_first;
   logic        pair_imag;
   logic        pair_pass;
   logic [3:0]  pair_value;
-  logic [40:0] pair_sum;
-  logic [41:0] half_trace;                     // T / 2
+  logic [41:0] sum_left;
+  logic [41:0] pair_sum;                       // T / 2 at the end of the trace reads
   logic [5:0]  scale_shift;
   logic        norm_valid;
   logic        norm_imag;
@@ -160,21 +161,25 @@ module fpe_cov (
   value_t      norm_entry;
   logic [19:0] part;
   logic [19:0] real_part;
+  logic        real_clk;
+  logic        load_clk;
   logic        second_pending;
   logic [5:0]  second_index;
 
   // LAG TABLE
   // Each frame forms four lag products of the newest channel m, x[m - k] * conj(x[m]), one
-  // a cycle. Forward-backward partners share a lag, so every entry lives in one pass.
+  // a cycle. Forward-backward partners share a lag, so every entry lives in one pass. The
+  // phases are chosen so that columns 0 and 1 only read product registers 0 and 1, and
+  // columns 2 and 3 only registers 2 and 3.
   function automatic logic [2:0] lag_of(input logic pass, input logic [1:0] frame_phase);
     case ({pass, frame_phase})
-      3'b000: lag_of = 3'd0;
-      3'b001: lag_of = 3'd1;
+      3'b000: lag_of = 3'd1;
+      3'b001: lag_of = 3'd7;
       3'b010: lag_of = 3'd4;
-      3'b011: lag_of = 3'd7;
-      3'b100: lag_of = 3'd2;
-      3'b101: lag_of = 3'd3;
-      3'b110: lag_of = 3'd5;
+      3'b011: lag_of = 3'd0;
+      3'b100: lag_of = 3'd3;
+      3'b101: lag_of = 3'd5;
+      3'b110: lag_of = 3'd2;
       default: lag_of = 3'd6;
     endcase
   endfunction
@@ -187,38 +192,38 @@ module fpe_cov (
   function automatic logic [7:0] slot_of(input logic pass, input logic [1:0] position,
                                          input logic [1:0] column);
     case ({pass, position, column})
-      5'b00000: slot_of = {2'd1, 3'd1, 3'd1};   // (0, 1)
-      5'b00001: slot_of = {2'd1, 3'd7, 3'd7};   // (6, 7)
-      5'b00010: slot_of = {2'd0, 3'd0, 3'd7};   // (0, 0) and (7, 7)
-      5'b00011: slot_of = {2'd0, 3'd1, 3'd6};   // (1, 1) and (6, 6)
-      5'b00100: slot_of = {2'd1, 3'd2, 3'd2};   // (1, 2)
-      5'b00101: slot_of = {2'd1, 3'd6, 3'd6};   // (5, 6)
-      5'b00110: slot_of = {2'd0, 3'd2, 3'd5};   // (2, 2) and (5, 5)
-      5'b00111: slot_of = {2'd0, 3'd3, 3'd4};   // (3, 3) and (4, 4)
-      5'b01000: slot_of = {2'd1, 3'd3, 3'd3};   // (2, 3)
-      5'b01001: slot_of = {2'd1, 3'd5, 3'd5};   // (4, 5)
-      5'b01010: slot_of = {2'd1, 3'd4, 3'd4};   // (3, 4)
-      5'b01011: slot_of = {2'd3, 3'd7, 3'd7};   // (0, 7)
-      5'b01100: slot_of = {2'd2, 3'd4, 3'd4};   // (0, 4)
-      5'b01101: slot_of = {2'd2, 3'd7, 3'd7};   // (3, 7)
-      5'b01110: slot_of = {2'd2, 3'd5, 3'd5};   // (1, 5)
-      5'b01111: slot_of = {2'd2, 3'd6, 3'd6};   // (2, 6)
-      5'b10000: slot_of = {2'd0, 3'd2, 3'd2};   // (0, 2)
-      5'b10001: slot_of = {2'd0, 3'd7, 3'd7};   // (5, 7)
-      5'b10010: slot_of = {2'd0, 3'd3, 3'd3};   // (1, 3)
-      5'b10011: slot_of = {2'd0, 3'd6, 3'd6};   // (4, 6)
-      5'b10100: slot_of = {2'd0, 3'd4, 3'd4};   // (2, 4)
-      5'b10101: slot_of = {2'd0, 3'd5, 3'd5};   // (3, 5)
-      5'b10110: slot_of = {2'd1, 3'd3, 3'd3};   // (0, 3)
-      5'b10111: slot_of = {2'd1, 3'd7, 3'd7};   // (4, 7)
-      5'b11000: slot_of = {2'd1, 3'd4, 3'd4};   // (1, 4)
-      5'b11001: slot_of = {2'd1, 3'd6, 3'd6};   // (3, 6)
-      5'b11010: slot_of = {2'd2, 3'd5, 3'd5};   // (0, 5)
-      5'b11011: slot_of = {2'd2, 3'd7, 3'd7};   // (2, 7)
-      5'b11100: slot_of = {2'd3, 3'd6, 3'd6};   // (0, 6)
-      5'b11101: slot_of = {2'd3, 3'd7, 3'd7};   // (1, 7)
-      5'b11110: slot_of = {2'd1, 3'd5, 3'd5};   // (2, 5)
-      default: slot_of = {2'd2, 3'd6, 3'd6};    // (1, 6)
+      5'b00000: slot_of = {2'd0, 3'd1, 3'd1};             // (0, 1)
+      5'b00001: slot_of = {2'd0, 3'd7, 3'd7};             // (6, 7)
+      5'b00010: slot_of = {2'd3, 3'd0, 3'd7};             // (0, 0) and (7, 7)
+      5'b00011: slot_of = {2'd3, 3'd1, 3'd6};             // (1, 1) and (6, 6)
+      5'b00100: slot_of = {2'd0, 3'd2, 3'd2};             // (1, 2)
+      5'b00101: slot_of = {2'd0, 3'd6, 3'd6};             // (5, 6)
+      5'b00110: slot_of = {2'd3, 3'd2, 3'd5};             // (2, 2) and (5, 5)
+      5'b00111: slot_of = {2'd3, 3'd3, 3'd4};             // (3, 3) and (4, 4)
+      5'b01000: slot_of = {2'd0, 3'd3, 3'd3};             // (2, 3)
+      5'b01001: slot_of = {2'd0, 3'd5, 3'd5};             // (4, 5)
+      5'b01010: slot_of = {2'd2, 3'd4, 3'd4};             // (0, 4)
+      5'b01011: slot_of = {2'd2, 3'd7, 3'd7};             // (3, 7)
+      5'b01100: slot_of = {2'd0, 3'd4, 3'd4};             // (3, 4)
+      5'b01101: slot_of = {2'd1, 3'd7, 3'd7};             // (0, 7)
+      5'b01110: slot_of = {2'd2, 3'd5, 3'd5};             // (1, 5)
+      5'b01111: slot_of = {2'd2, 3'd6, 3'd6};             // (2, 6)
+      5'b10000: slot_of = {2'd0, 3'd3, 3'd3};             // (0, 3)
+      5'b10001: slot_of = {2'd0, 3'd7, 3'd7};             // (4, 7)
+      5'b10010: slot_of = {2'd2, 3'd2, 3'd2};             // (0, 2)
+      5'b10011: slot_of = {2'd2, 3'd7, 3'd7};             // (5, 7)
+      5'b10100: slot_of = {2'd0, 3'd4, 3'd4};             // (1, 4)
+      5'b10101: slot_of = {2'd0, 3'd6, 3'd6};             // (3, 6)
+      5'b10110: slot_of = {2'd2, 3'd3, 3'd3};             // (1, 3)
+      5'b10111: slot_of = {2'd2, 3'd6, 3'd6};             // (4, 6)
+      5'b11000: slot_of = {2'd1, 3'd5, 3'd5};             // (0, 5)
+      5'b11001: slot_of = {2'd1, 3'd7, 3'd7};             // (2, 7)
+      5'b11010: slot_of = {2'd2, 3'd4, 3'd4};             // (2, 4)
+      5'b11011: slot_of = {2'd2, 3'd5, 3'd5};             // (3, 5)
+      5'b11100: slot_of = {2'd0, 3'd5, 3'd5};             // (2, 5)
+      5'b11101: slot_of = {2'd1, 3'd6, 3'd6};             // (1, 6)
+      5'b11110: slot_of = {2'd3, 3'd6, 3'd6};             // (0, 6)
+      default: slot_of = {2'd3, 3'd7, 3'd7};              // (1, 7)
     endcase
   endfunction
 
@@ -233,19 +238,19 @@ module fpe_cov (
       5'h04: value_of = '{READ_DIAG2, 6'd15, 6'd30, 1'b1, 1'b0, 1'b0};
       5'h05: value_of = '{READ_DIAG3, 6'd21, 6'd26, 1'b1, 1'b1, 1'b0};
       5'h06: value_of = '{READ_PAIR01, 6'd16, 6'd27, 1'b1, 1'b0, 1'b0};
-      5'h07: value_of = '{READ_SELF2, 6'd22, 6'd22, 1'b0, 1'b0, 1'b0};
-      5'h08: value_of = '{READ_SELF3, 6'd7, 6'd7, 1'b0, 1'b1, 1'b0};
-      5'h09: value_of = '{READ_PAIR01, 6'd4, 6'd25, 1'b1, 1'b0, 1'b0};
+      5'h07: value_of = '{READ_PAIR23, 6'd4, 6'd25, 1'b1, 1'b1, 1'b0};
+      5'h08: value_of = '{READ_SELF0, 6'd22, 6'd22, 1'b0, 1'b0, 1'b0};
+      5'h09: value_of = '{READ_SELF1, 6'd7, 6'd7, 1'b0, 1'b0, 1'b0};
       5'h0a: value_of = '{READ_PAIR23, 6'd12, 6'd19, 1'b1, 1'b1, 1'b1};
-      5'h10: value_of = '{READ_PAIR01, 6'd2, 6'd32, 1'b1, 1'b0, 1'b0};
-      5'h11: value_of = '{READ_PAIR23, 6'd10, 6'd28, 1'b1, 1'b1, 1'b0};
-      5'h12: value_of = '{READ_PAIR01, 6'd17, 6'd23, 1'b1, 1'b0, 1'b0};
-      5'h13: value_of = '{READ_PAIR23, 6'd3, 6'd29, 1'b1, 1'b1, 1'b0};
-      5'h14: value_of = '{READ_PAIR01, 6'd11, 6'd24, 1'b1, 1'b0, 1'b0};
-      5'h15: value_of = '{READ_PAIR23, 6'd5, 6'd20, 1'b1, 1'b1, 1'b0};
-      5'h16: value_of = '{READ_PAIR01, 6'd6, 6'd14, 1'b1, 1'b0, 1'b0};
-      5'h17: value_of = '{READ_SELF2, 6'd18, 6'd18, 1'b0, 1'b0, 1'b0};
-      5'h18: value_of = '{READ_SELF3, 6'd13, 6'd13, 1'b0, 1'b1, 1'b1};
+      5'h10: value_of = '{READ_PAIR01, 6'd3, 6'd29, 1'b1, 1'b0, 1'b0};
+      5'h11: value_of = '{READ_PAIR23, 6'd2, 6'd32, 1'b1, 1'b1, 1'b0};
+      5'h12: value_of = '{READ_PAIR01, 6'd11, 6'd24, 1'b1, 1'b0, 1'b0};
+      5'h13: value_of = '{READ_PAIR23, 6'd10, 6'd28, 1'b1, 1'b1, 1'b0};
+      5'h14: value_of = '{READ_PAIR01, 6'd5, 6'd20, 1'b1, 1'b0, 1'b0};
+      5'h15: value_of = '{READ_PAIR23, 6'd17, 6'd23, 1'b1, 1'b1, 1'b0};
+      5'h16: value_of = '{READ_SELF0, 6'd18, 6'd18, 1'b0, 1'b0, 1'b0};
+      5'h17: value_of = '{READ_SELF1, 6'd13, 6'd13, 1'b0, 1'b0, 1'b0};
+      5'h18: value_of = '{READ_PAIR23, 6'd6, 6'd14, 1'b1, 1'b1, 1'b1};
       default: value_of = '{READ_NONE, 6'd0, 6'd0, 1'b0, 1'b1, 1'b1};
     endcase
   endfunction
@@ -253,7 +258,7 @@ module fpe_cov (
   // SEQUENCE
   assign run_start = (state == IDLE) && start;
   assign pass_begin = run_start
-                      || (state == TRACE && trace_count == 3'd5 && half_trace == '0)
+                      || (state == TRACE && trace_count == 4'd9 && pair_sum == '0)
                       || (state == LOAD_A && reading && value_imag && value_entry.last);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -261,7 +266,7 @@ module fpe_cov (
       state <= IDLE;
       slot_q <= 1'b0;
       pass_b <= 1'b0;
-      trace_count <= 3'd0;
+      trace_count <= 4'd0;
       cov_done <= 1'b0;
       cov_zero <= 1'b0;
     end else begin
@@ -278,13 +283,13 @@ module fpe_cov (
         PASS_A: begin
           if (!frames_left && !active && !e0_valid && !e1_valid) begin
             state <= TRACE;
-            trace_count <= 3'd0;
+            trace_count <= 4'd0;
           end
         end
         TRACE: begin
-          trace_count <= trace_count + 3'd1;
-          if (trace_count == 3'd5) begin
-            if (half_trace == '0) begin
+          trace_count <= trace_count + 4'd1;
+          if (trace_count == 4'd9) begin
+            if (pair_sum == '0) begin
               state <= PASS_B;
               pass_b <= 1'b1;
               cov_zero <= 1'b1;
@@ -390,13 +395,25 @@ module fpe_cov (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_take) begin
-      fifo_word[0] <= fifo_word[1];
-    end
-    if (fifo_push) begin
-      fifo_word[fifo_push_slot] <= rd_data[path_d2];
-    end
+  // Both words are held by clock gates. The head word takes the read data or the second word.
+  assign fifo_load[0] = word_take || (fifo_push && !fifo_push_slot);
+  assign fifo_load[1] = fifo_push && fifo_push_slot;
+
+  for (genvar w = 0; w < 2; w++) begin : g_fifo_gate
+    fpe_clock_gate u_gate (
+      .clk(clk),
+      .enable(fifo_load[w]),
+      .test_enable(scan_en),
+      .gated_clk(fifo_clk[w])
+    );
+  end
+
+  always_ff @(posedge fifo_clk[0]) begin
+    prefetch_head <= (fifo_push && !fifo_push_slot) ? rd_data[path_d2] : prefetch_next;
+  end
+
+  always_ff @(posedge fifo_clk[1]) begin
+    prefetch_next <= rd_data[path_d2];
   end
 
   // FRAME ISSUE
@@ -457,7 +474,7 @@ module fpe_cov (
   );
 
   always_ff @(posedge history_clk) begin
-    history[0] <= fifo_word[0];
+    history[0] <= prefetch_head;
     for (int k = 1; k < HISTORY; k++) begin
       history[k] <= history[k-1];
     end
@@ -510,7 +527,7 @@ module fpe_cov (
       e0_valid <= active;
       e0_phase <= phase;
       e0_window <= window;
-      e0_square <= !pass_b && phase == 2'd0;
+      e0_square <= !pass_b && phase == 2'd3;
       e1_valid <= e0_valid;
       e1_phase <= e0_phase;
       e1_window <= e0_window;
@@ -531,8 +548,8 @@ module fpe_cov (
     for (int c = 0; c < COLUMNS; c++) begin
       logic [7:0] place;
       place = slot_of(pass_b, e1_phase + 2'd1, 2'(c));
-      take_re_next[c] = (4'd1 << place[7:6]) & {4{next_window[place[7:6]][place[5:3]]}};
-      take_im_next[c] = (4'd1 << place[7:6]) & {4{next_window[place[7:6]][place[2:0]]}};
+      take_re_next[c] = (2'd1 << place[6]) & {2{next_window[place[7:6]][place[5:3]]}};
+      take_im_next[c] = (2'd1 << place[6]) & {2{next_window[place[7:6]][place[2:0]]}};
     end
   end
 
@@ -582,17 +599,18 @@ module fpe_cov (
       .clear(clearing),
       .take_re(take_re[c]),
       .take_im(take_im[c]),
-      .term_re(product_re),
-      .term_im(product_im),
+      .term_re(product_re[2*(c/2) +: 2]),
+      .term_im(product_im[2*(c/2) +: 2]),
       .head_re(head_re[c]),
       .head_im(head_im[c])
     );
   end
 
   // TRACE READS
-  // The diagonal slots stand in columns 2 and 3 at the first two ring places. Their four
-  // reads add up to half the trace, and the ring then turns on to its start.
-  assign trace_step = (state == TRACE) && (trace_count != 3'd0) && (trace_count != 3'd2);
+  // The diagonal slots stand in columns 2 and 3 at the first two ring places. The pair
+  // adder sums their eight parts into half the trace, one a cycle, and the ring then turns
+  // on to its start.
+  assign trace_step = (state == TRACE) && (trace_count[1:0] == 2'd3 || trace_count[3]);
 
   // VALUE READS
   // Every value takes two reads, the real and then the imaginary part. A diagonal value is
@@ -620,10 +638,7 @@ module fpe_cov (
   end
 
   always_comb begin
-    if (state == TRACE) begin
-      read_kind = (trace_count > 3'd3) ? READ_NONE : trace_count[0] ? READ_DIAG3 : READ_DIAG2;
-      read_imag = 1'b0;
-    end else if (reading) begin
+    if (reading) begin
       read_kind = value_entry.kind;
       read_imag = value_imag;
     end else begin
@@ -645,12 +660,12 @@ module fpe_cov (
         even_part = read_imag ? head_im[2] : head_re[2];
         odd_part = read_imag ? head_im[3] : head_re[3];
       end
-      READ_SELF2: begin
-        even_part = read_imag ? head_im[2] : head_re[2];
+      READ_SELF0: begin
+        even_part = read_imag ? head_im[0] : head_re[0];
         odd_part = even_part;
       end
-      READ_SELF3: begin
-        even_part = read_imag ? head_im[3] : head_re[3];
+      READ_SELF1: begin
+        even_part = read_imag ? head_im[1] : head_re[1];
         odd_part = even_part;
       end
       READ_DIAG2: begin
@@ -668,20 +683,25 @@ module fpe_cov (
       default: begin
       end
     endcase
+    sum_left = 42'($signed(even_part));
+    if (state == TRACE) begin
+      sum_left = (trace_count == 4'd0) ? '0 : pair_sum;
+      odd_part = '0;
+      if (!trace_count[3]) begin
+        odd_part = trace_count[1] ? (trace_count[0] ? head_im[3] : head_re[3])
+                                  : (trace_count[0] ? head_im[2] : head_re[2]);
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
-      pair_trace <= 1'b0;
-      pair_first <= 1'b0;
       pair_imag <= 1'b0;
       pair_pass <= 1'b0;
       pair_value <= 4'd0;
     end else begin
       pair_valid <= reading;
-      pair_trace <= (state == TRACE) && (trace_count <= 3'd3);
-      pair_first <= (state == TRACE) && (trace_count == 3'd0);
       pair_imag <= read_imag;
       pair_pass <= pass_b;
       pair_value <= value;
@@ -689,10 +709,10 @@ module fpe_cov (
   end
 
   always_ff @(posedge clk) begin
-    pair_sum <= $signed(even_part) + $signed(odd_part);
+    pair_sum <= sum_left + 42'($signed(odd_part));
   end
 
-  // TRACE
+  // SHIFT
   // Diagonal sums are never negative, and the leading one of half the trace is the shift
   // s + 15.
   function automatic logic [5:0] leading_one(input logic [41:0] number);
@@ -705,11 +725,8 @@ module fpe_cov (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (pair_trace) begin
-      half_trace <= (pair_first ? 42'd0 : half_trace) + {1'b0, pair_sum};
-    end
-    if (state == TRACE && trace_count == 3'd5) begin
-      scale_shift <= leading_one(half_trace);
+    if (state == TRACE && trace_count == 4'd9) begin
+      scale_shift <= leading_one(pair_sum);
     end
   end
 
@@ -718,7 +735,7 @@ module fpe_cov (
   // index in the next cycle. Values come two cycles apart, so the loads never meet.
   fpe_cov_norm u_norm (
     .clk(clk),
-    .sum(pair_sum),
+    .sum(pair_sum[40:0]),
     .shift(scale_shift),
     .part(part)
   );
@@ -755,21 +772,34 @@ module fpe_cov (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (norm_valid && !norm_imag) begin
-      real_part <= part;
-    end
-    if (norm_valid && norm_imag) begin
-      load_re <= real_part;
-      load_im <= part;
-    end
+  fpe_clock_gate u_real_gate (
+    .clk(clk),
+    .enable(norm_valid && !norm_imag),
+    .test_enable(scan_en),
+    .gated_clk(real_clk)
+  );
+
+  fpe_clock_gate u_load_gate (
+    .clk(clk),
+    .enable(norm_valid && norm_imag),
+    .test_enable(scan_en),
+    .gated_clk(load_clk)
+  );
+
+  always_ff @(posedge real_clk) begin
+    real_part <= part;
+  end
+
+  always_ff @(posedge load_clk) begin
+    load_re <= real_part;
+    load_im <= part;
   end
 
   // CHECKS
   a_term_aligned: assert property (@(posedge clk) disable iff (!rst_n) e1_valid |-> (e1_phase == head_phase));
   a_ring_shared: assert property (@(posedge clk) disable iff (!rst_n) !(e1_valid && (trace_step || load_step)));
   a_trace_aligned: assert property (@(posedge clk) disable iff (!rst_n)
-                                    (state == TRACE && trace_count == 3'd2) |-> (head_phase == 2'd1));
+                                    (state == TRACE && trace_count == 4'd4) |-> (head_phase == 2'd1));
   a_loads_apart: assert property (@(posedge clk) disable iff (!rst_n) !(norm_valid && norm_imag && second_pending));
   a_reads_bounded: assert property (@(posedge clk) disable iff (!rst_n) !(fifo_push && fifo_count == 2'd2 && !word_take));
 

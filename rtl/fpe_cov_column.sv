@@ -4,10 +4,10 @@ module fpe_cov_column (
   input  logic               scan_en,
   input  logic               step,              // rotate the ring by one place
   input  logic               clear,             // start the head sum from zero
-  input  logic [3:0]         take_re,           // one-hot product register, or none
-  input  logic [3:0]         take_im,
-  input  logic [3:0][32:0]   term_re,
-  input  logic [3:0][32:0]   term_im,
+  input  logic [1:0]         take_re,           // one-hot product register, or none
+  input  logic [1:0]         take_im,
+  input  logic [1:0][32:0]   term_re,
+  input  logic [1:0][32:0]   term_im,
   output logic [39:0]        head_re,
   output logic [39:0]        head_im
 );
@@ -33,7 +33,7 @@ module fpe_cov_column (
   always_comb begin
     chosen_re = '0;
     chosen_im = '0;
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < 2; r++) begin
       chosen_re = chosen_re | ({33{take_re[r]}} & term_re[r]);
       chosen_im = chosen_im | ({33{take_im[r]}} & term_im[r]);
     end

@@ -4,6 +4,7 @@ module cov_tb;
 
   localparam int ENTRIES = 36;
   localparam int TIMEOUT = 20000;
+  localparam int CYCLE_BOUND = 2385;           // start to cov_done with no refused read
 
   logic              clk = 1'b0;
   logic              rst_n = 1'b0;
@@ -94,12 +95,12 @@ module cov_tb;
   // pass B's 16 at the end. Where both partners of a forward-backward pair are loaded, the
   // second load follows the first in the next cycle with the same data.
   localparam int LOAD_ORDER [ENTRIES] = '{
-    1, 34, 0, 35, 8, 33, 9, 31, 15, 30, 21, 26, 16, 27, 22, 7, 4, 25, 12, 19,
-    2, 32, 10, 28, 17, 23, 3, 29, 11, 24, 5, 20, 6, 14, 18, 13
+    1, 34, 0, 35, 8, 33, 9, 31, 15, 30, 21, 26, 16, 27, 4, 25, 22, 7, 12, 19,
+    3, 29, 2, 32, 11, 24, 10, 28, 5, 20, 17, 23, 18, 13, 6, 14
   };
   localparam bit SECOND_LOAD [ENTRIES] = '{
-    0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 0, 0, 1, 0, 1,
-    0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 0
+    0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 0, 0, 1,
+    0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 0, 0, 1
   };
 
   logic [19:0] got_re [ENTRIES];
@@ -279,6 +280,10 @@ module cov_tb;
       end
       if (dut.scale_shift < 6'd16 && !want_zero) begin
         negative_shift_runs++;
+      end
+      if (refuse_percent == 0 && cycles > CYCLE_BOUND) begin
+        $display("vector %0d: %0d cycles with no refused read, bound %0d", vector, cycles, CYCLE_BOUND);
+        errors++;
       end
       if (cycles > worst_cycles) begin
         worst_cycles = cycles;

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: tests/unit/cov/run.sh [--verilator] [--break] [COUNT] [SEED]
+# Usage: tests/unit/cov/run.sh [--verilator] [--break] [--mutant NAME] [COUNT] [SEED]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -8,10 +8,12 @@ cd "$root"
 
 simulator=four-state
 breaking=()
+mutant=
 while [ $# -gt 0 ]; do
   case "$1" in
     --verilator) simulator=verilator; shift ;;
     --break) breaking=(--break); shift ;;
+    --mutant) mutant=$2; shift 2 ;;
     *) break ;;
   esac
 done
@@ -24,13 +26,23 @@ python3 -m model.vectors cov "$count" "$seed" "$build/model_vectors.txt"
 python3 tests/unit/cov/vectors.py "$build/edge_vectors.txt" --seed "$seed" "${breaking[@]}"
 cat "$build/edge_vectors.txt" "$build/model_vectors.txt" > "$build/vectors.txt"
 
+# BROKEN COPIES
+# --mutant NAME runs the test on a copy of the RTL with one known fault, which must fail.
+rtl=$root/rtl
+if [ -n "$mutant" ]; then
+  rtl=$build/mutant_$mutant
+  mkdir -p "$rtl"
+  cp "$root"/rtl/fpe_cov*.sv "$rtl"/
+  python3 tests/unit/cov/mutants.py "$mutant" "$rtl"
+fi
+
 sources=(
   "$root/rtl/fpe_clock_gate.sv"
   "$root/tb/models/sg13g2_slgcp_1.sv"
-  "$root/rtl/fpe_cov_column.sv"
-  "$root/rtl/fpe_cov_mul.sv"
-  "$root/rtl/fpe_cov_norm.sv"
-  "$root/rtl/fpe_cov.sv"
+  "$rtl/fpe_cov_column.sv"
+  "$rtl/fpe_cov_mul.sv"
+  "$rtl/fpe_cov_norm.sv"
+  "$rtl/fpe_cov.sv"
   "$root/tests/unit/cov/cov_tb.sv"
 )
 

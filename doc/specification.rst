@@ -152,7 +152,7 @@ Covariance builder
 ------------------
 
 The builder reads ``x_p[n]`` (``n = 0..71``, ``p = 0..3``) of the solving slot and forms the
-lag products of each path in channel order on two complex 16x16 multipliers::
+lag products of each path in channel order on one complex 16x16 multiplier::
 
    g[p,k][n] = x_p[n] * conj(x_p[n+k])      k = 0..7, n = 0..71-k
 
@@ -181,8 +181,152 @@ near rank-one covariance whose largest eigenvalue is eight times its entries, an
 scale. With the trace at most ``2^17`` every eigenvalue fits, and so do ``2|a_pq|``,
 ``K*r`` and ``|d| + r``, which reach at most twice the trace.
 
-The 2,192 complex lag products take about 1,100 cycles on the two multipliers, and the
-builder reads each product SRAM at most every second cycle through a two-word prefetch.
+Structure
+~~~~~~~~~
+
+Saturation keeps every entry a sum of its own, so the builder shares hardware over time
+instead. It makes two passes over the product SRAMs, split by lag. Pass A takes lags 0, 1, 4
+and 7 (20 entries), and pass B lags 2, 3, 5 and 6 (16 entries). Forward-backward partners
+have the same lag, so every entry and its partner live in one pass, and pass A holds the
+diagonal and so the trace.
+
+A pass is one frame of four cycles for each path and channel, in the order of the sum
+(path ascending, then channel ascending), and a flush frame at its end. The frame of the
+newest channel ``m`` forms ``x[m - k] * conj(x[m])`` for the four lags of the pass, one a
+cycle, from an eight-word history of the path. Channels ``m < k`` of a path multiply words
+left over from the path before, which no window takes, so the next path's words are
+prefetched during the last frames of a path and no frame waits for a refill. The
+multiplier has three 16 x 17 products in Gauss form. For the lag-0 square the imaginary
+half repeats the real half, ``|x|^2``.
+
+.. list-table:: Frame phases
+   :header-rows: 1
+
+   * - phase (product register)
+     - 0
+     - 1
+     - 2
+     - 3
+   * - lag, pass A
+     - 1
+     - 7
+     - 4
+     - 0
+   * - lag, pass B
+     - 3
+     - 5
+     - 2
+     - 6
+
+Each product is held for four cycles in the product register of its phase, together with
+its eight window bits (bit ``j`` set when ``j <= m <= j + 64``). Sixteen complex
+accumulators hold the sums of a pass, in four columns of four slots. Each column has one
+40-bit saturating adder for each part and turns its slots past the adder once per product,
+so every slot meets every product register once a frame. A slot takes the product of its
+lag when the window bit of its entry is set, whether the register holds the current or the
+previous frame's product, so every entry takes each of its terms once and in order. The
+flush frame lets the slots that read the previous frame take the last product, and the
+first frame of a pass starts every slot from zero. Columns 0 and 1 read only product
+registers 0 and 1, and columns 2 and 3 only registers 2 and 3.
+
+The eight diagonal sums are real, so they share four complex slots, two real sums a slot:
+``(i, i)`` in the real half and ``(7 - i, 7 - i)`` in the imaginary half, both taking the
+square. Every other slot holds one complex entry.
+
+.. list-table:: Slots (entry of each column at each ring place)
+   :header-rows: 1
+
+   * - pass, place
+     - column 0
+     - column 1
+     - column 2
+     - column 3
+   * - A, 0
+     - (0, 1)
+     - (6, 7)
+     - (0, 0), (7, 7)
+     - (1, 1), (6, 6)
+   * - A, 1
+     - (1, 2)
+     - (5, 6)
+     - (2, 2), (5, 5)
+     - (3, 3), (4, 4)
+   * - A, 2
+     - (2, 3)
+     - (4, 5)
+     - (0, 4)
+     - (3, 7)
+   * - A, 3
+     - (3, 4)
+     - (0, 7)
+     - (1, 5)
+     - (2, 6)
+   * - B, 0
+     - (0, 3)
+     - (4, 7)
+     - (0, 2)
+     - (5, 7)
+   * - B, 1
+     - (1, 4)
+     - (3, 6)
+     - (1, 3)
+     - (4, 6)
+   * - B, 2
+     - (0, 5)
+     - (2, 7)
+     - (2, 4)
+     - (3, 5)
+   * - B, 3
+     - (2, 5)
+     - (1, 6)
+     - (0, 6)
+     - (1, 7)
+
+Partners stand side by side in columns 0 and 1 or 2 and 3. An entry that is its own
+partner, such as (3, 4), stands alone and is doubled.
+
+After pass A, the pair adder sums the eight diagonal halves into ``T / 2``, and its leading
+one gives the shift. A zero trace sets ``cov_zero``. Pass A's values are then normalised and
+loaded while the prefetch refills for pass B, and pass B's values are loaded at its end.
+Each value is read in two cycles, real part and then imaginary part, through one 42-bit
+adder that forms ``U``, and scaled by the same two-stage normaliser. The two entries of a
+pair have equal sums ``U``, so one value is loaded at both indices on consecutive cycles.
+A zero trace loads nothing, and pass B still runs, so every procedure takes the same time.
+
+.. list-table:: Load order (``load_index``, partners on consecutive cycles)
+   :header-rows: 1
+
+   * - pass
+     - order
+   * - A
+     - 1, 34, 0, 35, 8, 33, 9, 31, 15, 30, 21, 26, 16, 27, 4, 25, 22, 7, 12, 19
+   * - B
+     - 3, 29, 2, 32, 11, 24, 10, 28, 5, 20, 17, 23, 18, 13, 6, 14
+
+The register file takes loads by index, so only the set of loads matters to it. The unit
+test holds the builder to this order.
+
+.. list-table:: Cycles from ``start`` to ``cov_done`` (workload run)
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - pass A, 289 frames
+     - 1,164
+   * - trace and shift
+     - 10
+   * - pass A loads (20)
+     - 22
+   * - pass B, 289 frames
+     - 1,160
+   * - pass B loads (16) and drain
+     - 24
+   * - total
+     - 2,381
+
+The builder reads every product word twice, once a pass, and each product SRAM at most
+every second cycle through a two-word prefetch. It takes one word every four cycles, so a
+read refused by an ingest write costs at most one cycle.
 
 CORDIC rotator
 --------------

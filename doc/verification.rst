@@ -264,6 +264,75 @@ and ``round``. In 527 vectors the real sum falls below ``-2^31``. We ran it with
 The unit test is not part of the sign-off bench, so the sign-off mutant check still rests
 on the ``saturation`` case.
 
+Covariance builder unit test
+----------------------------
+
+``tests/unit/cov/run.sh`` drives ``fpe_cov`` alone against a model of the product SRAMs and
+their arbiter. It plays the vectors of ``python3 -m model.vectors cov`` (60 by default) after
+35 edge vectors from ``tests/unit/cov/vectors.py``, with the expected entries from
+``model.cov``. Every third vector runs without refused reads, and the others refuse 25% or
+60% of the reads, with bursts of 8 to 72 cycles on one macro. For each vector it checks:
+
+* every normalised entry and ``cov_zero`` against the model, and no load for a zero trace;
+* the load order of the pass tables (specification, Covariance builder), each index once,
+  and the partner of a pair loaded in the next cycle with the same data;
+* at most 2,385 cycles from ``start`` to ``cov_done`` without refused reads (2,381 are
+  needed), so a schedule that slips by a frame fails;
+* no product SRAM read in two consecutive cycles and no read outside the slot.
+
+Saturation makes the order of additions part of the result, so the edge vectors saturate
+sums of every lag, and with it of both passes. For each lag from 1 to 7 and each turn of
+1, -1, j and -j, a full-scale path turns by that step every ``k`` channels, so that every
+lag-``k`` product points the same way. The last path saturates the sums and its channels
+from ``63 + k`` on are negated, so that a sum falls back after it saturated. The generator
+compares the saturating sums with exact ones and stops with an error unless some sum
+saturates in each lag, part and sign that the lag can reach (the lag-0 sums are real and
+never negative). The other edge vectors cover window edges, the first and last channel,
+the smallest trace and shifts of ``s <= 0``.
+
+Each check was seen to fail on a bad input, with seed 1 and 95 vectors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 45 20
+
+   * - command
+     - fault
+     - vectors failed
+   * - ``--break``
+     - one expected bit of entry 17 flipped (12 model vectors)
+     - 1 of 47
+   * - ``--mutant window_late``
+     - the take bits ignore the window bits written at the same product
+     - 85
+   * - ``--mutant no_square``
+     - the square leaves its imaginary half at 0
+     - 84
+   * - ``--mutant no_partner_load``
+     - the second index of a pair is never loaded
+     - 85
+   * - ``--mutant no_clear_b``
+     - pass B does not start its slots from zero
+     - 85
+   * - ``--mutant no_flush``
+     - no flush frame at the end of a pass
+     - 94
+   * - ``--mutant no_saturation``
+     - the accumulators wrap
+     - 41
+   * - ``--mutant frame_gap``
+     - one idle cycle between frames
+     - 32 (on the cycle bound)
+   * - ``--mutant trace_restart``
+     - the trace keeps only its last part
+     - 85
+
+A mutant writes its fault into a copy of the RTL under ``build/`` (``tests/unit/cov/mutants.py``).
+``--mutants`` runs them all and fails if one passes or cannot be built, and
+``tests/run_unit.sh`` runs it. The ``no_saturation`` copy fails on 31 of the 35 edge vectors
+(all the saturating ones) and on the 10 full-scale vectors of the model's set.
+``--verilator`` runs the same test on Verilator and passes as well.
+
 Release 1.1
 -----------
 

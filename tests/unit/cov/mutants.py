@@ -49,6 +49,9 @@ MUTANTS = {
 
 
 def main():
+    if sys.argv[1] == "--list":
+        print(" ".join(MUTANTS))
+        return
     name, folder = sys.argv[1], Path(sys.argv[2])
     if name not in MUTANTS:
         sys.exit(f"unknown mutant {name}, one of {' '.join(MUTANTS)}")

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: tests/unit/cov/run.sh [--verilator] [--break] [--mutant NAME] [COUNT] [SEED]
+# Usage: tests/unit/cov/run.sh [--verilator] [--break] [--mutant NAME | --mutants] [COUNT] [SEED]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -14,6 +14,23 @@ while [ $# -gt 0 ]; do
     --verilator) simulator=verilator; shift ;;
     --break) breaking=(--break); shift ;;
     --mutant) mutant=$2; shift 2 ;;
+    --mutants)
+      # Every broken copy must fail on some vector. A copy that cannot be built or run
+      # counts as a survivor, not as caught.
+      shift
+      mkdir -p "$build"
+      survivors=0
+      for name in $(python3 tests/unit/cov/mutants.py --list); do
+        log=$build/mutant_$name.log
+        "$0" --mutant "$name" "${1:-12}" "${2:-1}" > "$log" 2>&1 || true
+        if grep -qE "^[0-9]+ passed, [1-9][0-9]* failed" "$log"; then
+          echo "mutant $name caught: $(grep -E "^[0-9]+ passed" "$log")"
+        else
+          echo "mutant $name not caught, see $log"
+          survivors=$((survivors + 1))
+        fi
+      done
+      exit $((survivors != 0)) ;;
     *) break ;;
   esac
 done

@@ -85,17 +85,20 @@ module fpe_ingest
   assign end_drained = stage_end[DEPTH-1];
 
   // RAW WORD
+  // The stage loads every cycle, because raw_write already strobes only new tones. The
+  // channel of the address is read back from the word itself.
   logic [1:0]  a_path;
-  logic [7:0]  a_address;
+  logic        a_slot;
   logic [63:0] a_word;
+  logic [7:0]  a_address;
 
   always_ff @(posedge clk) begin
-    if (new_tone) begin
-      a_path <= tone_path;
-      a_address <= {fill_slot, channel};
-      a_word <= tone_word;
-    end
+    a_path <= tone_path;
+    a_slot <= fill_slot;
+    a_word <= tone_word;
   end
+
+  assign a_address = {a_slot, a_word[54:48]};
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -107,14 +110,18 @@ module fpe_ingest
   assign raw_write_data = a_word;
 
   // CONJUGATE PRODUCT
+  // Three multipliers, k1 = Li*(Rq - Ri), k2 = Rq*(Li + Lq) and k3 = Ri*(Lq - Li), give
+  // Pr = k2 - k1 and Pi = k3 - k1 exactly.
   logic signed [11:0] local_i;
   logic signed [11:0] local_q;
   logic signed [11:0] remote_i;
   logic signed [11:0] remote_q;
-  logic signed [23:0] b_ii;
-  logic signed [23:0] b_qq;
-  logic signed [23:0] b_qi;
-  logic signed [23:0] b_iq;
+  logic signed [12:0] b_remote_difference;    // Rq - Ri
+  logic signed [12:0] b_local_sum;            // Li + Lq
+  logic signed [12:0] b_local_difference;     // Lq - Li
+  logic signed [11:0] b_local_i;
+  logic signed [11:0] b_remote_i;
+  logic signed [11:0] b_remote_q;
   logic [1:0]         b_path;
   logic [7:0]         b_address;
 
@@ -124,101 +131,98 @@ module fpe_ingest
   assign remote_q = a_word[47:36];
 
   always_ff @(posedge clk) begin
-    b_ii <= local_i * remote_i;
-    b_qq <= local_q * remote_q;
-    b_qi <= local_q * remote_i;
-    b_iq <= local_i * remote_q;
+    b_remote_difference <= 13'(remote_q) - 13'(remote_i);
+    b_local_sum <= 13'(local_i) + 13'(local_q);
+    b_local_difference <= 13'(local_q) - 13'(local_i);
+    b_local_i <= local_i;
+    b_remote_i <= remote_i;
+    b_remote_q <= remote_q;
     b_path <= a_path;
     b_address <= a_address;
   end
 
-  // Each sum is held twice, one copy for each phasor half, because one register fed all
-  // four multipliers (about 34 loads a bit) and missed setup after routing.
-  logic signed [24:0] c_pr;
-  logic signed [24:0] c_pi;
-  logic signed [24:0] c_pr_copy;
-  logic signed [24:0] c_pi_copy;
+  logic signed [23:0] c_k1;
+  logic signed [24:0] c_k2;                   // reaches 2^23
+  logic signed [23:0] c_k3;
   logic [1:0]         c_path;
   logic [7:0]         c_address;
 
   always_ff @(posedge clk) begin
-    c_pr <= 25'(b_ii) + 25'(b_qq);
-    c_pi <= 25'(b_qi) - 25'(b_iq);
-    c_pr_copy <= 25'(b_ii) + 25'(b_qq);
-    c_pi_copy <= 25'(b_qi) - 25'(b_iq);
+    c_k1 <= b_local_i * b_remote_difference;
+    c_k2 <= b_remote_q * b_local_sum;
+    c_k3 <= b_remote_i * b_local_difference;
     c_path <= b_path;
     c_address <= b_address;
   end
 
   // CALIBRATION PRODUCT
-  // Each 25x16 product is split on the phasor's low byte so a stage holds only a 25x8
-  // multiply. The low byte is unsigned, the high byte carries the sign.
+  // Three multipliers on Pi, -(Pr + Pi) and Pi - Pr, which all lie in [-2^23, 2^23), so
+  // each takes 24 bits where Pr and Pr + Pi would need 25.
   logic [31:0]        phasor;
-  logic signed [7:0]  ci_high;
-  logic signed [8:0]  ci_low;
-  logic signed [7:0]  cq_high;
-  logic signed [8:0]  cq_low;
-  logic signed [32:0] d_pr_ci_high;
-  logic signed [32:0] d_pr_ci_low;
-  logic signed [32:0] d_pi_cq_high;
-  logic signed [32:0] d_pi_cq_low;
-  logic signed [32:0] d_pr_cq_high;
-  logic signed [32:0] d_pr_cq_low;
-  logic signed [32:0] d_pi_ci_high;
-  logic signed [32:0] d_pi_ci_low;
+  logic signed [23:0] d_imaginary;            // Pi
+  logic signed [23:0] d_sum_negated;          // -(Pr + Pi)
+  logic signed [23:0] d_difference;           // Pi - Pr
+  logic signed [16:0] d_phasor_sum;           // Ci + Cq
+  logic signed [15:0] d_phasor_i;
+  logic signed [15:0] d_phasor_q;
   logic [1:0]         d_path;
   logic [7:0]         d_address;
 
   assign phasor = cal_read_data[c_path[1]];
-  assign ci_high = phasor[15:8];
-  assign ci_low = {1'b0, phasor[7:0]};
-  assign cq_high = phasor[31:24];
-  assign cq_low = {1'b0, phasor[23:16]};
 
   always_ff @(posedge clk) begin
-    d_pr_ci_high <= c_pr * ci_high;
-    d_pr_ci_low <= c_pr * ci_low;
-    d_pi_cq_high <= c_pi * cq_high;
-    d_pi_cq_low <= c_pi * cq_low;
-    d_pr_cq_high <= c_pr_copy * cq_high;
-    d_pr_cq_low <= c_pr_copy * cq_low;
-    d_pi_ci_high <= c_pi_copy * ci_high;
-    d_pi_ci_low <= c_pi_copy * ci_low;
+    d_imaginary <= c_k3 - c_k1;
+    d_sum_negated <= (c_k1 <<< 1) - 24'(c_k2) - c_k3;
+    d_difference <= c_k3 - 24'(c_k2);
+    d_phasor_sum <= 17'($signed(phasor[15:0])) + 17'($signed(phasor[31:16]));
+    d_phasor_i <= phasor[15:0];
+    d_phasor_q <= phasor[31:16];
     d_path <= c_path;
     d_address <= c_address;
   end
 
-  // SUM AND ROUND
-  localparam logic signed [43:0] ROUND_HALF = 44'sd1 <<< 23;
+  // Qr = -(Ci*(-(Pr + Pi)) + Pi*(Ci + Cq)) and Qi = Pi*(Ci + Cq) - Cq*(Pi - Pr). The
+  // rounding constants ride in the second and third products, so that the real part
+  // comes out inverted: Qr + 2^23 = ~(e_second + e_first).
+  localparam logic signed [39:0] ROUND_REAL = -(40'sd1 <<< 23) - 40'sd1;
+  localparam logic signed [39:0] ROUND_IMAGINARY = -(40'sd1 <<< 23);
 
-  logic signed [43:0] d_qr;
-  logic signed [43:0] d_qi;
-  logic signed [19:0] e_xr;                   // rnd(Qr, 24) before saturation
-  logic signed [19:0] e_xi;
+  logic signed [39:0] e_first;                // Pi*(Ci + Cq)
+  logic signed [39:0] e_second;               // Ci*(-(Pr + Pi)) - 2^23 - 1
+  logic signed [39:0] e_third;                // Cq*(Pi - Pr) - 2^23
   logic [1:0]         e_path;
   logic [7:0]         e_address;
-  logic [1:0]         f_path;
-
-  assign d_qr = (44'(d_pr_ci_high) <<< 8) + 44'(d_pr_ci_low) - (44'(d_pi_cq_high) <<< 8) - 44'(d_pi_cq_low) + ROUND_HALF;
-  assign d_qi = (44'(d_pr_cq_high) <<< 8) + 44'(d_pr_cq_low) + (44'(d_pi_ci_high) <<< 8) + 44'(d_pi_ci_low) + ROUND_HALF;
 
   always_ff @(posedge clk) begin
-    e_xr <= 20'(d_qr >>> 24);
-    e_xi <= 20'(d_qi >>> 24);
+    e_first <= d_imaginary * d_phasor_sum;
+    e_second <= d_phasor_i * d_sum_negated + ROUND_REAL;
+    e_third <= d_phasor_q * d_difference + ROUND_IMAGINARY;
     e_path <= d_path;
     e_address <= d_address;
   end
 
-  // SATURATE AND WRITE
-  function automatic logic [15:0] saturate16(input logic signed [19:0] value);
-    if (value > 20'sd32767) begin
+  // SUM, SATURATE AND WRITE
+  // |Q| < 2^38.5, so 41-bit sums are exact and sat16 sees the model's value.
+  function automatic logic [15:0] saturate16(input logic signed [16:0] value);
+    if (value > 17'sd32767) begin
       return 16'h7FFF;
-    end else if (value < -20'sd32768) begin
+    end else if (value < -17'sd32768) begin
       return 16'h8000;
     end else begin
       return value[15:0];
     end
   endfunction
+
+  logic signed [40:0] e_real_inverted;
+  logic signed [40:0] e_imaginary;
+  logic signed [16:0] e_xr;                   // rnd(Qr, 24)
+  logic signed [16:0] e_xi;                   // rnd(Qi, 24)
+  logic [1:0]         f_path;
+
+  assign e_real_inverted = 41'(e_second) + 41'(e_first);
+  assign e_imaginary = 41'(e_first) - 41'(e_third);
+  assign e_xr = ~e_real_inverted[40:24];
+  assign e_xi = e_imaginary[40:24];
 
   always_ff @(posedge clk) begin
     prod_write_data <= {saturate16(e_xi), saturate16(e_xr)};

@@ -30,6 +30,7 @@ run solver bash tests/unit/solver/run.sh
 run cov bash tests/unit/cov/run.sh
 run root bash tests/unit/root/run.sh
 run cmac bash tests/unit/cmac/run.sh
+run ingest bash tests/unit/ingest/run.sh
 
 # TOP LEVEL
 run bench bash tests/run_bench.sh

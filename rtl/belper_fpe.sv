@@ -298,7 +298,6 @@ module belper_fpe
     .report_slot(report_slot),
     .report_word(report_word),
     .report_readout(report_readout),
-    .report_take(report_take),
     .report_done(report_done)
   );
 

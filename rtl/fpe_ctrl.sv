@@ -50,7 +50,6 @@ module fpe_ctrl
   output logic        report_slot,
   output logic [63:0] report_word,
   output logic        report_readout,
-  input  logic        report_take,
   input  logic        report_done
 );
 
@@ -76,7 +75,6 @@ module fpe_ctrl
   logic [1:0]        slot_incomplete;
   logic [1:0]        slot_bad;
   logic [1:0]        slot_readout;
-  logic [1:0]        slot_offered;
   logic [1:0][1:0]   slot_order;
   logic [1:0][3:0]   slot_sweeps;
   logic [1:0][15:0]  slot_window_lo;
@@ -84,10 +82,10 @@ module fpe_ctrl
   logic [1:0][1:0]   slot_number;
   logic [1:0][63:0]  slot_result;
 
-  // Procedures take the slots in turn, so four pointers follow them through the stages.
+  // Procedures take the slots in turn, so three pointers follow them through the stages.
+  // report_slot also names the slot to free, because it moves on only at report_done.
   logic              drain_slot;
   logic              solve_slot;
-  logic              free_slot;
   logic [1:0]        procedure_number;
 
   sequence_state_t   sequence_state;
@@ -117,9 +115,7 @@ module fpe_ctrl
       slot_state[0] <= SLOT_FILLING;
       slot_state[1] <= SLOT_FREE;
       slot_drained <= 2'b00;
-      slot_offered <= 2'b00;
       drain_slot <= 1'b0;
-      free_slot <= 1'b0;
       report_slot <= 1'b0;
       procedure_number <= 2'd0;
     end else begin
@@ -145,19 +141,13 @@ module fpe_ctrl
         slot_state[solve_slot] <= SLOT_REPORTING;
       end
 
-      if (report_take) begin
-        slot_offered[report_slot] <= 1'b1;
-        report_slot <= !report_slot;
-      end
-
       // A freed slot refills at once unless the other slot is filling.
       if (report_done) begin
-        slot_offered[free_slot] <= 1'b0;
-        free_slot <= !free_slot;
-        if (slot_state[!free_slot] == SLOT_FILLING && !end_take) begin
-          slot_state[free_slot] <= SLOT_FREE;
+        report_slot <= !report_slot;
+        if (slot_state[!report_slot] == SLOT_FILLING && !end_take) begin
+          slot_state[report_slot] <= SLOT_FREE;
         end else begin
-          slot_state[free_slot] <= SLOT_FILLING;
+          slot_state[report_slot] <= SLOT_FILLING;
         end
       end
     end
@@ -275,7 +265,10 @@ module fpe_ctrl
   end
 
   // REPORT OFFER
-  assign report_valid = (slot_state[report_slot] == SLOT_REPORTING) && !slot_offered[report_slot];
+  // The offer, word, readout flag and slot stay in place until report_done, because the
+  // output may read any word of the report again until its last word has left. The
+  // output takes a report once, and again only after report_done.
+  assign report_valid = (slot_state[report_slot] == SLOT_REPORTING);
   assign report_word = slot_result[report_slot];
   assign report_readout = slot_result[report_slot][61];
 

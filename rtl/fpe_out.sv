@@ -1,4 +1,4 @@
-// Result stream output: result words, raw readout and the res_* handshake.
+// Result stream output: result words, raw readout with replay, and the res_* handshake.
 module fpe_out
   import fpe_pkg::*;
 (
@@ -25,63 +25,100 @@ module fpe_out
   output logic [63:0]      res_data
 );
 
-  localparam int QUEUE_DEPTH = 8;
-  localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
-  localparam logic [6:0] LAST_CHANNEL = 7'd71;
+  // Every word of a report carries its index: 0 for the result word, 1 + 72 p + n for the
+  // raw word of path p and channel n. The output stage takes only the index that it
+  // expects next, and returns that index to the read side every cycle.
+  localparam logic [8:0] LAST_INDEX = 9'(TONES);
+  localparam logic [8:0] WINDOW = 9'd8;      // words read ahead of the returned index
 
-  // Every word takes a credit when it is started and returns it when it leaves the queue
-  // for the output register, so the queue never overflows however long the readout
-  // pipeline is.
-  logic [COUNT_W-1:0] credits;
-  logic [COUNT_W-1:0] in_flight;               // readout words not yet queued
-  logic               credit_return;
-  logic               queue_push_report;
-  logic               queue_push_raw;
+  // REPORT
+  // The report word and slot stay in place from report_take to report_done, so the result
+  // word and any raw word can be read again until the last word has left.
+  logic reporting;
 
-  // READOUT SEQUENCE
-  logic       reading;
-  logic       read_slot;
-  logic [1:0] read_path;
-  logic [6:0] read_channel;
+  assign report_take = report_valid && !reporting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reporting <= 1'b0;
+    end else if (report_take) begin
+      reporting <= 1'b1;
+    end else if (report_done) begin
+      reporting <= 1'b0;
+    end
+  end
+
+  // RETURN FROM THE OUTPUT STAGE
+  logic [8:0] back_expected;
+  logic       back_rewind;
+  logic       back_spare_held;
+  logic       back_spare_filled;
+
+  // READ SEQUENCE
+  logic       reading;                       // raw words left to request
+  logic [8:0] next_index;
+  logic [8:0] window_used;
+  logic [8:0] raw_position;
+  logic [1:0] next_path;
+  logic [6:0] next_channel;
   logic       request_valid;
-  logic       request_slot;
+  logic [8:0] request_index;
   logic [1:0] request_path;
   logic [6:0] request_channel;
   logic       request_last;
   logic       request_grant;
   logic       request_load;
-  logic       read_last_word;
 
-  assign read_last_word = (read_path == 2'd3) && (read_channel == LAST_CHANNEL);
+  assign window_used = next_index - back_expected;
   assign request_grant = request_valid && !raw_busy[request_path];
-  assign request_load = reading && (credits != '0) && (!request_valid || request_grant);
-  assign report_take = !reading && report_valid && (credits != '0) && (in_flight == '0);
-  assign queue_push_report = report_take;
 
+  // The read side waits while the spare word is full and res_data is held, so that a
+  // long res_ready stall costs one replay instead of a stream of refused reads. It also
+  // leaves out one cycle each time the spare word fills, because a full spare word
+  // drains only through a gap in the words arriving, and while it is full the next
+  // one-cycle stall would cost a replay.
+  assign request_load = reading && (window_used < WINDOW) && !back_spare_held && !back_spare_filled
+                        && !back_rewind && (!request_valid || request_grant);
+
+  always_comb begin
+    raw_position = next_index - 9'd1;
+    if (raw_position >= 9'(3 * CHANNELS)) begin
+      next_path = 2'd3;
+      raw_position = raw_position - 9'(3 * CHANNELS);
+    end else if (raw_position >= 9'(2 * CHANNELS)) begin
+      next_path = 2'd2;
+      raw_position = raw_position - 9'(2 * CHANNELS);
+    end else if (raw_position >= 9'(CHANNELS)) begin
+      next_path = 2'd1;
+      raw_position = raw_position - 9'(CHANNELS);
+    end else begin
+      next_path = 2'd0;
+    end
+    next_channel = raw_position[6:0];
+  end
+
+  // A rewind names the first word that the output stage could not hold, and the sequence
+  // starts again from there. Words still in flight carry later indices and are dropped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
-      read_path <= 2'd0;
-      read_channel <= 7'd0;
+      next_index <= 9'd0;
       request_valid <= 1'b0;
     end else begin
       if (report_take) begin
         reading <= report_readout;
-        read_path <= 2'd0;
-        read_channel <= 7'd0;
+        next_index <= 9'd1;
+      end else if (back_rewind) begin
+        reading <= 1'b1;
+        next_index <= back_expected;
       end else if (request_load) begin
-        if (read_channel == LAST_CHANNEL) begin
-          read_channel <= 7'd0;
-          read_path <= read_path + 2'd1;
-        end else begin
-          read_channel <= read_channel + 7'd1;
-        end
-        if (read_last_word) begin
-          reading <= 1'b0;
-        end
+        reading <= (next_index != LAST_INDEX);
+        next_index <= next_index + 9'd1;
       end
 
-      if (request_load) begin
+      if (back_rewind) begin
+        request_valid <= 1'b0;
+      end else if (request_load) begin
         request_valid <= 1'b1;
       end else if (request_grant) begin
         request_valid <= 1'b0;
@@ -90,14 +127,11 @@ module fpe_out
   end
 
   always_ff @(posedge clk) begin
-    if (report_take) begin
-      read_slot <= report_slot;
-    end
     if (request_load) begin
-      request_slot <= read_slot;
-      request_path <= read_path;
-      request_channel <= read_channel;
-      request_last <= read_last_word;
+      request_index <= next_index;
+      request_path <= next_path;
+      request_channel <= next_channel;
+      request_last <= (next_index == LAST_INDEX);
     end
   end
 
@@ -108,116 +142,166 @@ module fpe_out
     end
   end
 
-  assign readout_address = {request_slot, request_channel};
+  assign readout_address = {report_slot, request_channel};
 
-  // READ RETURN
-  // The data crosses to the west edge through two registers: the return register and
-  // the queue.
+  // READ PIPELINE
   logic       read_valid_1;
   logic       read_valid_2;
+  logic [8:0] read_index_1;
+  logic [8:0] read_index_2;
   logic [1:0] read_path_1;
   logic [1:0] read_path_2;
   logic       read_last_1;
   logic       read_last_2;
-  logic        return_valid;
-  logic        return_last;
-  logic [63:0] return_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid_1 <= 1'b0;
       read_valid_2 <= 1'b0;
-      return_valid <= 1'b0;
     end else begin
       read_valid_1 <= request_grant;
       read_valid_2 <= read_valid_1;
-      return_valid <= read_valid_2;
     end
   end
 
   always_ff @(posedge clk) begin
+    read_index_1 <= request_index;
     read_path_1 <= request_path;
     read_last_1 <= request_last;
+    read_index_2 <= read_index_1;
     read_path_2 <= read_path_1;
     read_last_2 <= read_last_1;
-    return_data <= raw_read_data[read_path_2];
-    return_last <= read_last_2;
   end
 
-  assign queue_push_raw = return_valid;
-
-  // CREDITS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      credits <= COUNT_W'(QUEUE_DEPTH);
-      in_flight <= '0;
-    end else begin
-      credits <= credits - COUNT_W'(report_take || request_load) + COUNT_W'(credit_return);
-      in_flight <= in_flight + COUNT_W'(request_load) - COUNT_W'(queue_push_raw);
-    end
-  end
-
-  // WORD QUEUE
-  // The pointers carry one extra bit so that full and empty differ. res_ready reaches
-  // only the read pointer's enable.
-  localparam int POINTER_W = $clog2(QUEUE_DEPTH);
-
-  logic [QUEUE_DEPTH-1:0][63:0] queue_data;
-  logic [QUEUE_DEPTH-1:0]       queue_last;
-  logic [POINTER_W:0]           write_pointer;
-  logic [POINTER_W:0]           read_pointer;
-  logic                         queue_empty;
-  logic                         queue_push;
-  logic                         queue_pop;
-
-  // No raw word is in flight when a report word is started, so the two never meet.
-  assign queue_push = queue_push_report || queue_push_raw;
-  assign queue_empty = (write_pointer == read_pointer);
-  assign queue_pop = !queue_empty && (!res_valid || res_ready);
+  // RETURN TO THE WEST EDGE
+  // The return register stays by the raw SRAMs, and two plain register stages carry the
+  // word to the output stage: one at the west end of the raw channel, one halfway down
+  // the west side. The result word enters at the return register, where no raw word of
+  // the report can be in flight yet.
+  logic        return_valid;
+  logic [8:0]  return_index;
+  logic        return_last;
+  logic [63:0] return_data;
+  logic        readout_west_valid;
+  logic [8:0]  readout_west_index;
+  logic        readout_west_last;
+  logic [63:0] readout_west_data;
+  logic        readout_hop_valid;
+  logic [8:0]  readout_hop_index;
+  logic        readout_hop_last;
+  logic [63:0] readout_hop_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
+      return_valid <= 1'b0;
+      readout_west_valid <= 1'b0;
+      readout_hop_valid <= 1'b0;
     end else begin
-      if (queue_push) begin
-        write_pointer <= write_pointer + (POINTER_W + 1)'(1);
-      end
-      if (queue_pop) begin
-        read_pointer <= read_pointer + (POINTER_W + 1)'(1);
-      end
+      return_valid <= report_take || read_valid_2;
+      readout_west_valid <= return_valid;
+      readout_hop_valid <= readout_west_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_data[write_pointer[POINTER_W-1:0]] <= queue_push_raw ? return_data : report_word;
-      queue_last[write_pointer[POINTER_W-1:0]] <= queue_push_raw ? return_last : !report_readout;
+    if (report_take) begin
+      return_index <= 9'd0;
+      return_last <= !report_readout;
+      return_data <= report_word;
+    end else begin
+      return_index <= read_index_2;
+      return_last <= read_last_2;
+      return_data <= raw_read_data[read_path_2];
     end
+    readout_west_index <= return_index;
+    readout_west_last <= return_last;
+    readout_west_data <= return_data;
+    readout_hop_index <= readout_west_index;
+    readout_hop_last <= readout_west_last;
+    readout_hop_data <= readout_west_data;
   end
 
-  // OUTPUT REGISTER
-  logic res_last;
+  // OUTPUT STAGE
+  // res_data is the word on the port and the spare word the one behind it. The expected
+  // word is taken when either has room; otherwise the stage asks for a rewind. Each data
+  // register holds only while its word waits, and loads whatever comes otherwise, so
+  // res_ready steers the load enables without the index compare.
+  logic [8:0]  expected_index;
+  logic        expected_arrival;
+  logic        arrival_take;
+  logic        arrival_refused;
+  logic        rewind;
+  logic        res_last;
+  logic        res_load;
+  logic        spare_valid;
+  logic        spare_held;                   // full while res_data waits
+  logic        spare_filled;                 // filled in the cycle before
+  logic        spare_last;
+  logic        spare_load;
+  logic [63:0] spare_data;
+
+  assign expected_arrival = readout_hop_valid && (readout_hop_index == expected_index);
+  assign arrival_refused = expected_arrival && res_valid && !res_ready && spare_valid;
+  assign arrival_take = expected_arrival && !arrival_refused;
+  assign res_load = !res_valid || res_ready;
+  assign spare_load = !spare_valid || res_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
-      credit_return <= 1'b0;
+      spare_valid <= 1'b0;
+      spare_held <= 1'b0;
+      spare_filled <= 1'b0;
+      expected_index <= 9'd0;
+      rewind <= 1'b0;
       report_done <= 1'b0;
     end else begin
       if (!res_valid || res_ready) begin
-        res_valid <= !queue_empty;
+        res_valid <= spare_valid || arrival_take;
+        spare_valid <= spare_valid && arrival_take;
+      end else begin
+        spare_valid <= spare_valid || arrival_take;
       end
-      credit_return <= queue_pop;
+      if (arrival_take) begin
+        expected_index <= readout_hop_last ? 9'd0 : expected_index + 9'd1;
+      end
+      spare_held <= spare_valid && !res_ready;
+      spare_filled <= !spare_valid && res_valid && !res_ready && arrival_take;
+      rewind <= arrival_refused;
       report_done <= res_valid && res_ready && res_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      res_data <= queue_data[read_pointer[POINTER_W-1:0]];
-      res_last <= queue_last[read_pointer[POINTER_W-1:0]];
+    if (res_load) begin
+      res_data <= spare_valid ? spare_data : readout_hop_data;
+      res_last <= spare_valid ? spare_last : readout_hop_last;
+    end
+    if (spare_load) begin
+      spare_data <= readout_hop_data;
+      spare_last <= readout_hop_last;
     end
   end
+
+  // RETURN TO THE READ SIDE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      back_expected <= 9'd0;
+      back_rewind <= 1'b0;
+      back_spare_held <= 1'b0;
+      back_spare_filled <= 1'b0;
+    end else begin
+      back_expected <= expected_index;
+      back_rewind <= rewind;
+      back_spare_held <= spare_held;
+      back_spare_filled <= spare_filled;
+    end
+  end
+
+  // CHECKS
+  // The result word meets an empty output stage, so it is never refused, and a report
+  // starts only when nothing of the one before is left in flight.
+  a_result_not_refused: assert property (@(posedge clk) disable iff (!rst_n) !(arrival_refused && expected_index == 9'd0));
+  a_report_alone: assert property (@(posedge clk) disable iff (!rst_n) report_take |-> !(request_valid || read_valid_1 || read_valid_2 || return_valid || readout_west_valid || readout_hop_valid));
 
 endmodule

@@ -31,6 +31,7 @@ run cov bash tests/unit/cov/run.sh
 run root bash tests/unit/root/run.sh
 run cmac bash tests/unit/cmac/run.sh
 run ingest bash tests/unit/ingest/run.sh
+run out bash tests/unit/out/run.sh
 
 # TOP LEVEL
 run bench bash tests/run_bench.sh

@@ -288,6 +288,9 @@ Shared resources
        prefetch hides the delay, and ingest never stalls.
    * - ingest write and readout read on one raw SRAM in one cycle
      - the write goes first; the readout repeats the read. Readout words keep their order.
+   * - readout word and a result stream that holds two words under ``res_ready`` low
+     - the word is read again from the raw SRAM. Order and content at ``res_data`` are
+       unchanged, and only the cycle of a word moves.
    * - phasor write and a tone's phasor read
      - served in stream order; a tone uses the phasor written by the last phasor write
        accepted before it

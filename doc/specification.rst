@@ -116,8 +116,45 @@ product of local ``L = Li + jLq`` and remote ``R = Ri + jRq`` and applies the ph
 
 The product is written to the product SRAM of path ``p`` at address ``{slot, n}``, and the
 tone word as received to the raw SRAM of path ``p`` at the same address. The phasor is
-read from the calibration SRAM ``cal[p >> 1]`` at ``{p[0], n}``. The multipliers are 12x12
-and 25x16, each pipelined over two stages.
+read from the calibration SRAM ``cal[p >> 1]`` at ``{p[0], n}``.
+
+Release 2.0 forms each complex product with three multipliers, one pipeline stage each.
+The conjugate product uses ``k1 = Li*(Rq - Ri)``, ``k2 = Rq*(Li + Lq)`` and
+``k3 = Ri*(Lq - Li)`` (12x13), so that ``Pr = k2 - k1`` and ``Pi = k3 - k1``. The
+calibration works on ``Pi``, ``Sn = -(Pr + Pi)`` and ``D = Pi - Pr``. Unlike ``Pr`` and
+``Pr + Pi``, which reach ``2^23``, these three lie in ``[-2^23, 2^23)`` and take 24 bits::
+
+   m1 = Pi*(Ci + Cq)     m2 = Ci*Sn - 2^23 - 1     m3 = Cq*D - 2^23      (24x17, 24x16)
+   Qr + 2^23 = ~(m1 + m2)                           Qi + 2^23 = m1 - m3
+
+Each line is an exact integer identity, so ``rnd(Q, 24)`` comes out as in the formula above.
+The real part is formed inverted (``~x = -x - 1``), which lets both rounding constants
+ride in the multipliers. Since ``|Q| <= |L| |R| |C| <= 2^38.5``, the sums are exact in 41
+bits and ``|rnd(Q, 24)|`` stays at most 23,171, so ``sat16`` never clamps. It is kept in the
+RTL on the 17-bit rounded value all the same.
+
+.. list-table:: Ingest pipeline (tone taken in cycle t)
+   :header-rows: 1
+
+   * - cycle
+     - registered at the end of it
+   * - t
+     - seen bitmap and fill count
+   * - t+1
+     - tone word, written to the raw SRAM in this cycle
+   * - t+2
+     - the three 13-bit sums and differences, ``Li``, ``Ri``, ``Rq``
+   * - t+3
+     - ``k1``, ``k2``, ``k3``; the phasor arrives from the calibration read register
+   * - t+4
+     - ``Pi``, ``Sn``, ``D``, ``Ci + Cq``, ``Ci``, ``Cq``
+   * - t+5
+     - ``m1``, ``m2``, ``m3``
+   * - t+6
+     - the two sums, ``sat16`` and the product write
+
+The write cycles and ``end_drained`` are those of 1.1. Each operand register feeds one
+multiplier, so 1.1's copies of ``Pr`` and ``Pi`` are gone.
 
 The packet decoder hands a word of kind 0 (``tone_header[1:0]`` = 0) to the ingest as a tone
 when its channel is at most 71. Release 1.1 also requires the tone tag in
@@ -863,14 +900,9 @@ Covariance builder (``fpe_cov``)
      loaded at both indices on consecutive cycles.
 
 Tone ingest (``fpe_ingest``)
-   * Both complex products take three multipliers instead of four. With the phasor
-     ``C = Ci + jCq``, ``Cs = Ci + Cq``, and the conjugate product ``P = Pr + jPi``::
-
-        m1 = Pr * Cs + 2^23      m2 = Cq * (Pr + Pi)      m3 = Ci * (Pi - Pr)
-        Qr = m1 - m2             Qi = m1 + m3
-
-     which are exact integer identities, so ``rnd(Q, 24)`` and ``sat16`` are applied to the
-     same values as before. ``|Q| < 2^38.5``, so 40-bit sums hold every result.
+   * Both complex products take three multipliers instead of four, with 24-bit operands on
+     the phasor side (Tone ingest). The rounding and ``sat16`` act on the same values as
+     before.
    * The two copies of the product sums that 1.0 added for timing go, because each
      register now feeds one multiplier.
    * The pipeline keeps its six stages, so the write cycles, the drain and every
@@ -880,17 +912,30 @@ Result output (``fpe_out``)
    * The eight-word queue goes. The output stage beside the result pins holds
      ``res_data`` and one spare word. Every word carries its index (0 for the result word,
      ``1 + 72 p + n`` for raw words), and the stage takes only the index it expects next.
-   * When the expected word arrives and neither register can take it, the output sends its
-     expected index back and the read side starts again from there. Words already in
-     flight carry later indices and are dropped. The port therefore sees the words of 1.1
-     in the same order, and only their cycles under ``res_ready`` backpressure move.
-   * The read side runs at most eight words ahead of the returned index, and waits while
-     the spare word is full.
-   * One register hop halfway down the west side keeps each wire under about 1.1 mm.
+   * The stage returns its expected index to the read side every cycle. When the
+     expected word arrives and neither register can take it, the stage also sends a
+     rewind, and the read side starts again from that index. Words already in flight
+     carry later indices and are dropped. The port therefore sees the words of 1.1 in
+     the same order, and only their cycles under ``res_ready`` backpressure move.
+   * The read side runs at most eight words ahead of the returned index. It waits while
+     the spare word is full and ``res_data`` is held, and it leaves out one request each
+     time the spare word fills, so that the spare word drains. A stall of one cycle then
+     costs one cycle, and a longer stall costs one replay of about eight cycles.
+   * The raw word passes the return register by the raw SRAMs, a register at the west
+     end of the raw channel (``readout_west_*``) and one halfway down the west side
+     (``readout_hop_*``), all plain flops without enable. The round trip from a read
+     request to the returned index is eight cycles, so an unstalled readout keeps one
+     word a cycle.
+   * The result word needs no SRAM. It enters at the return register when the report is
+     taken, and reaches the port four cycles later. ``report_done`` still marks the last
+     word of the report accepted at the port.
 
 Packet decoder, slot control, top level
-   Unchanged, except that slot control moves ``report_slot`` on at ``report_done`` instead
-   of ``report_take``, so the result word stays stable for the whole report.
+   The packet decoder is unchanged. Slot control moves ``report_slot`` on at
+   ``report_done`` instead of ``report_take`` and keeps ``report_valid`` up until then,
+   so the result word, readout flag and slot stay in place while any word of the report
+   can still be read again. The output takes a report once and no other before its
+   ``report_done``, so slot control no longer needs ``report_take``.
 
 Cell budget
 ~~~~~~~~~~~

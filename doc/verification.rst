@@ -264,6 +264,79 @@ and ``round``. In 527 vectors the real sum falls below ``-2^31``. We ran it with
 The unit test is not part of the sign-off bench, so the sign-off mutant check still rests
 on the ``saturation`` case.
 
+Unit tests of the tone ingest and the result output
+---------------------------------------------------
+
+Release 2.0 rebuilds the ingest's products and the result output, so both have unit tests
+of their own (``tests/unit/ingest`` and ``tests/unit/out``, run by ``tests/run_unit.sh``).
+They run in the simulator, and ``--verilator`` runs them in Verilator. ``--mutant NAME``
+plants one fault in a copy of the RTL under ``build/`` and leaves ``rtl/`` as it is.
+
+The ingest test streams one tone or procedure-end word a cycle through ``fpe_ingest``
+and compares every output in every cycle: the raw write strobe, address and word one cycle
+after the take, the product write six cycles after it against ``model.ingest.product``,
+``end_drained`` six cycles after the end word, ``fill_count`` and ``end_incomplete``. The
+phasor is driven only in the cycle in which the calibration read register holds it. The
+stream starts with every combination of the tone corners (-2048, 2047, -2047, 0) and the
+phasor corners (-32768, 32767, -32767, 0), 4,096 tones, and goes on with random procedures,
+half of the parts at a corner, with gaps, repeats and missing tones. With seed 1 and the
+default of about 10^6 tones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - result
+   * - ``bash tests/unit/ingest/run.sh``
+     - 998,946 raw writes and products and 3,472 drains compared, no mismatch
+   * - ``--break`` (one expected product spoiled)
+     - 1 mismatch
+   * - ``--mutant round22`` (imaginary rounding constant halved)
+     - 230,594 mismatches
+   * - ``--mutant tie`` (real part rounded half down)
+     - 1,210 mismatches
+   * - ``--mutant swap`` (``k2`` and ``k3`` exchanged in ``Pi - Pr``)
+     - 826,411 mismatches
+   * - ``--mutant sum39`` (imaginary sum wrapped to 39 bits)
+     - 235 mismatches
+   * - ``--mutant raw_hold`` (raw word loaded for path 0 only)
+     - 1,498,187 mismatches
+   * - ``--mutant repeat`` (a repeated tone written again)
+     - 2,598 mismatches
+
+No input reaches the ``sat16`` clamp (Tone ingest), so a copy without it passes, and the
+test cannot tell the clamp apart from a plain truncation.
+
+The output test drives ``fpe_out`` with a model of slot control, which offers the next
+report in the cycle after ``report_done`` or up to 40 cycles later, and a model of the raw
+SRAMs whose read data is unknown except in the cycle after the wrapper register loads it.
+One report in five has no readout, as an INCOMPLETE procedure does. Each report draws a
+mode for ``res_ready`` (high throughout, low 40% of the time, random with stalls of 200
+cycles, stalls of exactly one or exactly two cycles, low from the cycle in which word 287
+is shown) and one for the ingest writes that refuse reads (none, 30% on each macro, one
+macro every second cycle). It checks:
+
+* every accepted word against the expected order, with no loss and no duplicate;
+* ``res_data`` and ``res_valid`` held while ``res_ready`` is low;
+* one ``report_take`` per report, and ``report_done`` exactly in the cycle after the last
+  word is accepted;
+* no read of a macro that ingest writes, and none outside the reported slot;
+* with ``res_ready`` high and no refused reads, the 288 raw words leave in 288 consecutive
+  cycles, and a stall of one cycle (at least 12 cycles apart) costs one cycle;
+* the read side never waits more than the round trip of 8 cycles while the spare word is
+  empty;
+* no read from the 21st cycle of a stall on.
+
+With seed 1 and 200 reports it passes, with 2,639 rewinds and 128 stalls of 200 cycles.
+Each broken copy fails: ``no_rewind`` (a refused word is dropped without a rewind) and
+``no_compare`` (the index compare removed) on the watchdog after wrong or missing words,
+``window7`` on the readout rate (19 errors), ``no_spare_wait`` on 17,081 reads during
+stalls, ``spare_full_wait`` (wait whenever the spare word is full) on 4 readouts and
+``no_skip`` (no request left out when the spare word fills) on 7 readouts that one-cycle
+stalls slowed, and ``early_done`` (``report_done`` when the last word enters the output
+stage) on 8,827 errors.
+
 Release 1.1
 -----------
 

@@ -17,7 +17,7 @@ while [ $# -gt 0 ]; do
     *) break ;;
   esac
 done
-tones=${1:-100000}
+tones=${1:-1000000}
 seed=${2:-1}
 mkdir -p "$build"
 
@@ -28,7 +28,8 @@ python3 tests/unit/ingest/vectors.py "$build/vectors.txt" --tones "$tones" --see
 # Each name plants one fault in a copy of the RTL under build/, and rtl/ is left as it is:
 # round22 halves the rounding constant of the imaginary part, tie drops the -1 that turns
 # the inverted real sum into a round half up, swap exchanges k2 and k3 in Pi - Pr, sum39
-# wraps the imaginary sum to 39 bits, raw_hold loads the raw word only for tones of path 0.
+# wraps the imaginary sum to 39 bits, raw_hold loads the raw word only for tones of path 0,
+# repeat writes a repeated tone again.
 ingest=$root/rtl/fpe_ingest.sv
 if [ -n "$mutant" ]; then
   case "$mutant" in
@@ -47,6 +48,9 @@ if [ -n "$mutant" ]; then
     raw_hold)
       pattern="a_word <= tone_word;"
       replacement="if (tone_path == 2'd0) a_word <= tone_word;" ;;
+    repeat)
+      pattern="assign new_tone = tone_take && !repeat_tone;"
+      replacement="assign new_tone = tone_take;" ;;
     *) echo "unknown mutant $mutant"; exit 2 ;;
   esac
   ingest=$build/fpe_ingest.sv

@@ -105,7 +105,7 @@ def random_source(rng):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("output")
-    parser.add_argument("--tones", type=int, default=100000)
+    parser.add_argument("--tones", type=int, default=1000000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--break", dest="spoil", action="store_true",
                         help="spoil one expected product, so the test must fail")

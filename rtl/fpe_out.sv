@@ -284,6 +284,9 @@ module fpe_out
   end
 
   // RETURN TO THE READ SIDE
+  // The return path has a register at each end only, the stage's own flops by the pins
+  // and these by the raw SRAMs. A hop on the way would stretch the round trip to nine
+  // cycles, past the eight-word window.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       back_expected <= 9'd0;

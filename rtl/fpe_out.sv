@@ -223,14 +223,15 @@ module fpe_out
 
   // OUTPUT STAGE
   // res_data is the word on the port and the spare word the one behind it. The expected
-  // word is taken when either has room; otherwise the stage asks for a rewind. Each data
-  // register holds only while its word waits, and loads whatever comes otherwise, so
-  // res_ready steers the load enables without the index compare.
-  logic [8:0]  expected_index;
+  // word is taken when either has room; otherwise the stage asks for a rewind. The
+  // stage's registers are named res_ and spare_, so that the floorplan keeps them by the
+  // result pins. Each data register holds only while its word waits, and loads whatever
+  // comes otherwise, so res_ready steers the load enables without the index compare.
+  logic [8:0]  res_expected_index;
   logic        expected_arrival;
   logic        arrival_take;
   logic        arrival_refused;
-  logic        rewind;
+  logic        res_rewind;
   logic        res_last;
   logic        res_load;
   logic        spare_valid;
@@ -240,7 +241,7 @@ module fpe_out
   logic        spare_load;
   logic [63:0] spare_data;
 
-  assign expected_arrival = readout_hop_valid && (readout_hop_index == expected_index);
+  assign expected_arrival = readout_hop_valid && (readout_hop_index == res_expected_index);
   assign arrival_refused = expected_arrival && res_valid && !res_ready && spare_valid;
   assign arrival_take = expected_arrival && !arrival_refused;
   assign res_load = !res_valid || res_ready;
@@ -252,8 +253,8 @@ module fpe_out
       spare_valid <= 1'b0;
       spare_held <= 1'b0;
       spare_filled <= 1'b0;
-      expected_index <= 9'd0;
-      rewind <= 1'b0;
+      res_expected_index <= 9'd0;
+      res_rewind <= 1'b0;
       report_done <= 1'b0;
     end else begin
       if (!res_valid || res_ready) begin
@@ -263,11 +264,11 @@ module fpe_out
         spare_valid <= spare_valid || arrival_take;
       end
       if (arrival_take) begin
-        expected_index <= readout_hop_last ? 9'd0 : expected_index + 9'd1;
+        res_expected_index <= readout_hop_last ? 9'd0 : res_expected_index + 9'd1;
       end
       spare_held <= spare_valid && !res_ready;
       spare_filled <= !spare_valid && res_valid && !res_ready && arrival_take;
-      rewind <= arrival_refused;
+      res_rewind <= arrival_refused;
       report_done <= res_valid && res_ready && res_last;
     end
   end
@@ -294,8 +295,8 @@ module fpe_out
       back_spare_held <= 1'b0;
       back_spare_filled <= 1'b0;
     end else begin
-      back_expected <= expected_index;
-      back_rewind <= rewind;
+      back_expected <= res_expected_index;
+      back_rewind <= res_rewind;
       back_spare_held <= spare_held;
       back_spare_filled <= spare_filled;
     end
@@ -304,7 +305,7 @@ module fpe_out
   // CHECKS
   // The result word meets an empty output stage, so it is never refused, and a report
   // starts only when nothing of the one before is left in flight.
-  a_result_not_refused: assert property (@(posedge clk) disable iff (!rst_n) !(arrival_refused && expected_index == 9'd0));
+  a_result_not_refused: assert property (@(posedge clk) disable iff (!rst_n) !(arrival_refused && res_expected_index == 9'd0));
   a_report_alone: assert property (@(posedge clk) disable iff (!rst_n) report_take |-> !(request_valid || read_valid_1 || read_valid_2 || return_valid || readout_west_valid || readout_hop_valid));
 
 endmodule

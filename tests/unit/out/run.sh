@@ -31,10 +31,10 @@ out=$root/rtl/fpe_out.sv
 if [ -n "$mutant" ]; then
   case "$mutant" in
     no_rewind)
-      pattern="rewind <= arrival_refused;"
-      replacement="rewind <= 1'b0;" ;;
+      pattern="res_rewind <= arrival_refused;"
+      replacement="res_rewind <= 1'b0;" ;;
     no_compare)
-      pattern="(readout_hop_index == expected_index)"
+      pattern="(readout_hop_index == res_expected_index)"
       replacement="1'b1" ;;
     window7)
       pattern="WINDOW = 9'd8;"

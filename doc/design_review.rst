@@ -157,9 +157,11 @@ D7 are the ones planned for 2.0; the rows say which have been run.
        waits, and the output waits for word 9 forever. The slot is never freed and
        ``tone_ready`` stays low. With ``report_done`` taken when the read side sends word
        288, a late replay would read the next procedure's raw words.
-     - The expected index is returned in every cycle with a separate replay signal, the
-       round trip is at most eight cycles, and ``report_done`` means that the output stage
-       took the last word.
+     - The expected index is returned in every cycle with a separate rewind signal, and the
+       round trip is eight cycles. ``report_done`` marks the last word accepted at the port,
+       as in 1.1, so no replay can follow it, and only then is the slot freed. Taking it
+       when the output stage takes the last word breaks the interface's slot rule (the
+       locked bench fails on such a copy).
      - unit test ``tests/unit/out`` (``res_ready`` high for a whole readout, random stalls,
        a stall at word 287, back-to-back readouts); runs ``backpressure`` and ``collision``
        of the bench

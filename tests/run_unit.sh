@@ -31,6 +31,8 @@ run cov bash tests/unit/cov/run.sh
 run cov_mutants bash tests/unit/cov/run.sh --mutants
 run root bash tests/unit/root/run.sh
 run cmac bash tests/unit/cmac/run.sh
+run ingest bash tests/unit/ingest/run.sh
+run out bash tests/unit/out/run.sh
 
 # TOP LEVEL
 run bench bash tests/run_bench.sh

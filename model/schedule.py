@@ -1,4 +1,5 @@
 import argparse
+import random
 import re
 import sys
 from pathlib import Path
@@ -39,13 +40,27 @@ HALF_ANGLE_OFFSET = 2 * (LANE_LATENCY + 1)
 LEADER_TOKEN = READ_DELAY + 1
 DIAG_WRITE_OFFSET = HALF_ANGLE_OFFSET + PAIR_DELAY
 
-# A follower's read strobe is registered twice from the round token, once in the
-# scheduler and once beside the multiplexer it steers.
-ISSUE_TOKEN = READ_DELAY + 2
+# A follower's read strobe is registered once from the round token, beside the multiplexer
+# it steers, and the follower controls once in the scheduler.
+ISSUE_TOKEN = READ_DELAY + 1
+
+# The pair arithmetic of a lane runs on one adder, shared by the lane's pair contexts. Each
+# step below takes the adder for one cycle, at its offset from round cycle 1 (the first
+# cycle after the permutation) plus the context, or for the half-angle operand exactly in
+# the cycle the magnitude pass returns r. The two new diagonal values leave on the lane's
+# diagonal bus one cycle after their step.
+ADDER_STEPS = ("difference", "size", "sum", "half", "low", "high")
+DIFFERENCE_START = 1
+SIZE_START = 3
+SUM_START = 5
+DIAG_DELAY = 1
+TOKEN_LOADS = 32
+TOKEN_KINDS = ("read", "write", "control")
 
 DIAG_PARTS = SIZE
 UPPER_PAIRS = [(s, t) for s in range(SIZE) for t in range(s + 1, SIZE)]
-PARTS = DIAG_PARTS + 2 * len(UPPER_PAIRS) + 2 * SIZE * SIZE
+V_BASE = DIAG_PARTS + 2 * len(UPPER_PAIRS)
+PARTS = V_BASE + 2 * SIZE * SIZE
 
 
 class HazardError(Exception):
@@ -81,6 +96,12 @@ class Operation:
         self.cycle = None
         self.lane = None
         self.port = None
+        self.swap = False
+        self.flip = False
+
+    def issued(self):
+        """Parts in the order the lane takes them."""
+        return (self.y_part, self.x_part) if self.swap else (self.x_part, self.y_part)
 
     def name(self):
         return f"{STEPS[self.step]} pair {self.pair} ({part_name(self.x_part)}, {part_name(self.y_part)})"
@@ -144,6 +165,8 @@ class Table:
         self.lanes = lanes
         self.ops = operations()
         self.phase = [LEADER_TOKEN + pair // lanes for pair in range(PAIRS)]
+        self.groups = components(self.ops, lanes)
+        self.adder = [adder_cycles(self.phase, pair, lanes) for pair in range(PAIRS)]
         self.permute = None
         self.period = None
 
@@ -156,12 +179,17 @@ class Table:
     def steer(self, pair, kind):
         return self.phase[pair] + (HALF_ANGLE_OFFSET if kind == TH else 0)
 
+    def diag_writes(self, pair):
+        """Cycles in which a[2L] and a[2L+1] are written from the lane's diagonal bus."""
+        return (self.adder[pair][4] + DIAG_DELAY, self.adder[pair][5] + DIAG_DELAY)
+
     def first_read(self):
-        return min([p - READ_DELAY for p in self.phase] + [op.cycle - READ_DELAY for op in self.ops])
+        return min([p - READ_DELAY for p in self.phase] + [op.cycle - READ_DELAY for op in self.ops]
+                   + [DIFFERENCE_START])
 
     def finish(self):
         last_write = max(op.cycle + LANE_LATENCY for op in self.ops)
-        diag_write = max(p + DIAG_WRITE_OFFSET for p in self.phase)
+        diag_write = max(max(self.diag_writes(pair)) for pair in range(PAIRS))
         self.permute = max(last_write, diag_write) + 1
         self.period = self.permute + 1 - self.first_read()
 
@@ -170,10 +198,89 @@ class Table:
         rounds = sweeps * ROUNDS
         return 2 + (rounds - 1) * self.period + self.permute + 1
 
+    def bus(self, op, part):
+        """Write bus (lane, port, role) that carries part for op: role 0 is the x output."""
+        role = 0 if part == op.issued()[0] else 1
+        return (op.lane * FOLLOWERS + op.port) * 2 + role
 
-def schedule(lanes):
-    """List scheduling by longest remaining chain, one round, then port balancing."""
+
+def adder_cycles(phase, pair, lanes):
+    """Round cycles of the pair's six adder steps on its lane."""
+    context = pair // lanes
+    contexts = (PAIRS + lanes - 1) // lanes
+    half = phase[pair] + HALF_ANGLE_OFFSET - 1
+    low = min(phase) + HALF_ANGLE_OFFSET + contexts - 1 + 2 * context
+    return (DIFFERENCE_START + context, SIZE_START + context, SUM_START + context, half, low, low + 1)
+
+
+class Group:
+    """Operations of one lane joined by the register parts they share, with the parts two-coloured."""
+
+    def __init__(self, lane, members, colour):
+        self.lane = lane
+        self.members = members
+        self.colour = colour
+
+
+def components(ops, lanes):
+    """Per lane, in order of the lowest part, the groups of operations that share a part. Every part
+    of a group takes one role: colour 0 is read and written as x, colour 1 as y."""
+    groups = []
+    for lane in range(lanes):
+        touching = {}
+        for index, op in enumerate(ops):
+            if op.pair % lanes != lane:
+                continue
+            touching.setdefault(op.x_part, []).append((op.y_part, index))
+            touching.setdefault(op.y_part, []).append((op.x_part, index))
+        colour = {}
+        for first in sorted(touching):
+            if first in colour:
+                continue
+            colour[first] = 0
+            members = set()
+            parts = {first: 0}
+            stack = [first]
+            while stack:
+                part = stack.pop()
+                for other, index in touching[part]:
+                    members.add(index)
+                    if other not in colour:
+                        colour[other] = 1 - colour[part]
+                        parts[other] = colour[other]
+                        stack.append(other)
+                    elif colour[other] == colour[part]:
+                        raise HazardError(f"LANES = {lanes}: {part_name(other)} takes both roles on lane {lane}")
+            groups.append(Group(lane, sorted(members), parts))
+    return groups
+
+
+# Follower port of each group, in the order of components(); found by --search and kept here so
+# that the table does not depend on a search run.
+GROUP_PORTS = {
+    2: [2, 1, 1, 0, 2, 0, 0, 0, 2, 2, 1, 1, 2, 2, 0, 0, 0, 1, 0, 1, 2, 0, 2, 1, 0,
+        0, 2, 1, 2, 2, 1, 0, 0, 2, 2, 1, 1, 0, 2, 0, 1, 2, 0, 1, 1, 1, 2, 1, 1, 0],
+    3: [0, 0, 2, 2, 1, 2, 0, 2, 2, 0, 1, 2, 0, 2, 0, 1, 1, 2, 0, 0, 1, 2, 0, 1, 0, 1, 1,
+        1, 2, 2, 0, 0, 1, 2, 0, 0, 1, 1, 0, 0, 1, 2, 0, 1, 2, 1, 0, 2, 1, 0, 2, 0, 0],
+    4: [0, 2, 2, 0, 1, 1, 1, 2, 1, 0, 2, 1, 0, 0, 0, 0, 2, 0, 0, 1, 1, 1, 1, 2, 2, 2, 1, 0,
+        0, 0, 0, 2, 0, 1, 2, 1, 0, 1, 0, 1, 1, 2, 2, 1, 1, 2, 1, 0, 2, 0, 0, 1, 0, 2, 0, 2],
+}
+
+
+def assign_ports(table, ports):
+    for group, port in zip(table.groups, ports):
+        for index in group.members:
+            op = table.ops[index]
+            op.lane = group.lane
+            op.port = port
+            op.swap = group.colour[op.x_part] == 1
+            op.flip = op.swap
+
+
+def schedule(lanes, ports=None):
+    """List scheduling by longest remaining chain, one round, each group on its own port."""
     table = Table(lanes)
+    assign_ports(table, GROUP_PORTS[lanes] if ports is None else ports)
     ops = table.ops
     before = predecessors(ops)
     after = [[] for _ in ops]
@@ -185,8 +292,7 @@ def schedule(lanes):
         tail[index] = LANE_LATENCY + max([1 + READ_DELAY + tail[s] for s in after[index]], default=0)
 
     waiting = set(range(len(ops)))
-    used = {}
-    load = {}
+    used = set()
     cycle = 0
     while waiting:
         ready = []
@@ -203,22 +309,124 @@ def schedule(lanes):
         ready.sort(key=lambda index: (-tail[index], index))
         for index in ready:
             op = ops[index]
-            lane = table.lane_of(op.pair)
-            free = [port for port in range(FOLLOWERS) if (lane, port, cycle) not in used]
-            if not free:
+            if (op.lane, op.port, cycle) in used:
                 continue
-            port = min(free, key=lambda port: (load.get((lane, port), 0), port))
-            used[(lane, port, cycle)] = index
-            load[(lane, port)] = load.get((lane, port), 0) + 1
-            op.cycle, op.lane, op.port = cycle, lane, port
+            used.add((op.lane, op.port, cycle))
+            op.cycle = cycle
             waiting.discard(index)
         cycle += 1
+        if cycle > 1000:
+            raise HazardError(f"LANES = {lanes}: no schedule")
     table.finish()
     return table
 
 
+def search(lanes, trials, seed, target):
+    """Random port choices for the groups; returns the shortest round found and its ports."""
+    rng = random.Random(seed)
+    groups = Table(lanes).groups
+    best = None
+    for trial in range(trials):
+        ports = []
+        load = {}
+        order = list(range(len(groups)))
+        rng.shuffle(order)
+        chosen = {}
+        for number in order:
+            group = groups[number]
+            loads = [load.get((group.lane, port), 0) for port in range(FOLLOWERS)]
+            room = [port for port in range(FOLLOWERS) if loads[port] + len(group.members) <= 30]
+            room = room or [min(range(FOLLOWERS), key=lambda port: loads[port])]
+            port = rng.choice(room) if rng.random() < 0.5 else min(room, key=lambda port: loads[port])
+            load[(group.lane, port)] = loads[port] + len(group.members)
+            chosen[number] = port
+        ports = [chosen[number] for number in range(len(groups))]
+        try:
+            table = schedule(lanes, ports)
+            check(table)
+        except HazardError:
+            continue
+        if best is None or table.period < best[0]:
+            best = (table.period, ports)
+            print(f"LANES = {lanes}: trial {trial}, round {table.period}", flush=True)
+        if table.period <= target:
+            break
+    return best
+
+
+def part_buses(table):
+    """Per register part, the write buses that carry it, in lane order."""
+    buses = [[] for _ in range(PARTS)]
+    for op in sorted(table.ops, key=lambda op: op.lane):
+        for part in (op.x_part, op.y_part):
+            bus = table.bus(op, part)
+            if bus not in buses[part]:
+                buses[part].append(bus)
+    return buses
+
+
+def bus_parts(table):
+    """Per write bus, its parts in order, each with the operations that read and write it there."""
+    entries = [dict() for _ in range(table.lanes * FOLLOWERS * 2)]
+    for index, op in enumerate(table.ops):
+        for part in (op.x_part, op.y_part):
+            entries[table.bus(op, part)].setdefault(part, []).append(index)
+    return [sorted(entry.items()) for entry in entries]
+
+
+def token_loads(table, copies):
+    """Loads on each bit of each copy of the round token, counted as the inputs that the RTL hangs
+    on it. Kinds are register-file reads, register-file writes and scheduler controls, and lane
+    L takes copy L mod copies[kind] of its kind."""
+    loads = {}
+
+    def add(kind, lane, bit, count):
+        key = (kind, lane % copies[kind], bit)
+        loads[key] = loads.get(key, 0) + count
+
+    for bus in bus_parts(table):
+        for part, members in bus:
+            for index in members:
+                op = table.ops[index]
+                add("read", op.lane, op.cycle - READ_DELAY - 1, 1)
+    for part, buses in enumerate(part_buses(table)):
+        for op in table.ops:
+            if part in (op.x_part, op.y_part):
+                add("write", op.lane, op.cycle + LANE_LATENCY, 1)
+                if len(buses) > 1 and table.bus(op, part) == buses[1]:
+                    add("write", op.lane, op.cycle + LANE_LATENCY - 1, 1)
+    for pair in range(PAIRS):
+        for bit in table.diag_writes(pair):
+            add("write", table.lane_of(pair), bit, 2)
+    for op in table.ops:
+        add("control", op.lane, op.cycle - 1, 4)
+    for pair in range(PAIRS):
+        lane = table.lane_of(pair)
+        for bit in table.adder[pair]:
+            add("control", lane, bit - 1, 3)
+        for offset in (0, MAGNITUDE_OFFSET, HALF_ANGLE_OFFSET):
+            add("control", lane, table.phase[pair] + offset - LEADER_TOKEN, 4)
+    return loads
+
+
+def token_copies(table):
+    """Fewest copies of the round token of each kind that keep every bit within TOKEN_LOADS."""
+    copies = {}
+    for kind in TOKEN_KINDS:
+        for count in range(1, table.lanes + 1):
+            trial = {other: table.lanes for other in TOKEN_KINDS}
+            trial[kind] = count
+            if all(value <= TOKEN_LOADS for (which, _, _), value in token_loads(table, trial).items()
+                   if which == kind):
+                copies[kind] = count
+                break
+        else:
+            copies[kind] = table.lanes
+    return copies
+
+
 def check(table):
-    """Raise HazardError on any ordering, steering or port conflict of the table."""
+    """Raise HazardError on any ordering, steering, port or bus conflict of the table."""
     ops = table.ops
     lanes = table.lanes
     period = table.period
@@ -275,6 +483,52 @@ def check(table):
                 faults.append(f"{op.name()} and {busy[key]} share port {op.lane}.{op.port} in cycle {op.cycle + shift}")
             busy[key] = op.name()
 
+    # Roles. An operation whose x part is read as y is issued swapped, (y, x), with the
+    # opposite invert flag, which gives (y', x') exactly.
+    for op in ops:
+        if op.flip != op.swap:
+            faults.append(f"{op.name()} is issued {'swapped' if op.swap else 'in order'} "
+                          f"but its invert flag is {'flipped' if op.flip else 'kept'}")
+
+    # Write buses: one per part, and one more only from the other lane
+    buses = part_buses(table)
+    for part, carried in enumerate(buses):
+        lanes_of = [bus // (2 * FOLLOWERS) for bus in carried]
+        if len(carried) > 2 or len(set(lanes_of)) != len(carried):
+            faults.append(f"{part_name(part)} is written on buses {carried}")
+    writes = {}
+    for op in ops:
+        for part in (op.x_part, op.y_part):
+            key = (part, op.cycle + LANE_LATENCY)
+            if key in writes:
+                faults.append(f"{part_name(part)} written twice in cycle {op.cycle + LANE_LATENCY}")
+            writes[key] = op
+
+    # Load. An entry's real and imaginary parts are loaded in one cycle, so they need two buses.
+    for s, t in UPPER_PAIRS:
+        re, im = upper_part(s, t, 0), upper_part(s, t, 1)
+        if buses[re] and buses[im] and buses[re][0] == buses[im][0]:
+            faults.append(f"a[{s}][{t}]: both parts load on bus {buses[re][0]}")
+
+    # Pair arithmetic on the shared adder of each lane
+    for lane in range(lanes):
+        taken = {}
+        for pair in range(PAIRS):
+            if table.lane_of(pair) != lane:
+                continue
+            for step, cycle in zip(ADDER_STEPS, table.adder[pair]):
+                if cycle in taken:
+                    faults.append(f"lane {lane}: adder taken by {taken[cycle]} and pair {pair} {step} in cycle {cycle}")
+                taken[cycle] = f"pair {pair} {step}"
+    for pair in range(PAIRS):
+        difference, size, total, half, low, high = table.adder[pair]
+        if not DIFFERENCE_START <= difference < size < table.phase[pair] + MAGNITUDE_OFFSET - 1:
+            faults.append(f"pair {pair}: |d| not ready for the magnitude pass")
+        if half != table.phase[pair] + HALF_ANGLE_OFFSET - 1:
+            faults.append(f"pair {pair}: half-angle operand not formed as r returns")
+        if not total < low < high or low <= half:
+            faults.append(f"pair {pair}: diagonal update out of order")
+
     # Round boundary
     for op in ops:
         if op.cycle + LANE_LATENCY >= table.permute:
@@ -284,7 +538,7 @@ def check(table):
         if op.cycle - ISSUE_TOKEN < 0:
             faults.append(f"{op.name()} reads before the round starts")
     for pair in range(PAIRS):
-        if table.phase[pair] + DIAG_WRITE_OFFSET >= table.permute:
+        if max(table.diag_writes(pair)) >= table.permute:
             faults.append(f"diagonal update of pair {pair} after the permutation")
         if table.phase[pair] - READ_DELAY + period <= table.permute:
             faults.append(f"leader of pair {pair} reads before the permutation")
@@ -292,6 +546,18 @@ def check(table):
             faults.append(f"leader of pair {pair} reads before the round starts")
     if table.permute - PERMUTE_DELAY - 1 < 0:
         faults.append("permutation strobe before the round starts")
+
+    # The eigenvectors are set to the identity in round cycle 0 of the first round.
+    first_vector_read = min(op.cycle - READ_DELAY for op in ops if op.x_part >= V_BASE)
+    if first_vector_read <= 0:
+        faults.append(f"eigenvector read in cycle {first_vector_read}, before the identity is written")
+
+    # Fan-out of the round token
+    for (kind, copy, bit), count in sorted(token_loads(table, token_copies(table)).items()):
+        if count > TOKEN_LOADS:
+            faults.append(f"bit {bit} of {kind} copy {copy} of the round token drives {count} loads")
+        if bit < 0 or bit > table.permute:
+            faults.append(f"bit {bit} of {kind} copy {copy} of the round token does not exist")
 
     if faults:
         raise HazardError(f"LANES = {lanes}: " + "; ".join(faults[:8])
@@ -304,23 +570,6 @@ def mux_inputs(table):
     for op in table.ops:
         count[(op.lane, op.port)] = count.get((op.lane, op.port), 0) + 1
     return count
-
-
-def port_operations(table):
-    """Operation indices per follower port (lane * FOLLOWERS + port), in issue order."""
-    ports = [[] for _ in range(table.lanes * FOLLOWERS)]
-    for index, op in sorted(enumerate(table.ops), key=lambda item: item[1].cycle):
-        ports[op.lane * FOLLOWERS + op.port].append(index)
-    return ports
-
-
-def part_writers(ops):
-    """Per register part, the operations that write it and whether from the y output."""
-    writers = [[] for _ in range(PARTS)]
-    for index, op in enumerate(ops):
-        writers[op.x_part].append((index, 0))
-        writers[op.y_part].append((index, 1))
-    return writers
 
 
 def sv_list(values, per_line=24, indent="    "):
@@ -347,6 +596,11 @@ def sv_by_lanes(function, argument, name, per_lanes):
     return text
 
 
+def sv_choice(name, tables, values):
+    choice = " : ".join(f"(fpe_pkg::LANES == {t.lanes}) ? {v}" for t, v in zip(tables[:-1], values[:-1]))
+    return f"  localparam int {name} = {choice} : {values[-1]};\n"
+
+
 def package_text(tables):
     ops = tables[0].ops
     text = []
@@ -357,11 +611,11 @@ def package_text(tables):
     text.append(f"  localparam int PARTS = {PARTS};\n")
     text.append(f"  localparam int DIAG_BASE = 0;\n")
     text.append(f"  localparam int UPPER_BASE = {DIAG_PARTS};\n")
-    text.append(f"  localparam int V_BASE = {DIAG_PARTS + 2 * len(UPPER_PAIRS)};\n")
+    text.append(f"  localparam int V_BASE = {V_BASE};\n")
     text.append(f"  localparam int FOLLOWERS = {FOLLOWERS};\n")
     text.append(f"  localparam int LOAD_DELAY = {LOAD_DELAY};\n")
-    text.append(f"  localparam int PAIR_DELAY = {PAIR_DELAY};\n")
     text.append(f"  localparam int PERMUTE_DELAY = {PERMUTE_DELAY};\n")
+    text.append(f"  localparam int DIAG_DELAY = {DIAG_DELAY};\n")
     text.append(f"  localparam int MAGNITUDE_OFFSET = {MAGNITUDE_OFFSET};\n")
     text.append(f"  localparam int HALF_ANGLE_OFFSET = {HALF_ANGLE_OFFSET};\n")
     text.append(f"  localparam int READ_DELAY = {READ_DELAY};\n")
@@ -380,36 +634,51 @@ def package_text(tables):
     text.append(sv_array("OP_INVERT", [op.invert for op in ops]))
     text.append("\n")
 
-    writers = part_writers(ops)
-    depth = max(len(w) for w in writers)
-    padded = [w + [(-1, 0)] * (depth - len(w)) for w in writers]
-    text.append("  // WRITERS PER REGISTER PART, part * WRITERS + slot\n")
-    text.append(f"  localparam int WRITERS = {depth};\n")
-    text.append(sv_array("PART_WRITER_OP", [op for w in padded for op, _ in w]))
-    text.append(sv_array("PART_WRITER_Y", [y for w in padded for _, y in w], "1 when written from the y output"))
-    text.append("\n")
-
     text.append("  // ROUND TABLE BY LANE COUNT\n")
     text.append(sv_by_lanes("op_cycle", "op", "OP_CYCLE", [(t.lanes, [op.cycle for op in t.ops]) for t in tables]))
     text.append(sv_by_lanes("op_write_cycle", "op", "OP_WRITE_CYCLE",
                             [(t.lanes, [op.cycle + LANE_LATENCY for op in t.ops]) for t in tables]))
     text.append(sv_by_lanes("op_port", "op", "OP_PORT", [(t.lanes, [op.port for op in t.ops]) for t in tables]))
+    text.append(sv_by_lanes("op_swap", "op", "OP_SWAP", [(t.lanes, [int(op.flip) for op in t.ops]) for t in tables]))
     text.append(sv_by_lanes("phase_cycle", "pair", "PHASE_CYCLE", [(t.lanes, t.phase) for t in tables]))
-    for name, values in (("PERMUTE_CYCLE", [t.permute for t in tables]), ("ROUND_PERIOD", [t.period for t in tables])):
-        choice = " : ".join(f"(fpe_pkg::LANES == {t.lanes}) ? {v}" for t, v in zip(tables[:-1], values[:-1]))
-        text.append(f"  localparam int {name} = {choice} : {values[-1]};\n")
+    text.append("  // difference, size, sum, half, low, high: pair * 6 + step\n")
+    text.append(sv_by_lanes("adder_cycle", "index", "ADDER_CYCLE",
+                            [(t.lanes, [c for pair in range(PAIRS) for c in t.adder[pair]]) for t in tables]))
+    text.append(sv_choice("PERMUTE_CYCLE", tables, [t.permute for t in tables]))
+    text.append(sv_choice("ROUND_PERIOD", tables, [t.period for t in tables]))
+    for kind in TOKEN_KINDS:
+        text.append(sv_choice(f"{kind.upper()}_COPIES", tables, [token_copies(t)[kind] for t in tables]))
     text.append("\n")
 
-    slots = max(len(p) for t in tables for p in port_operations(t))
-    ports = PAIRS * FOLLOWERS
-    per_lanes = []
-    for t in tables:
-        lists = port_operations(t)
-        lists += [[] for _ in range(ports - len(lists))]
-        per_lanes.append((t.lanes, [v for p in lists for v in p + [-1] * (slots - len(p))]))
-    text.append("  // OPERATIONS PER FOLLOWER PORT, (lane * FOLLOWERS + port) * PORT_SLOTS + slot\n")
-    text.append(f"  localparam int PORT_SLOTS = {slots};\n")
-    text.append(sv_by_lanes("port_op", "index", "PORT_OPS", per_lanes))
+    # Write buses: bus (lane * FOLLOWERS + port) * 2 + role, role 0 the x output
+    per_bus = [bus_parts(t) for t in tables]
+    slots = max(len(bus) for buses in per_bus for bus in buses)
+    taps = max(len(members) for buses in per_bus for bus in buses for _, members in bus)
+    most = max(t.lanes for t in tables) * FOLLOWERS * 2
+    text.append("  // WRITE BUSES, (lane * FOLLOWERS + port) * 2 + role; a position is bus * BUS_SLOTS + slot\n")
+    text.append(f"  localparam int BUS_SLOTS = {slots};\n")
+    text.append(f"  localparam int BUS_TAPS = {taps};\n")
+    text.append(f"  localparam int BUS_POSITIONS = {most * slots};\n")
+    bus_part = []
+    bus_op = []
+    part_bus = []
+    for t, buses in zip(tables, per_bus):
+        buses = buses + [[] for _ in range(most - len(buses))]
+        bus_part.append((t.lanes, [v for bus in buses for v in [part for part, _ in bus] + [-1] * (slots - len(bus))]))
+        bus_op.append((t.lanes, [v for bus in buses for slot in range(slots)
+                                 for v in (bus[slot][1] + [-1] * (taps - len(bus[slot][1])) if slot < len(bus)
+                                           else [-1] * taps)]))
+        where = {}
+        for number, bus in enumerate(buses):
+            for slot, (part, _) in enumerate(bus):
+                where.setdefault(part, []).append(number * slots + slot)
+        part_bus.append((t.lanes, [v for part in range(PARTS)
+                                   for v in where.get(part, []) + [-1] * (2 - len(where.get(part, [])))]))
+    text.append(sv_by_lanes("bus_part", "position", "BUS_PART", bus_part))
+    text.append("  // operations on a position: position * BUS_TAPS + tap\n")
+    text.append(sv_by_lanes("bus_op", "index", "BUS_OP", bus_op))
+    text.append("  // positions of a part: part * 2 + k, the second only for a part that both lanes write\n")
+    text.append(sv_by_lanes("part_bus", "index", "PART_BUS", part_bus))
     text.append("endpackage\n")
     return "".join(text)
 
@@ -421,9 +690,20 @@ def report(table):
     lines.append("  operations per follower port: "
                  + " ".join(f"{lane}.{port}:{widths.get((lane, port), 0)}"
                             for lane in range(table.lanes) for port in range(FOLLOWERS)))
+    buses = bus_parts(table)
+    lines.append("  parts per write bus: " + " ".join(str(len(bus)) for bus in buses))
+    shared = [part for part, carried in enumerate(part_buses(table)) if len(carried) > 1]
+    swapped = sum(1 for op in table.ops if op.swap)
+    lines.append(f"  {len(shared)} parts on two buses, {swapped} operations issued swapped")
+    copies = token_copies(table)
+    loads = token_loads(table, copies)
+    lines.append("  round token copies: " + ", ".join(
+        f"{kind} {copies[kind]} (at most {max(v for (k, _, _), v in loads.items() if k == kind)} loads)"
+        for kind in TOKEN_KINDS))
     for step in range(len(STEPS)):
         cycles = [op.cycle for op in table.ops if op.step == step]
         lines.append(f"  {STEPS[step]}: {len(cycles)} operations in cycles {min(cycles)} to {max(cycles)}")
+    lines.append("  diagonal writes: " + " ".join(f"pair {pair} {table.diag_writes(pair)}" for pair in range(PAIRS)))
     load = LOAD_ENTRIES + LOAD_DELAY
     lines.append(f"  Jacobi cycles, start to done: 1 sweep {table.solve_cycles(1)}, "
                  f"{MAX_SWEEPS} sweeps {table.solve_cycles(MAX_SWEEPS)} "
@@ -432,7 +712,7 @@ def report(table):
 
 
 def break_table(table, rule):
-    """Break one rule of the table on purpose: order, port or steer."""
+    """Break one rule of the table on purpose: order, port, steer, role or bus."""
     ops = table.ops
     if rule == "order":
         before = predecessors(ops)
@@ -446,6 +726,19 @@ def break_table(table, rule):
             if op.lane == first.lane and op.step == first.step and op.port != first.port:
                 op.port, op.cycle = first.port, first.cycle
                 return op
+    if rule == "role":
+        for op in ops:
+            if op.kind == TH and op.swap:
+                op.flip = False
+                return op
+    if rule == "bus":
+        for op in ops:
+            if op.kind == TH and op.x_part >= V_BASE:
+                busy = {(other.port, other.cycle) for other in ops if other.lane == op.lane}
+                for port in range(FOLLOWERS):
+                    if port != op.port and (port, op.cycle) not in busy:
+                        op.port = port
+                        return op
     for op in ops:
         if op.kind == TH:
             op.cycle = table.steer(op.pair, TH)
@@ -458,8 +751,14 @@ def main(argv=None):
     parser.add_argument("--out", default="rtl/fpe_sched_table.sv")
     parser.add_argument("--check-only", action="store_true",
                         help="check and report, and fail if the table in --out is not the one generated")
-    parser.add_argument("--break", dest="broken", choices=("order", "port", "steer"),
-                        help="break one rule in the four-lane table, to see the check fail")
+    parser.add_argument("--break", dest="broken", choices=("order", "port", "steer", "role", "bus"),
+                        help="break one rule in the table of --lanes, to see the check fail")
+    parser.add_argument("--lanes", type=int, default=4, choices=LANE_OPTIONS,
+                        help="lane count whose table --break breaks")
+    parser.add_argument("--force", action="store_true",
+                        help="with --break, write the broken table to --out anyway, for a unit test that must fail")
+    parser.add_argument("--search", type=int, metavar="TRIALS",
+                        help="search port choices for the groups of each lane count and print them")
     parser.add_argument("--package", default=str(PACKAGE),
                         help="design package whose LANE_LATENCY must equal the model's")
     args = parser.parse_args(argv)
@@ -475,19 +774,30 @@ def main(argv=None):
         return 1
     print(f"lane latency {LANE_LATENCY}: package and model agree (limit {MAX_LANE_LATENCY})")
 
-    tables = [schedule(lanes) for lanes in LANE_OPTIONS]
+    if args.search:
+        for lanes in LANE_OPTIONS:
+            best = search(lanes, args.search, 7, 65)
+            print(f"LANES = {lanes}: " + (f"round {best[0]}, ports {best[1]}" if best else "none found"))
+        return 0
+
+    try:
+        tables = [schedule(lanes) for lanes in LANE_OPTIONS]
+    except HazardError as fault:
+        print(f"hazard: {fault}", file=sys.stderr)
+        return 1
     if args.broken:
-        moved = break_table(tables[-1], args.broken)
-        print(f"moved {moved.name()} to cycle {moved.cycle}")
+        moved = break_table(tables[LANE_OPTIONS.index(args.lanes)], args.broken)
+        print(f"broke {moved.name()}: cycle {moved.cycle}, port {moved.port}")
     try:
         for table in tables:
             check(table)
     except HazardError as fault:
         print(f"hazard: {fault}", file=sys.stderr)
-        return 1
+        if not (args.broken and args.force):
+            return 1
     for table in tables:
         print(report(table))
-    if args.broken:
+    if args.broken and not args.force:
         return 0
     text = package_text(tables)
     if args.check_only:

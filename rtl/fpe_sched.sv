@@ -3,48 +3,53 @@ module fpe_sched
   import fpe_pkg::*;
   import fpe_sched_table::*;
 (
-  input  logic                        clk,
-  input  logic                        rst_n,
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic                                    scan_en,
 
   // SOLVE CONTROL
-  input  logic                        start,
-  input  logic [3:0]                  sweeps,
-  output logic                        done,
-  output logic                        busy,
+  input  logic                                    start,
+  input  logic [3:0]                              sweeps,
+  output logic                                    done,
+  output logic                                    busy,
 
   // LEADERS
-  output logic [LANES-1:0]            lane_enable,
-  output logic [LANES-1:0]            lead_valid,
-  output logic [LANES-1:0][19:0]      lead_x,
-  output logic [LANES-1:0][19:0]      lead_y,
-  output logic [LANES-1:0]            lead_steer,
-  output logic [LANES-1:0][1:0]       lead_bank,
-  input  logic [LANES-1:0]            lead_valid_out,
-  input  logic [LANES-1:0][19:0]      lead_magnitude,
+  output logic [LANES-1:0]                        lane_enable,
+  output logic [LANES-1:0]                        lead_valid,
+  output logic [LANES-1:0][19:0]                  lead_x,
+  output logic [LANES-1:0][19:0]                  lead_y,
+  output logic [LANES-1:0]                        lead_steer,
+  output logic [LANES-1:0][1:0]                   lead_bank,
+  input  logic [LANES-1:0]                        lead_valid_out,
+  input  logic [LANES-1:0][19:0]                  lead_magnitude,
 
   // FOLLOWERS
-  output logic [LANES-1:0][2:0]       follow_valid,
-  output logic [LANES-1:0][2:0][1:0]  follow_bank,
-  output logic [LANES-1:0][2:0]       follow_invert,
+  output logic [LANES-1:0][2:0]                   follow_valid,
+  output logic [LANES-1:0][2:0][1:0]              follow_bank,
+  output logic [LANES-1:0][2:0]                   follow_invert,
 
   // REGISTER FILE
-  input  logic [8*20-1:0]             diag,
-  input  logic [PAIRS-1:0][19:0]      pair_re,
-  input  logic [PAIRS-1:0][19:0]      pair_im,
-  output logic                        permute,
-  output logic [PAIRS-1:0]            pair_write,
-  output logic [PAIRS-1:0][19:0]      pair_p_diag,
-  output logic [PAIRS-1:0][19:0]      pair_q_diag,
-  output logic [OPS-1:0]              issue,
-  output logic [OPS-1:0]              write_x,
-  output logic [OPS-1:0]              write_y
+  input  logic [8*20-1:0]                         diag,
+  input  logic [PAIRS-1:0][19:0]                  pair_re,
+  input  logic [PAIRS-1:0][19:0]                  pair_im,
+  output logic                                    permute,         // applied PERMUTE_DELAY cycles later
+  output logic                                    clear_vectors,   // identity written two cycles later
+  output logic [LANES-1:0][19:0]                  diag_bus,        // new a[2L] or a[2L+1], zero otherwise
+  output logic [READ_COPIES-1:0][PERMUTE_CYCLE:0] read_token,
+  output logic [WRITE_COPIES-1:0][PERMUTE_CYCLE:0] write_token
 );
 
   localparam int PERMUTE_AT = PERMUTE_CYCLE;
   localparam int PERIOD = ROUND_PERIOD;
   localparam int CHAIN = PERMUTE_AT + 1;
-  localparam int CONTROL = LANES;       // token copy of the round sequence
+  localparam int COPIES = CONTROL_COPIES + READ_COPIES + WRITE_COPIES;
   localparam int ROUNDS_PER_SWEEP = 7;
+  localparam int STEP_DIFFERENCE = 0;
+  localparam int STEP_SIZE = 1;
+  localparam int STEP_SUM = 2;
+  localparam int STEP_HALF = 3;
+  localparam int STEP_LOW = 4;
+  localparam int STEP_HIGH = 5;
 
   function automatic logic [19:0] sat20(input logic signed [22:0] value);
     if (value > 23'sd524287)
@@ -54,18 +59,23 @@ module fpe_sched
     return value[19:0];
   endfunction
 
+  // Round-token bit of a pair's adder step, one cycle ahead of the step.
+  function automatic int step_tap(input int pair, input int step);
+    return adder_cycle(pair * 6 + step) - 1;
+  endfunction
+
   // ROUND SEQUENCE
-  logic                       start_accept;
-  logic                       start_q;
-  logic                       inject;
-  logic                       round_end;
-  logic [5:0]                 starts_left;   // rounds still to be started
-  logic [5:0]                 rounds_left;   // rounds still to be finished
-  logic [LANES:0][CHAIN-1:0]  token;         // one copy per lane, one for the sequence
+  logic                        start_accept;
+  logic                        start_q;
+  logic                        inject;
+  logic                        round_end;
+  logic [5:0]                  starts_left;   // rounds still to be started
+  logic [5:0]                  rounds_left;   // rounds still to be finished
+  logic [COPIES-1:0][CHAIN-1:0] token;        // scheduler copies, then register-file reads, then writes
 
   assign start_accept = start & ~busy;
-  assign inject = start_q | (token[CONTROL][PERIOD-1] & (starts_left != 6'd0));
-  assign round_end = token[CONTROL][PERMUTE_AT];
+  assign inject = start_q | (token[0][PERIOD-1] & (starts_left != 6'd0));
+  assign round_end = token[0][PERMUTE_AT];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -79,13 +89,13 @@ module fpe_sched
       permute <= 1'b0;
     end else begin
       start_q <= start_accept;
-      for (int copy = 0; copy <= LANES; copy++) begin
+      for (int copy = 0; copy < COPIES; copy++) begin
         token[copy] <= {token[copy][CHAIN-2:0], inject};
       end
 
       if (start_accept) begin
         starts_left <= 6'(sweeps * ROUNDS_PER_SWEEP - 1);
-      end else if (token[CONTROL][PERIOD-1] && starts_left != 6'd0) begin
+      end else if (token[0][PERIOD-1] && starts_left != 6'd0) begin
         starts_left <= starts_left - 6'd1;
       end
 
@@ -104,183 +114,244 @@ module fpe_sched
         lane_enable <= '0;
       end
 
-      permute <= token[CONTROL][PERMUTE_AT - PERMUTE_DELAY - 1];
+      permute <= token[0][PERMUTE_AT - PERMUTE_DELAY - 1];
     end
   end
 
-  // PAIR DATAPATH
-  // Every select below is its own flop, registered from the token, and each drives one
-  // half of a register ([0] the low ten bits, [1] the rest), so no select or token bit
-  // reaches more than about 26 loads.
-  logic [PAIRS-1:0]           select_phase_x;
-  logic [PAIRS-1:0]           select_phase_y;
-  logic [PAIRS-1:0][1:0]      select_difference;
-  logic [PAIRS-1:0][1:0]      select_negated;
-  logic [PAIRS-1:0][1:0]      select_sum;
-  logic [PAIRS-1:0][1:0]      select_size;
-  logic [PAIRS-1:0]           select_magnitude_x;
-  logic [PAIRS-1:0]           select_magnitude_y;
-  logic [PAIRS-1:0][1:0]      select_twice;
-  logic [PAIRS-1:0]           select_half_x;
-  logic [PAIRS-1:0]           select_half_y;
-  logic [PAIRS-1:0][1:0]      select_radius;
-  logic [PAIRS-1:0][1:0]      select_low;
-  logic [PAIRS-1:0][1:0]      select_high;
+  assign clear_vectors = start_q;
+  assign read_token = token[CONTROL_COPIES +: READ_COPIES];
+  assign write_token = token[CONTROL_COPIES + READ_COPIES +: WRITE_COPIES];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      select_phase_x <= '0;
-      select_phase_y <= '0;
-      select_difference <= '0;
-      select_negated <= '0;
-      select_sum <= '0;
-      select_size <= '0;
-      select_magnitude_x <= '0;
-      select_magnitude_y <= '0;
-      select_twice <= '0;
-      select_half_x <= '0;
-      select_half_y <= '0;
-      select_radius <= '0;
-      select_low <= '0;
-      select_high <= '0;
-      pair_write <= '0;
-    end else begin
-      for (int pair = 0; pair < PAIRS; pair++) begin
-        select_phase_x[pair] <= token[pair % LANES][phase_cycle(pair) - LEADER_TOKEN];
-        select_phase_y[pair] <= token[pair % LANES][phase_cycle(pair) - LEADER_TOKEN];
-        select_difference[pair] <= {2{token[pair % LANES][phase_cycle(pair) - LEADER_TOKEN]}};
-        select_negated[pair] <= {2{token[pair % LANES][phase_cycle(pair) - LEADER_TOKEN]}};
-        select_sum[pair] <= {2{token[pair % LANES][phase_cycle(pair) - 1]}};
-        select_size[pair] <= {2{token[pair % LANES][phase_cycle(pair) - 1]}};
-        select_magnitude_x[pair] <= token[pair % LANES][phase_cycle(pair) + MAGNITUDE_OFFSET - 2];
-        select_magnitude_y[pair] <= token[pair % LANES][phase_cycle(pair) + MAGNITUDE_OFFSET - 2];
-        select_twice[pair] <= {2{token[pair % LANES][phase_cycle(pair) + MAGNITUDE_OFFSET - 1]}};
-        select_half_x[pair] <= token[pair % LANES][phase_cycle(pair) + HALF_ANGLE_OFFSET - 2];
-        select_half_y[pair] <= token[pair % LANES][phase_cycle(pair) + HALF_ANGLE_OFFSET - 2];
-        select_radius[pair] <= {2{token[pair % LANES][phase_cycle(pair) + HALF_ANGLE_OFFSET - 2]}};
-        select_low[pair] <= {2{token[pair % LANES][phase_cycle(pair) + HALF_ANGLE_OFFSET - 1]}};
-        select_high[pair] <= {2{token[pair % LANES][phase_cycle(pair) + HALF_ANGLE_OFFSET - 1]}};
-        pair_write[pair] <= token[pair % LANES][phase_cycle(pair) + HALF_ANGLE_OFFSET - 1];
+  // SIGMA PER PAIR
+  logic [PAIRS-1:0] sigma_positive;             // d = beta - alpha >= 0
+
+  // PAIR ARITHMETIC
+  // Each lane has one 23-bit adder for all its pairs. The round table gives every step its
+  // cycle, and every operand choice below is a flop registered from the token one cycle ahead.
+  // A pair's sum register first holds d, from which the size step takes |d| and sigma, and
+  // then alpha + beta + 1.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int COPY = lane % CONTROL_COPIES;
+    localparam int LANE_PAIRS = (PAIRS - lane + LANES - 1) / LANES;
+
+    logic [LANE_PAIRS-1:0]         pick_beta;          // A: beta, for d and the sum
+    logic [LANE_PAIRS-1:0]         pick_total;         // A: the sum register, for |d| and the diagonal
+    logic [LANE_PAIRS-1:0]         total_invert;       // A: ones' complement of a negative d
+    logic [LANE_PAIRS-1:0]         pick_size;          // A: |d|, for the half-angle operand
+    logic [LANE_PAIRS-1:0]         pick_alpha;         // B: alpha
+    logic [LANE_PAIRS-1:0]         alpha_invert;       // B: ones' complement of alpha, for d
+    logic [LANE_PAIRS-1:0]         pick_radius;        // B: r
+    logic [LANE_PAIRS-1:0]         radius_invert;      // B: ones' complement of r
+    logic                          pick_magnitude;     // B: the lane's magnitude output
+    logic                          carry;
+    logic [LANE_PAIRS-1:0]         write_total;
+    logic [LANE_PAIRS-1:0]         write_size;
+    logic [LANE_PAIRS-1:0]         write_twice;
+    logic [LANE_PAIRS-1:0]         write_radius;
+    logic                          write_diag;
+    logic [LANE_PAIRS-1:0]         lead_phase_x;
+    logic [LANE_PAIRS-1:0]         lead_phase_y;
+    logic [LANE_PAIRS-1:0]         lead_size_x;
+    logic                          lead_double_y;
+    logic                          lead_half_x;
+    logic [LANE_PAIRS-1:0]         lead_twice_y;
+
+    logic [LANE_PAIRS-1:0][20:0]   total;              // d, then alpha + beta + 1
+    logic [LANE_PAIRS-1:0][19:0]   size;               // sat20(|d|)
+    logic [LANE_PAIRS-1:0][19:0]   twice;              // sat20(2 |a_pq|)
+    logic [LANE_PAIRS-1:0][19:0]   radius;             // r
+    logic [LANE_PAIRS-1:0]         sigma;
+    logic [LANE_PAIRS-1:0]         total_sign;
+
+    // STEP SELECTS
+    logic [LANE_PAIRS-1:0]         difference_step;
+    logic [LANE_PAIRS-1:0]         size_step;
+    logic [LANE_PAIRS-1:0]         sum_step;
+    logic [LANE_PAIRS-1:0]         half_step;
+    logic [LANE_PAIRS-1:0]         low_step;
+    logic [LANE_PAIRS-1:0]         high_step;
+    logic [LANE_PAIRS-1:0]         twice_step;
+    logic [LANE_PAIRS-1:0]         phase_step;
+    logic [LANE_PAIRS-1:0]         magnitude_step;
+
+    for (genvar k = 0; k < LANE_PAIRS; k++) begin : g_step
+      localparam int PAIR = lane + k * LANES;
+      assign difference_step[k] = token[COPY][step_tap(PAIR, STEP_DIFFERENCE)];
+      assign size_step[k] = token[COPY][step_tap(PAIR, STEP_SIZE)];
+      assign sum_step[k] = token[COPY][step_tap(PAIR, STEP_SUM)];
+      assign half_step[k] = token[COPY][step_tap(PAIR, STEP_HALF)];
+      assign low_step[k] = token[COPY][step_tap(PAIR, STEP_LOW)];
+      assign high_step[k] = token[COPY][step_tap(PAIR, STEP_HIGH)];
+      assign twice_step[k] = token[COPY][phase_cycle(PAIR) + MAGNITUDE_OFFSET - 1];
+      assign phase_step[k] = token[COPY][phase_cycle(PAIR) - LEADER_TOKEN];
+      assign magnitude_step[k] = token[COPY][phase_cycle(PAIR) + MAGNITUDE_OFFSET - LEADER_TOKEN];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pick_beta <= '0;
+        pick_total <= '0;
+        total_invert <= '0;
+        pick_size <= '0;
+        pick_alpha <= '0;
+        alpha_invert <= '0;
+        pick_radius <= '0;
+        radius_invert <= '0;
+        pick_magnitude <= 1'b0;
+        carry <= 1'b0;
+        write_total <= '0;
+        write_size <= '0;
+        write_twice <= '0;
+        write_radius <= '0;
+        write_diag <= 1'b0;
+        lead_phase_x <= '0;
+        lead_phase_y <= '0;
+        lead_size_x <= '0;
+        lead_double_y <= 1'b0;
+        lead_half_x <= 1'b0;
+        lead_twice_y <= '0;
+      end else begin
+        pick_beta <= difference_step | sum_step;
+        pick_total <= size_step | low_step | high_step;
+        total_invert <= size_step & total_sign;
+        pick_size <= half_step;
+        pick_alpha <= difference_step | sum_step;
+        alpha_invert <= difference_step;
+        pick_radius <= low_step | high_step;
+        radius_invert <= (low_step & sigma) | (high_step & ~sigma);
+        pick_magnitude <= |half_step;
+        carry <= |(difference_step | sum_step | (size_step & total_sign) | (low_step & sigma)
+                   | (high_step & ~sigma));
+        write_total <= difference_step | sum_step;
+        write_size <= size_step;
+        write_twice <= twice_step;
+        write_radius <= half_step;
+        write_diag <= |(low_step | high_step);
+        lead_phase_x <= phase_step;
+        lead_phase_y <= phase_step;
+        lead_size_x <= magnitude_step;
+        lead_double_y <= |magnitude_step;
+        lead_half_x <= |half_step;
+        lead_twice_y <= half_step;
       end
     end
-  end
 
-  logic [PAIRS-1:0]           sigma_positive;   // d = beta - alpha >= 0, for the followers
-  logic [PAIRS-1:0][1:0]      sigma_diag;       // the same, for the diagonal update, two copies
-  logic [PAIRS-1:0][20:0]     difference;       // beta - alpha
-  logic [PAIRS-1:0][20:0]     negated;          // alpha - beta
-  logic [PAIRS-1:0][20:0]     sum;              // alpha + beta + 1
-  logic [PAIRS-1:0][19:0]     size;             // sat20(|d|)
-  logic [PAIRS-1:0][19:0]     twice;            // sat20(2 |a_pq|)
-  logic [PAIRS-1:0][20:0]     radius;           // r, or its ones' complement when sigma is -1
-  logic [PAIRS-1:0][22:0]     low_total;        // alpha + beta - sigma r + 1
-  logic [PAIRS-1:0][22:0]     high_total;       // alpha + beta + sigma r + 1
-  logic [PAIRS-1:0][20:0]     difference_next;
-  logic [PAIRS-1:0][20:0]     negated_next;
-  logic [PAIRS-1:0][20:0]     sum_next;
-  logic [PAIRS-1:0][19:0]     size_next;
-  logic [PAIRS-1:0][20:0]     radius_next;
-  logic [PAIRS-1:0][22:0]     low_next;
-  logic [PAIRS-1:0][22:0]     high_next;
+    // ADDER
+    logic [22:0]        operand_a;
+    logic [22:0]        operand_b;
+    logic signed [22:0] result;
+    logic [19:0]        result_sat;
 
-  // Both differences are registered so that |d| needs no negation after a subtraction.
-  // The radius keeps r XOR ~sigma, so sigma r = radius + 1 when sigma is -1, and the
-  // diagonal sums are two-operand adds with a carry in.
-  always_comb begin
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      difference_next[pair] = 21'(signed'(diag[(2*pair+1)*20 +: 20])) - 21'(signed'(diag[2*pair*20 +: 20]));
-      negated_next[pair] = 21'(signed'(diag[2*pair*20 +: 20])) - 21'(signed'(diag[(2*pair+1)*20 +: 20]));
-      sum_next[pair] = 21'(signed'(diag[2*pair*20 +: 20])) + 21'(signed'(diag[(2*pair+1)*20 +: 20])) + 21'sd1;
-      size_next[pair] = sat20(23'(signed'(difference[pair][20] ? negated[pair] : difference[pair])));
-      radius_next[pair] = 21'(signed'(lead_magnitude[pair % LANES])) ^ {{11{~sigma_diag[pair][1]}}, {10{~sigma_diag[pair][0]}}};
-      low_next[pair] = 23'(signed'(sum[pair])) + 23'(signed'(~radius[pair])) + {22'd0, sigma_diag[pair][1]};
-      high_next[pair] = 23'(signed'(sum[pair])) + 23'(signed'(radius[pair])) + {22'd0, ~sigma_diag[pair][1]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      if (select_difference[pair][0]) begin
-        difference[pair][9:0] <= difference_next[pair][9:0];
-      end
-      if (select_difference[pair][1]) begin
-        difference[pair][20:10] <= difference_next[pair][20:10];
-      end
-      if (select_negated[pair][0]) begin
-        negated[pair][9:0] <= negated_next[pair][9:0];
-      end
-      if (select_negated[pair][1]) begin
-        negated[pair][20:10] <= negated_next[pair][20:10];
-      end
-      if (select_sum[pair][0]) begin
-        sum[pair][9:0] <= sum_next[pair][9:0];
-      end
-      if (select_sum[pair][1]) begin
-        sum[pair][20:10] <= sum_next[pair][20:10];
-      end
-      if (select_size[pair][0]) begin
-        size[pair][9:0] <= size_next[pair][9:0];
-      end
-      if (select_size[pair][1]) begin
-        size[pair][19:10] <= size_next[pair][19:10];
-        sigma_positive[pair] <= ~difference[pair][20];
-        sigma_diag[pair] <= {2{~difference[pair][20]}};
-      end
-      if (select_twice[pair][0]) begin
-        twice[pair][9:0] <= lead_y[pair % LANES][9:0];
-      end
-      if (select_twice[pair][1]) begin
-        twice[pair][19:10] <= lead_y[pair % LANES][19:10];
-      end
-      if (select_radius[pair][0]) begin
-        radius[pair][9:0] <= radius_next[pair][9:0];
-      end
-      if (select_radius[pair][1]) begin
-        radius[pair][20:10] <= radius_next[pair][20:10];
-      end
-      if (select_low[pair][0]) begin
-        low_total[pair][9:0] <= low_next[pair][9:0];
-      end
-      if (select_low[pair][1]) begin
-        low_total[pair][22:10] <= low_next[pair][22:10];
-      end
-      if (select_high[pair][0]) begin
-        high_total[pair][9:0] <= high_next[pair][9:0];
-      end
-      if (select_high[pair][1]) begin
-        high_total[pair][22:10] <= high_next[pair][22:10];
+    always_comb begin
+      operand_a = '0;
+      operand_b = {23{pick_magnitude}} & 23'(signed'(lead_magnitude[lane]));
+      for (int k = 0; k < LANE_PAIRS; k++) begin
+        operand_a = operand_a
+                  | ({23{pick_beta[k]}} & 23'(signed'(diag[(2 * (lane + k * LANES) + 1) * 20 +: 20])))
+                  | ({23{pick_total[k]}} & (23'(signed'(total[k])) ^ {23{total_invert[k]}}))
+                  | ({23{pick_size[k]}} & 23'(signed'(size[k])));
+        operand_b = operand_b
+                  | ({23{pick_alpha[k]}} & (23'(signed'(diag[2 * (lane + k * LANES) * 20 +: 20])) ^ {23{alpha_invert[k]}}))
+                  | ({23{pick_radius[k]}} & (23'(signed'(radius[k])) ^ {23{radius_invert[k]}}));
       end
     end
-  end
 
-  always_comb begin
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      pair_p_diag[pair] = sat20(23'(signed'(low_total[pair]) >>> 1));
-      pair_q_diag[pair] = sat20(23'(signed'(high_total[pair]) >>> 1));
+    assign result = signed'(operand_a + operand_b + 23'(carry));
+    assign result_sat = sat20(result);
+
+    // PAIR STATE
+    // Each register group is held by its own clock gate.
+    for (genvar k = 0; k < LANE_PAIRS; k++) begin : g_pair
+      logic total_clk;
+      logic size_clk;
+      logic twice_clk;
+      logic radius_clk;
+
+      fpe_clock_gate u_total_gate (
+        .clk(clk),
+        .enable(write_total[k]),
+        .test_enable(scan_en),
+        .gated_clk(total_clk)
+      );
+
+      fpe_clock_gate u_size_gate (
+        .clk(clk),
+        .enable(write_size[k]),
+        .test_enable(scan_en),
+        .gated_clk(size_clk)
+      );
+
+      fpe_clock_gate u_twice_gate (
+        .clk(clk),
+        .enable(write_twice[k]),
+        .test_enable(scan_en),
+        .gated_clk(twice_clk)
+      );
+
+      fpe_clock_gate u_radius_gate (
+        .clk(clk),
+        .enable(write_radius[k]),
+        .test_enable(scan_en),
+        .gated_clk(radius_clk)
+      );
+
+      logic [20:0] total_held;
+      logic [19:0] size_held;
+      logic [19:0] twice_held;
+      logic [19:0] radius_held;
+      logic        sigma_held;
+
+      always_ff @(posedge total_clk) begin
+        total_held <= result[20:0];
+      end
+
+      always_ff @(posedge size_clk) begin
+        size_held <= result_sat;
+        sigma_held <= ~total_held[20];
+      end
+
+      always_ff @(posedge twice_clk) begin
+        twice_held <= lead_y[lane];
+      end
+
+      always_ff @(posedge radius_clk) begin
+        radius_held <= lead_magnitude[lane];
+      end
+
+      assign total[k] = total_held;
+      assign size[k] = size_held;
+      assign twice[k] = twice_held;
+      assign radius[k] = radius_held;
+      assign sigma[k] = sigma_held;
+      assign sigma_positive[lane + k * LANES] = sigma_held;
+      assign total_sign[k] = total[k][20];
     end
-  end
 
-  // LEADER OPERANDS
-  always_ff @(posedge clk) begin
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      if (select_phase_x[pair]) begin
-        lead_x[pair % LANES] <= pair_re[pair];
+    // DIAGONAL BUS
+    always_ff @(posedge clk) begin
+      diag_bus[lane] <= {20{write_diag}} & sat20(result >>> 1);
+    end
+
+    // LEADER OPERANDS
+    logic [19:0] x_next;
+    logic [19:0] y_next;
+
+    always_comb begin
+      x_next = {20{lead_half_x}} & result_sat;
+      y_next = {20{lead_double_y}} & sat20(23'(signed'(lead_magnitude[lane])) <<< 1);
+      for (int k = 0; k < LANE_PAIRS; k++) begin
+        x_next = x_next
+               | ({20{lead_phase_x[k]}} & pair_re[lane + k * LANES])
+               | ({20{lead_size_x[k]}} & size[k]);
+        y_next = y_next
+               | ({20{lead_phase_y[k]}} & pair_im[lane + k * LANES])
+               | ({20{lead_twice_y[k]}} & twice[k]);
       end
-      if (select_phase_y[pair]) begin
-        lead_y[pair % LANES] <= pair_im[pair];
-      end
-      if (select_magnitude_x[pair]) begin
-        lead_x[pair % LANES] <= size[pair];
-      end
-      if (select_magnitude_y[pair]) begin
-        lead_y[pair % LANES] <= sat20(23'(signed'(lead_magnitude[pair % LANES])) <<< 1);
-      end
-      if (select_half_x[pair]) begin
-        lead_x[pair % LANES] <= sat20(23'(signed'(size[pair])) + 23'(signed'(lead_magnitude[pair % LANES])));
-      end
-      if (select_half_y[pair]) begin
-        lead_y[pair % LANES] <= twice[pair];
-      end
+    end
+
+    always_ff @(posedge clk) begin
+      lead_x[lane] <= x_next;
+      lead_y[lane] <= y_next;
     end
   end
 
@@ -294,15 +365,15 @@ module fpe_sched
       lead_steer <= '0;
       lead_bank <= '0;
       for (int pair = 0; pair < PAIRS; pair++) begin
-        if (token[pair % LANES][phase_cycle(pair) - 1]) begin
+        if (token[(pair % LANES) % CONTROL_COPIES][phase_cycle(pair) - 1]) begin
           lead_valid[pair % LANES] <= 1'b1;
           lead_steer[pair % LANES] <= 1'b1;
           lead_bank[pair % LANES] <= {1'(pair / LANES), 1'b0};
         end
-        if (token[pair % LANES][phase_cycle(pair) + MAGNITUDE_OFFSET - 1]) begin
+        if (token[(pair % LANES) % CONTROL_COPIES][phase_cycle(pair) + MAGNITUDE_OFFSET - 1]) begin
           lead_valid[pair % LANES] <= 1'b1;
         end
-        if (token[pair % LANES][phase_cycle(pair) + HALF_ANGLE_OFFSET - 1]) begin
+        if (token[(pair % LANES) % CONTROL_COPIES][phase_cycle(pair) + HALF_ANGLE_OFFSET - 1]) begin
           lead_valid[pair % LANES] <= 1'b1;
           lead_steer[pair % LANES] <= 1'b1;
           lead_bank[pair % LANES] <= {1'(pair / LANES), 1'b1};
@@ -312,6 +383,8 @@ module fpe_sched
   end
 
   // FOLLOWER CONTROLS
+  // An operation issued swapped, (y, x), rotates by the opposite angle, so its invert flag
+  // is flipped.
   logic [LANES-1:0][2:0]      valid_next;
   logic [LANES-1:0][2:0][1:0] bank_next;
   logic [LANES-1:0][2:0]      invert_next;
@@ -321,11 +394,15 @@ module fpe_sched
     bank_next = '0;
     invert_next = '0;
     for (int op = 0; op < OPS; op++) begin
-      if (token[OP_PAIR[op] % LANES][op_cycle(op) - 1]) begin
+      if (token[(OP_PAIR[op] % LANES) % CONTROL_COPIES][op_cycle(op) - 1]) begin
         valid_next[OP_PAIR[op] % LANES][op_port(op)] = 1'b1;
         bank_next[OP_PAIR[op] % LANES][op_port(op)] = {1'(OP_PAIR[op] / LANES), 1'(OP_KIND[op])};
-        if (OP_INVERT[op] == INVERT_ALWAYS || (OP_INVERT[op] == INVERT_SIGMA && sigma_positive[OP_PAIR[op]])) begin
-          invert_next[OP_PAIR[op] % LANES][op_port(op)] = 1'b1;
+        if (OP_INVERT[op] == INVERT_ALWAYS) begin
+          invert_next[OP_PAIR[op] % LANES][op_port(op)] = ~1'(op_swap(op));
+        end else if (OP_INVERT[op] == INVERT_SIGMA) begin
+          invert_next[OP_PAIR[op] % LANES][op_port(op)] = sigma_positive[OP_PAIR[op]] ^ 1'(op_swap(op));
+        end else begin
+          invert_next[OP_PAIR[op] % LANES][op_port(op)] = 1'(op_swap(op));
         end
       end
     end
@@ -336,18 +413,10 @@ module fpe_sched
       follow_valid <= '0;
       follow_bank <= '0;
       follow_invert <= '0;
-      issue <= '0;
-      write_x <= '0;
-      write_y <= '0;
     end else begin
       follow_valid <= valid_next;
       follow_bank <= bank_next;
       follow_invert <= invert_next;
-      for (int op = 0; op < OPS; op++) begin
-        issue[op] <= token[OP_PAIR[op] % LANES][op_cycle(op) - ISSUE_TOKEN];
-        write_x[op] <= token[OP_PAIR[op] % LANES][op_write_cycle(op) - 1];
-        write_y[op] <= token[OP_PAIR[op] % LANES][op_write_cycle(op) - 1];
-      end
     end
   end
 

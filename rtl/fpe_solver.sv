@@ -20,8 +20,9 @@ module fpe_solver
 
   // RESULTS
   output logic [8*20-1:0]     eig_diag,       // a[s] in [s*20 +: 20]
-  output logic [64*20-1:0]    eig_v_re,       // V[r][s] in [(r*8+s)*20 +: 20]
-  output logic [64*20-1:0]    eig_v_im
+  input  logic                v_read,         // while idle after the last round
+  input  logic [5:0]          v_index,        // r*8+s
+  output logic [39:0]         v_word          // {V[r][s].re, V[r][s].im}, two cycles after v_read
 );
 
   logic [LANES-1:0]            lane_enable;
@@ -41,19 +42,18 @@ module fpe_solver
   logic [LANES-1:0][2:0][19:0] follow_x_out;
   logic [LANES-1:0][2:0][19:0] follow_y_out;
 
-  logic                                  permute;
-  logic [PAIRS-1:0]                      pair_write;
-  logic [PAIRS-1:0][19:0]                pair_p_diag;
-  logic [PAIRS-1:0][19:0]                pair_q_diag;
-  logic [PAIRS-1:0][19:0]                pair_re;
-  logic [PAIRS-1:0][19:0]                pair_im;
-  logic [fpe_sched_table::OPS-1:0]       issue;
-  logic [fpe_sched_table::OPS-1:0]       write_x;
-  logic [fpe_sched_table::OPS-1:0]       write_y;
+  logic                                                          permute;
+  logic                                                          clear_vectors;
+  logic [LANES-1:0][19:0]                                        diag_bus;
+  logic [PAIRS-1:0][19:0]                                        pair_re;
+  logic [PAIRS-1:0][19:0]                                        pair_im;
+  logic [fpe_sched_table::READ_COPIES-1:0][fpe_sched_table::PERMUTE_CYCLE:0]  read_token;
+  logic [fpe_sched_table::WRITE_COPIES-1:0][fpe_sched_table::PERMUTE_CYCLE:0] write_token;
 
   fpe_sched u_sched (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(start),
     .sweeps(sweeps),
     .done(done),
@@ -73,12 +73,10 @@ module fpe_solver
     .pair_re(pair_re),
     .pair_im(pair_im),
     .permute(permute),
-    .pair_write(pair_write),
-    .pair_p_diag(pair_p_diag),
-    .pair_q_diag(pair_q_diag),
-    .issue(issue),
-    .write_x(write_x),
-    .write_y(write_y)
+    .clear_vectors(clear_vectors),
+    .diag_bus(diag_bus),
+    .read_token(read_token),
+    .write_token(write_token)
   );
 
   fpe_mrf u_mrf (
@@ -90,12 +88,10 @@ module fpe_solver
     .load_re(load_re),
     .load_im(load_im),
     .permute(permute),
-    .pair_write(pair_write),
-    .pair_p_diag(pair_p_diag),
-    .pair_q_diag(pair_q_diag),
-    .issue(issue),
-    .write_x(write_x),
-    .write_y(write_y),
+    .clear_vectors(clear_vectors),
+    .diag_bus(diag_bus),
+    .read_token(read_token),
+    .write_token(write_token),
     .pair_re(pair_re),
     .pair_im(pair_im),
     .follow_x(follow_x),
@@ -103,8 +99,9 @@ module fpe_solver
     .follow_x_out(follow_x_out),
     .follow_y_out(follow_y_out),
     .eig_diag(eig_diag),
-    .eig_v_re(eig_v_re),
-    .eig_v_im(eig_v_im)
+    .v_read(v_read),
+    .v_index(v_index),
+    .v_word(v_word)
   );
 
   // ROTATOR LANES
@@ -133,8 +130,8 @@ module fpe_solver
   end
 
   // CHECKS
-  // A write-back strobe must meet a valid follower result, or the round table and the
-  // lane latency disagree.
+  // A write strobe must meet a valid follower result, or the round table and the lane
+  // latency disagree.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
     for (genvar port = 0; port < fpe_sched_table::FOLLOWERS; port++) begin : g_port
       logic expected;
@@ -143,7 +140,8 @@ module fpe_solver
         expected = 1'b0;
         for (int op = 0; op < fpe_sched_table::OPS; op++) begin
           if (fpe_sched_table::OP_PAIR[op] % LANES == lane && fpe_sched_table::op_port(op) == port) begin
-            expected = expected | write_x[op];
+            expected = expected
+                     | write_token[lane % fpe_sched_table::WRITE_COPIES][fpe_sched_table::op_write_cycle(op)];
           end
         end
       end
@@ -154,5 +152,10 @@ module fpe_solver
       );
     end
   end
+
+  read_port_idle: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    v_read |-> !busy
+  );
 
 endmodule

@@ -26,7 +26,7 @@ for banks in 2 4; do
   mkdir -p "$work"
   python3 tests/unit/lane/vectors.py "$work/vectors" --banks "$banks" --seed "$banks" "${breaking[@]}"
 
-  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-TICKCOUNT \
+  verilator --binary --timing --assert -j 3 -Wno-fatal -Wno-TICKCOUNT \
     --top-module lane_tb -GBANKS="$banks" \
     --Mdir "$work/obj" -o lane_tb "${sources[@]}" > "$work/build.log" 2>&1 \
     || { cat "$work/build.log"; exit 1; }

@@ -44,7 +44,7 @@ for lanes in "${lanes_list[@]}"; do
     tests/unit/solver/solver_tb.sv
   )
 
-  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-TICKCOUNT \
+  verilator --binary --timing --assert -j 3 -Wno-fatal -Wno-TICKCOUNT \
     --top-module solver_tb --Mdir "$work/obj" -o solver_tb "${sources[@]}" > "$work/build.log" 2>&1 \
     || { tail -30 "$work/build.log"; exit 1; }
 

@@ -13,8 +13,9 @@ module solver_tb;
   logic              done;
   logic              busy;
   logic [8*20-1:0]   eig_diag;
-  logic [64*20-1:0]  eig_v_re;
-  logic [64*20-1:0]  eig_v_im;
+  logic              v_read = 1'b0;
+  logic [5:0]        v_index = '0;
+  logic [39:0]       v_word;
 
   always #5 clk = ~clk;
 
@@ -31,8 +32,9 @@ module solver_tb;
     .done(done),
     .busy(busy),
     .eig_diag(eig_diag),
-    .eig_v_re(eig_v_re),
-    .eig_v_im(eig_v_im)
+    .v_read(v_read),
+    .v_index(v_index),
+    .v_word(v_word)
   );
 
   // CYCLE COUNTS
@@ -108,14 +110,53 @@ module solver_tb;
         errors++;
       end
     end
-    for (int e = 0; e < 64; e++) begin
-      if (eig_v_re[e*20 +: 20] !== expect_re[e] || eig_v_im[e*20 +: 20] !== expect_im[e]) begin
-        if (errors < 6) begin
-          $display("MISMATCH vector %0d sweeps %0d V[%0d][%0d] = %05h %05h, model %05h %05h", number, sweep_count,
-                   e / 8, e % 8, eig_v_re[e*20 +: 20], eig_v_im[e*20 +: 20], expect_re[e], expect_im[e]);
-        end
-        errors++;
+    // The eigenvectors come through the read port, two cycles after each request. The
+    // requests run back to back in a shuffled order, then one by one with gaps. Requests
+    // change and results are read on the falling edge.
+    begin
+      int order [64];
+      logic [39:0] words [64];
+      for (int e = 0; e < 64; e++) begin
+        order[e] = e;
       end
+      order.shuffle();
+      for (int k = 0; k < 64 + 2; k++) begin
+        @(negedge clk);
+        if (k >= 2) begin
+          words[order[k - 2]] = v_word;
+        end
+        v_read = k < 64;
+        v_index = (k < 64) ? 6'(order[k]) : 6'($urandom);
+      end
+      for (int e = 0; e < 64; e++) begin
+        if (words[e] !== {expect_re[e], expect_im[e]}) begin
+          if (errors < 6) begin
+            $display("MISMATCH vector %0d sweeps %0d V[%0d][%0d] = %05h %05h, model %05h %05h", number, sweep_count,
+                     e / 8, e % 8, words[e][39:20], words[e][19:0], expect_re[e], expect_im[e]);
+          end
+          errors++;
+        end
+      end
+      for (int k = 0; k < 8; k++) begin
+        int e;
+        e = $urandom_range(63);
+        @(negedge clk);
+        v_read = 1'b1;
+        v_index = 6'(e);
+        @(negedge clk);
+        v_read = 1'b0;
+        v_index = 6'($urandom);
+        @(negedge clk);
+        if (v_word !== {expect_re[e], expect_im[e]}) begin
+          if (errors < 6) begin
+            $display("MISMATCH vector %0d single read of V[%0d][%0d] = %010h, model %05h %05h", number,
+                     e / 8, e % 8, v_word, expect_re[e], expect_im[e]);
+          end
+          errors++;
+        end
+        repeat ($urandom_range(3)) @(negedge clk);
+      end
+      @(posedge clk);
     end
   endtask
 

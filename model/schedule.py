@@ -45,14 +45,17 @@ DIAG_WRITE_OFFSET = HALF_ANGLE_OFFSET + PAIR_DELAY
 ISSUE_TOKEN = READ_DELAY + 1
 
 # The pair arithmetic of a lane runs on one adder, shared by the lane's pair contexts. Each
-# step below takes the adder for one cycle, at its offset from round cycle 1 (the first
-# cycle after the permutation) plus the context, or for the half-angle operand exactly in
-# the cycle the magnitude pass returns r. The two new diagonal values leave on the lane's
-# diagonal bus one cycle after their step.
+# step below takes the adder for one cycle, at its start cycle plus the context, or for the
+# half-angle operand exactly in the cycle the magnitude pass returns r. The diagonal is
+# read from round cycle 1, after the permutation, and a step reads the register that an
+# earlier step wrote no sooner than the cycle after. The two new diagonal values leave on
+# the lane's diagonal bus one cycle after their step. The diagonal update waits LOW_DELAY
+# cycles after the last half-angle pass, where the round token has few other loads.
 ADDER_STEPS = ("difference", "size", "sum", "half", "low", "high")
 DIFFERENCE_START = 1
 SIZE_START = 3
 SUM_START = 5
+LOW_DELAY = 8
 DIAG_DELAY = 1
 TOKEN_LOADS = 32
 TOKEN_KINDS = ("read", "write", "control")
@@ -207,9 +210,8 @@ class Table:
 def adder_cycles(phase, pair, lanes):
     """Round cycles of the pair's six adder steps on its lane."""
     context = pair // lanes
-    contexts = (PAIRS + lanes - 1) // lanes
     half = phase[pair] + HALF_ANGLE_OFFSET - 1
-    low = min(phase) + HALF_ANGLE_OFFSET + contexts - 1 + 2 * context
+    low = max(phase) + HALF_ANGLE_OFFSET + LOW_DELAY + 2 * context
     return (DIFFERENCE_START + context, SIZE_START + context, SUM_START + context, half, low, low + 1)
 
 
@@ -398,14 +400,27 @@ def token_loads(table, copies):
     for pair in range(PAIRS):
         for bit in table.diag_writes(pair):
             add("write", table.lane_of(pair), bit, 2)
+    # Scheduler: follower valid, bank bits and the invert group of each operation
     for op in table.ops:
-        add("control", op.lane, op.cycle - 1, 4)
+        invert_group = op.invert == INVERT_SIGMA or (op.invert == INVERT_ALWAYS) != op.flip
+        add("control", op.lane, op.cycle - 1, 1 + table.context_of(op.pair) + op.kind + int(invert_group))
+    # Scheduler: leader controls and operand selects, adder operand choices and controls (one
+    # cycle ahead), and the round sequence on copy 0
+    ahead = {"difference": 5, "size": 4, "sum": 4, "half": 5, "low": 5, "high": 5}
     for pair in range(PAIRS):
         lane = table.lane_of(pair)
-        for bit in table.adder[pair]:
-            add("control", lane, bit - 1, 3)
-        for offset in (0, MAGNITUDE_OFFSET, HALF_ANGLE_OFFSET):
-            add("control", lane, table.phase[pair] + offset - LEADER_TOKEN, 4)
+        context = table.context_of(pair)
+        phase = table.phase[pair]
+        add("control", lane, phase - 1, 2 + context)
+        add("control", lane, phase + MAGNITUDE_OFFSET - 1, 2)
+        add("control", lane, phase + HALF_ANGLE_OFFSET - 1, 3 + context)
+        add("control", lane, phase - LEADER_TOKEN, 2)
+        add("control", lane, phase + MAGNITUDE_OFFSET - LEADER_TOKEN, 2)
+        for step, cycle in zip(ADDER_STEPS, table.adder[pair]):
+            add("control", lane, cycle - 1, ahead[step])
+    add("control", 0, table.period - 1, 2)
+    add("control", 0, table.permute, 3)
+    add("control", 0, table.permute - PERMUTE_DELAY - 1, 1)
     return loads
 
 
@@ -522,7 +537,7 @@ def check(table):
                 taken[cycle] = f"pair {pair} {step}"
     for pair in range(PAIRS):
         difference, size, total, half, low, high = table.adder[pair]
-        if not DIFFERENCE_START <= difference < size < table.phase[pair] + MAGNITUDE_OFFSET - 1:
+        if not 1 <= difference < size < total or size >= table.phase[pair] + MAGNITUDE_OFFSET - 1:
             faults.append(f"pair {pair}: |d| not ready for the magnitude pass")
         if half != table.phase[pair] + HALF_ANGLE_OFFSET - 1:
             faults.append(f"pair {pair}: half-angle operand not formed as r returns")

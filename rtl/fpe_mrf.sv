@@ -85,7 +85,7 @@ module fpe_mrf
   // LOAD PIPELINE
   // The load data is zero outside the cycle in which it is written, so it joins each
   // part's sources by OR.
-  logic                              load_valid_q;
+  logic [4:0]                        load_valid_q;  // strobes, strobes, buses, real, imaginary
   logic [INDEX_COPIES-1:0][5:0]      load_index_q;
   logic [19:0]                       load_re_q;
   logic [19:0]                       load_im_q;
@@ -95,12 +95,13 @@ module fpe_mrf
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_valid_q <= 1'b0;
+      load_valid_q <= '0;
       load_strobe <= '0;
     end else begin
-      load_valid_q <= load_valid;
+      load_valid_q <= {5{load_valid}};
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        load_strobe[entry] <= load_valid_q & (load_index_q[entry * INDEX_COPIES / ENTRIES] == 6'(entry));
+        load_strobe[entry] <= load_valid_q[entry * 2 / ENTRIES]
+                              & (load_index_q[entry * INDEX_COPIES / ENTRIES] == 6'(entry));
       end
     end
   end
@@ -109,8 +110,8 @@ module fpe_mrf
     load_index_q <= {INDEX_COPIES{load_index}};
     load_re_q <= load_re;
     load_im_q <= load_im;
-    load_re_d <= {20{load_valid_q}} & load_re_q;
-    load_im_d <= {20{load_valid_q}} & load_im_q;
+    load_re_d <= {20{load_valid_q[3]}} & load_re_q;
+    load_im_d <= {20{load_valid_q[4]}} & load_im_q;
   end
 
   // PERMUTE AND IDENTITY STROBES
@@ -145,21 +146,27 @@ module fpe_mrf
   logic [BUSES-1:0][19:0]            bus;
 
   // A part that both lanes write loads on its first bus.
-  always_comb begin
-    load_re_here = '0;
-    load_im_here = '0;
-    for (int position = 0; position < BUSES * BUS_SLOTS; position++) begin
-      automatic int index = bus_part(position);
-      if (index >= 0 && part_entry(index) >= 0 && part_bus(index * 2) == position) begin
-        if ((index - UPPER_BASE) % 2 == 0) begin
-          load_re_here[position / BUS_SLOTS] |= load_index_q[part_entry(index) * INDEX_COPIES / ENTRIES]
-                                                == 6'(part_entry(index));
-        end else begin
-          load_im_here[position / BUS_SLOTS] |= load_index_q[part_entry(index) * INDEX_COPIES / ENTRIES]
-                                                == 6'(part_entry(index));
-        end
+  for (genvar number = 0; number < BUSES; number++) begin : g_load_bus
+    logic [BUS_SLOTS-1:0] re_hit;
+    logic [BUS_SLOTS-1:0] im_hit;
+
+    for (genvar slot = 0; slot < BUS_SLOTS; slot++) begin : g_slot
+      localparam int POSITION = number * BUS_SLOTS + slot;
+      localparam int INDEX = bus_part(POSITION);
+      localparam int ENTRY = (INDEX >= 0) ? part_entry(INDEX) : -1;
+      if (ENTRY >= 0 && part_bus(INDEX * 2) == POSITION) begin : g_load
+        logic hit;
+        assign hit = load_index_q[ENTRY * INDEX_COPIES / ENTRIES] == 6'(ENTRY);
+        assign re_hit[slot] = ((INDEX - UPPER_BASE) % 2 == 0) & hit;
+        assign im_hit[slot] = ((INDEX - UPPER_BASE) % 2 == 1) & hit;
+      end else begin : g_none
+        assign re_hit[slot] = 1'b0;
+        assign im_hit[slot] = 1'b0;
       end
     end
+
+    assign load_re_here[number] = |re_hit;
+    assign load_im_here[number] = |im_hit;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -168,9 +175,9 @@ module fpe_mrf
       bus_load_re <= '0;
       bus_load_im <= '0;
     end else begin
-      bus_lane <= {BUSES{~(load_valid_q | clear_vectors | permute_q[0])}};
-      bus_load_re <= {BUSES{load_valid_q}} & load_re_here;
-      bus_load_im <= {BUSES{load_valid_q}} & load_im_here;
+      bus_lane <= {BUSES{~(load_valid_q[2] | clear_vectors | permute_q[0])}};
+      bus_load_re <= {BUSES{load_valid_q[2]}} & load_re_here;
+      bus_load_im <= {BUSES{load_valid_q[2]}} & load_im_here;
     end
   end
 
@@ -250,7 +257,9 @@ module fpe_mrf
         assign enable = permute_strobe[index] | load_strobe[entry_of(S, T)]
                       | write_token[(PAIR % LANES) % WRITE_COPIES][CLEAR_CYCLE];
       end else if (SECOND >= 0) begin : g_two
-        // Written by both lanes: the bus choice is registered a cycle ahead from the token.
+        // Written by both lanes: the bus choice is registered a cycle ahead from the token,
+        // once for each bus to keep each flop at 20 loads.
+        logic first;
         logic second;
         logic second_next;
 
@@ -266,14 +275,40 @@ module fpe_mrf
 
         always_ff @(posedge clk or negedge rst_n) begin
           if (!rst_n) begin
+            first <= 1'b0;
             second <= 1'b0;
           end else begin
+            first <= ~second_next;
             second <= second_next;
           end
         end
 
-        assign source = second ? bus[SECOND / BUS_SLOTS] : bus[FIRST / BUS_SLOTS];
+        assign source = ({20{first}} & bus[FIRST / BUS_SLOTS]) | ({20{second}} & bus[SECOND / BUS_SLOTS]);
         assign enable = permute_strobe[index] | load_strobe[entry_of(S, T)] | write;
+
+        // The lanes take turns on the part, and the registered choice meets each write.
+        logic first_write;
+        logic second_write;
+
+        always_comb begin
+          first_write = 1'b0;
+          second_write = 1'b0;
+          for (int tap = 0; tap < BUS_TAPS; tap++) begin
+            if (bus_op(FIRST * BUS_TAPS + tap) >= 0) begin
+              first_write |= write_token[(FIRST / BUS_SLOTS / (2 * FOLLOWERS)) % WRITE_COPIES]
+                                        [op_write_cycle(bus_op(FIRST * BUS_TAPS + tap))];
+            end
+            if (bus_op(SECOND * BUS_TAPS + tap) >= 0) begin
+              second_write |= write_token[(SECOND / BUS_SLOTS / (2 * FOLLOWERS)) % WRITE_COPIES]
+                                         [op_write_cycle(bus_op(SECOND * BUS_TAPS + tap))];
+            end
+          end
+        end
+
+        lanes_take_turns: assert property (
+          @(posedge clk) disable iff (!rst_n)
+          !(first_write && second_write) && second == second_write
+        );
       end else begin : g_one
         assign source = bus[FIRST / BUS_SLOTS];
         assign enable = permute_strobe[index] | load_strobe[entry_of(S, T)] | write;

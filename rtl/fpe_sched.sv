@@ -384,26 +384,41 @@ module fpe_sched
 
   // FOLLOWER CONTROLS
   // An operation issued swapped, (y, x), rotates by the opposite angle, so its invert flag
-  // is flipped.
-  logic [LANES-1:0][2:0]      valid_next;
-  logic [LANES-1:0][2:0][1:0] bank_next;
-  logic [LANES-1:0][2:0]      invert_next;
+  // is flipped. The taps of the operations whose flag is sigma, or its complement, are
+  // joined before sigma, which keeps each sigma flop at a few loads.
+  logic [LANES-1:0][2:0]         valid_next;
+  logic [LANES-1:0][2:0][1:0]    bank_next;
+  logic [LANES-1:0][2:0]         invert_next;
+  logic [LANES-1:0][2:0]         invert_fixed;
+  logic [PAIRS-1:0][2:0]         invert_sigma;
+  logic [PAIRS-1:0][2:0]         invert_not_sigma;
 
   always_comb begin
     valid_next = '0;
     bank_next = '0;
-    invert_next = '0;
+    invert_fixed = '0;
+    invert_sigma = '0;
+    invert_not_sigma = '0;
     for (int op = 0; op < OPS; op++) begin
       if (token[(OP_PAIR[op] % LANES) % CONTROL_COPIES][op_cycle(op) - 1]) begin
         valid_next[OP_PAIR[op] % LANES][op_port(op)] = 1'b1;
         bank_next[OP_PAIR[op] % LANES][op_port(op)] = {1'(OP_PAIR[op] / LANES), 1'(OP_KIND[op])};
-        if (OP_INVERT[op] == INVERT_ALWAYS) begin
-          invert_next[OP_PAIR[op] % LANES][op_port(op)] = ~1'(op_swap(op));
-        end else if (OP_INVERT[op] == INVERT_SIGMA) begin
-          invert_next[OP_PAIR[op] % LANES][op_port(op)] = sigma_positive[OP_PAIR[op]] ^ 1'(op_swap(op));
-        end else begin
-          invert_next[OP_PAIR[op] % LANES][op_port(op)] = 1'(op_swap(op));
+        if (OP_INVERT[op] == INVERT_SIGMA) begin
+          if (op_swap(op) != 0) begin
+            invert_not_sigma[OP_PAIR[op]][op_port(op)] = 1'b1;
+          end else begin
+            invert_sigma[OP_PAIR[op]][op_port(op)] = 1'b1;
+          end
+        end else if ((OP_INVERT[op] == INVERT_ALWAYS) != (op_swap(op) != 0)) begin
+          invert_fixed[OP_PAIR[op] % LANES][op_port(op)] = 1'b1;
         end
+      end
+    end
+    invert_next = invert_fixed;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      for (int port = 0; port < 3; port++) begin
+        invert_next[pair % LANES][port] |= (invert_sigma[pair][port] & sigma_positive[pair])
+                                          | (invert_not_sigma[pair][port] & ~sigma_positive[pair]);
       end
     end
   end

@@ -233,13 +233,13 @@ package fpe_sched_table;
 
   // difference, size, sum, half, low, high: pair * 6 + step
   localparam int ADDER_CYCLE_2 [24] = '{
-    1, 3, 5, 29, 31, 32, 1, 3, 5, 29, 31, 32, 2, 4, 6, 30, 33, 34, 2, 4, 6, 30, 33, 34
+    1, 3, 5, 29, 39, 40, 1, 3, 5, 29, 39, 40, 2, 4, 6, 30, 41, 42, 2, 4, 6, 30, 41, 42
   };
   localparam int ADDER_CYCLE_3 [24] = '{
-    1, 3, 5, 29, 31, 32, 1, 3, 5, 29, 31, 32, 1, 3, 5, 29, 31, 32, 2, 4, 6, 30, 33, 34
+    1, 3, 5, 29, 39, 40, 1, 3, 5, 29, 39, 40, 1, 3, 5, 29, 39, 40, 2, 4, 6, 30, 41, 42
   };
   localparam int ADDER_CYCLE_4 [24] = '{
-    1, 3, 5, 29, 30, 31, 1, 3, 5, 29, 30, 31, 1, 3, 5, 29, 30, 31, 1, 3, 5, 29, 30, 31
+    1, 3, 5, 29, 38, 39, 1, 3, 5, 29, 38, 39, 1, 3, 5, 29, 38, 39, 1, 3, 5, 29, 38, 39
   };
 
   function automatic int adder_cycle(input int index);
@@ -254,7 +254,7 @@ package fpe_sched_table;
   localparam int ROUND_PERIOD = (fpe_pkg::LANES == 2) ? 67 : (fpe_pkg::LANES == 3) ? 66 : 65;
   localparam int READ_COPIES = (fpe_pkg::LANES == 2) ? 1 : (fpe_pkg::LANES == 3) ? 1 : 1;
   localparam int WRITE_COPIES = (fpe_pkg::LANES == 2) ? 1 : (fpe_pkg::LANES == 3) ? 1 : 2;
-  localparam int CONTROL_COPIES = (fpe_pkg::LANES == 2) ? 1 : (fpe_pkg::LANES == 3) ? 2 : 2;
+  localparam int CONTROL_COPIES = (fpe_pkg::LANES == 2) ? 1 : (fpe_pkg::LANES == 3) ? 1 : 2;
 
   // WRITE BUSES, (lane * FOLLOWERS + port) * 2 + role; a position is bus * BUS_SLOTS + slot
   localparam int BUS_SLOTS = 20;

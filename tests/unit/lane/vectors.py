@@ -75,9 +75,12 @@ class Lane:
                                         self.rng.randrange(self.banks), self.rng.randrange(2)))
                 entry["follow_out"].append(None)
                 continue
-            x, y, bank, invert = operand
+            x, y, bank, invert = operand[:4]
             entry["follow"].append((1, x, y, bank, invert))
-            entry["follow_out"].append(cordic.rotate(x, y, self.bits[bank], invert))
+            if len(operand) > 4:
+                entry["follow_out"].append(operand[4])
+            else:
+                entry["follow_out"].append(cordic.rotate(x, y, self.bits[bank], invert))
 
         # A steer changes the bits seen by followers from the next cycle on.
         if lead is not None and lead[2]:
@@ -193,6 +196,27 @@ def enable_drop(lane, rng):
     lane.idle(LATENCY, enable=0)
 
 
+def swapped_operands(lane, rng, broken):
+    """Follower 1 takes (y, x) with the opposite invert flag of follower 0's (x, y) and must
+    give (y', x') of follower 0's result, which the register file relies on when it issues
+    an operation swapped. Follower 2 repeats the check on another bank."""
+    steer_all(lane, rng)
+    lane.idle(2)
+    operands = [(x, y) for x, y in EDGES if (x, y) != (0, 0)]
+    operands += [random_operand(rng) for _ in range(150)]
+    for x, y in operands:
+        invert = rng.randrange(2)
+        bank = lane.random_bank()
+        other = lane.random_bank()
+        straight = cordic.rotate(x, y, lane.bits[bank], invert)
+        crossed = cordic.rotate(x, y, lane.bits[other], invert)
+        flipped = invert if broken else 1 - invert
+        lane.cycle(follow=((x, y, bank, invert),
+                           (y, x, bank, flipped, (straight[1], straight[0])),
+                           (y, x, other, flipped, (crossed[1], crossed[0]))))
+    lane.idle(LATENCY)
+
+
 def random_traffic(lane, rng, count):
     for _ in range(count):
         lead = None
@@ -215,8 +239,8 @@ def main():
     parser.add_argument("--banks", type=int, default=2, choices=[2, 4])
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--random", type=int, default=3000)
-    parser.add_argument("--break", dest="broken", choices=["expected", "enable"],
-                        help="spoil one expected word or one enable to see the check fail")
+    parser.add_argument("--break", dest="broken", choices=["expected", "enable", "swap"],
+                        help="spoil one expected word, one enable or the swapped invert flags, to see the check fail")
     arguments = parser.parse_args()
 
     rng = random.Random(arguments.seed)
@@ -227,6 +251,7 @@ def main():
     steer_then_follow(lane, rng)
     back_to_back_steers(lane, rng)
     enable_drop(lane, rng)
+    swapped_operands(lane, rng, arguments.broken == "swap")
     random_traffic(lane, rng, arguments.random)
 
     stimulus = [lane.stimulus_word(entry) for entry in lane.cycles]

@@ -286,17 +286,140 @@ ordering, ``PI = [0, 2, 4, 1, 6, 3, 7, 5]``: slot ``s`` takes the old contents o
 ``PI[s]``, an upper entry whose slots swap order is conjugated, and ``V`` columns move
 alike. ``PI`` has order 7, so every pair meets once per sweep, and after each sweep the
 slots are back in index order. Each lane therefore reads and writes fixed register-file
-slots, and each follower's read mux selects only among the operands of its own schedule.
-After the configured number of sweeps (1 to 8) the diagonal holds the eigenvalues and the
-columns of ``V`` the eigenvectors.
+slots, and each follower's read multiplexer selects only among the parts of its own
+schedule. After the configured number of sweeps (1 to 8) the diagonal holds the eigenvalues
+and the columns of ``V`` the eigenvectors.
 
-Every lane operand is read from the register file ``READ_DELAY`` = 1 cycle before it is
-presented at the lane. The follower read strobes are copied beside the multiplexers they
-steer, and each multiplexer output is registered next to it, so the wire to the lane has a
-cycle of its own. The leader operands are formed in registers of the scheduler with the
-same delay. An operation therefore reads its operands no earlier than the cycle after the
+Register file
+~~~~~~~~~~~~~
+
+The register file holds 192 parts of 20 bits: the 8 diagonal entries, the real and
+imaginary parts of the 28 upper entries, and those of the 64 entries of ``V``. Each part has
+its own clock gate, which is its only hold.
+
+Every follower operation of a lane stays on one port. The operations of a lane that share a
+part form a group, each group is on one port, and its parts are two-coloured: a part of
+colour 0 is always read and written as x, one of colour 1 as y. An operation whose first
+operand has colour 1 is issued swapped, as ``(y, x)`` with the opposite invert flag. A
+micro-rotation of ``(y, x)`` in the opposite direction gives ``(y', x')`` exactly, and the
+quadrant step and the gain stage treat x and y alike, so the numbers do not change. Each
+part therefore has one write bus, the x or y output of one follower. With two lanes the 32
+parts of the blocks ``A_01``, ``A_03``, ``A_12`` and ``A_23`` are rotated by both lanes and
+have one bus from each, and the table never writes them from both in one cycle.
+
+A part takes its value from one of these sources when its clock gate opens. Every source
+but the permuted one is zero in the permutation cycle, and the permuted one is gated by the
+part's own permute strobe, so one AND-OR stage feeds the part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - parts
+     - cycle
+   * - its bus, from the lane output
+     - ``V`` and the upper entries off the diagonal blocks
+     - when the result of an operation on the part leaves the lane
+   * - its bus, from the load (a part of two buses loads on the first)
+     - upper entries off the diagonal blocks
+     - ``LOAD_DELAY`` = 2 cycles after ``load_valid``
+   * - the load
+     - diagonal, ``a[2L][2L+1]``
+     - ``LOAD_DELAY`` cycles after ``load_valid``
+   * - the diagonal bus of the pair's lane
+     - diagonal
+     - one cycle after the pair's low and high steps (below)
+   * - zero
+     - ``a[2L][2L+1]``
+     - with the new ``a[2L]``
+   * - the identity (1.0 on ``V[r][r].re``, else 0)
+     - ``V``
+     - round cycle 0 of the first round
+   * - the permuted part
+     - every part
+     - the last cycle of the round
+
+Each read multiplexer serves one role of one port and selects among the parts of its bus,
+16 to 20 with two lanes. It is steered by one strobe for each part, registered from the round token beside
+the multiplexer, and its output is registered next to it, so the wire to the lane has a
+cycle of its own. Every lane operand is therefore read ``READ_DELAY`` = 1 cycle before it
+is presented at the lane, and the leader operands are formed in registers of the scheduler
+with the same delay. An operation reads its operands no earlier than the cycle after the
 operation it depends on has written them, at least ``LANE_LATENCY + 2`` cycles after that
-operation entered its lane. The round table is generated for this delay:
+operation entered its lane.
+
+The round token is a shift register of one bit per round cycle. The scheduler keeps a copy
+for its own controls and sends the register file one copy for reads and one for writes, and
+the register file forms its read strobes, clock-gate enables and bus choices from taps of
+the token. With two lanes no token bit drives more than 32 loads.
+
+Pair arithmetic
+~~~~~~~~~~~~~~~
+
+The scheduler forms the leader operands and the new diagonal on one 23-bit adder per lane,
+which the lane's pairs share. Each step takes the adder for one cycle, and the result is
+the same integer as in the formulas above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - round cycle
+     - result
+   * - difference
+     - 1 + context
+     - ``d = beta - alpha``, held in the pair's total register
+   * - size
+     - 3 + context
+     - ``sat20(|d|)`` from ``(d XOR s) + s`` with ``s`` the sign of ``d``, and ``sigma``
+   * - sum
+     - 5 + context
+     - ``alpha + beta + 1`` in the total register
+   * - half
+     - phase + 27, as ``r`` leaves the lane
+     - ``sat20(|d| + r)``, the half-angle operand
+   * - low
+     - last phase + 36 + 2 x context
+     - ``sat20((alpha + beta + 1 - sigma*r) >>> 1)``, the new ``a[2L]``
+   * - high
+     - low + 1
+     - ``sat20((alpha + beta + 1 + sigma*r) >>> 1)``, the new ``a[2L+1]``
+
+The context is the pair's index among the pairs of its lane (``L div LANES``), and the
+phase pass of a pair starts in round cycle ``2 + context``. The low and high steps wait 8
+cycles after the last half-angle pass, where the round token has few other loads.
+
+Eigenvector read port
+~~~~~~~~~~~~~~~~~~~~~
+
+The rooting engine reads ``V`` through a port of the solver after the last round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``v_read``
+     - in
+     - request, at most one a cycle, only while the solver is idle
+   * - ``v_index[5:0]``
+     - in
+     - ``r*8 + s`` for ``V[r][s]``
+   * - ``v_word[39:0]``
+     - out
+     - ``{V[r][s].re, V[r][s].im}``, two cycles after the cycle of ``v_read``
+
+A request sets the read strobes of ``V[r][s].re`` and ``V[r][s].im``, which lie on the two
+roles of one port. The port and role follow the request by two registers and choose the
+multiplexer outputs. The diagonal stays on ``eig_diag``.
+
+Round table
+~~~~~~~~~~~
+
+``python3 -m model.schedule`` writes the round table, ``rtl/fpe_sched_table.sv``, for 2 to 4
+lanes. The port of each group comes from a random search (``--search``) and is kept in the
+generator, and the cycles come from list scheduling on those ports.
 
 .. list-table::
    :header-rows: 1
@@ -308,11 +431,25 @@ operation entered its lane. The round table is generated for this delay:
      - 67
      - 3,755
    * - 3
-     - 65
-     - 3,643
+     - 66
+     - 3,699
    * - 4
      - 65
      - 3,643
+
+``--check-only`` fails the table on any of these faults:
+
+* an operand read before the operation it depends on has written it, or the steps of an
+  element out of order;
+* a follower operation outside the cycles of its bank's bits, or on the wrong lane;
+* two operations on one port in one cycle, over two consecutive rounds;
+* an operation issued swapped without the flipped invert flag;
+* a part on more than one bus of a lane, a part written twice in one cycle, or an upper
+  entry whose real and imaginary parts load on one bus;
+* two steps on one lane's adder in one cycle, or a step before the values it needs;
+* a write at or after the permutation, a read of the next round before it, or a read of
+  ``V`` before the identity is written;
+* a round-token bit with more than 32 loads.
 
 Rooting engine
 --------------
@@ -775,8 +912,15 @@ Timing plan
    * - direction bits and scheduler selects
      - registered and replicated, at most 32 loads per flop
    * - register-file read multiplexer to the lanes
-     - read strobes copied beside the multiplexer, operand registered at its output, one
-       cycle for the wire to the lane
+     - one strobe for each part, registered from the round token beside the multiplexer, at
+       most 20 loads; operand registered at the multiplexer output, one cycle for the wire
+       to the lane
+   * - lane output to register-file part
+     - one write bus for each part, one AND-OR stage into the part; the clock-gate enable is
+       the OR of at most four round-token taps and the part's permute and load strobes
+   * - scheduler adder
+     - lane magnitude to leader operand through one 23-bit add and saturation in one
+       cycle, the other operand choices from flops
    * - tone input and result output
      - one register at the pins on each side
    * - raw readout and result path to the west edge

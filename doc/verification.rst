@@ -264,6 +264,76 @@ and ``round``. In 527 vectors the real sum falls below ``-2^31``. We ran it with
 The unit test is not part of the sign-off bench, so the sign-off mutant check still rests
 on the ``saturation`` case.
 
+Solver and lane unit tests
+--------------------------
+
+The solver unit test (``tests/unit/solver/run.sh``) loads 18 matrices into ``fpe_solver``
+and runs each to the end: six random matrices at 1 and 8 sweeps, and the six of
+``python3 -m model.vectors jacobi`` at 4 to 8 sweeps. It compares the eigenvalues on
+``eig_diag`` and every entry of ``V`` with ``model.jacobi``. ``V`` is read through the
+eigenvector read port, first with 64 requests back to back in a shuffled order and then
+with single requests between idle cycles, so both the two-cycle latency and a request in
+every cycle are checked. The test runs at 4, 3 and 2 lanes in Verilator, then in the
+simulator from a four-state start and from a random start of every solver flop. The random
+start gives the register file a value other than the identity before the load, which
+catches an identity that is not written. It prints the round length and the solve cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - round (cycles)
+     - 8 sweeps, start to done (cycles)
+   * - 4
+     - 65
+     - 3,643
+   * - 3
+     - 66
+     - 3,699
+   * - 2
+     - 67
+     - 3,755
+
+Assertions in the RTL check that each follower result meets a write strobe of the table
+(``write_meets_result``), that no part takes the permutation and a lane write in one
+cycle (``one_source``), that the two lanes never write a shared part together and that
+its registered bus choice meets each write (``lanes_take_turns``), that a load lands
+outside a solve (``load_outside_solve``) and that the read port is used only while the
+solver is idle (``read_port_idle``).
+
+We ran each of these bad inputs at two lanes and saw the test fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - command
+     - failure
+   * - ``run.sh --break 2`` (one expected eigenvalue spoiled)
+     - ``RESULT FAIL 2 of 18 vectors`` (``a[0]`` of vectors 0 and 1), in Verilator and in
+       both simulator runs
+   * - ``run.sh --break-table role 2`` (one swapped operation keeps its invert flag)
+     - ``RESULT FAIL 17 of 18 vectors``, entries of ``V`` a few LSB off, in all three runs
+   * - ``run.sh --mutant late_choice 2`` (a shared part takes its bus choice a cycle late)
+     - assertion ``lanes_take_turns`` of ``a[0][3].re`` in cycle 615, which stops
+       Verilator, and ``RESULT FAIL 18 of 18 vectors`` in both simulator runs
+   * - ``run.sh --mutant no_identity 2`` (``V`` is not set to the identity)
+     - ``RESULT FAIL 18 of 18 vectors`` in all three runs
+   * - ``run.sh --mutant port_early 2`` (the read port picks its port a cycle early)
+     - ``RESULT FAIL 18 of 18 vectors`` in all three runs
+
+``python3 -m model.schedule --check-only --break RULE --lanes 2`` fails for each rule:
+``order``, ``port``, ``steer``, ``role`` (a swapped operation without the flipped invert
+flag) and ``bus`` (a part on two buses of one lane).
+
+The lane unit test (``tests/unit/lane/run.sh``) compares every lane output with
+``model.cordic``. Besides its traffic it gives one follower ``(x, y)`` with the invert
+flag ``i`` and, in the same cycle, the other two followers ``(y, x)`` with ``1 - i`` on the
+same and on another bank, and expects ``(y', x')`` of the first result. This is the
+property that lets the register file issue an operation swapped. With ``--break swap`` the
+swapped operands keep the flag ``i``, and the test fails (170 and 168 mismatching
+cycles with two and four banks).
+
 Release 1.1
 -----------
 

@@ -128,14 +128,14 @@ module fpe_sched
   // PAIR ARITHMETIC
   // Each lane has one 23-bit adder for all its pairs. The round table gives every step its
   // cycle, and every operand choice below is a flop registered from the token one cycle ahead.
-  // A pair's sum register first holds d, from which the size step takes |d| and sigma, and
-  // then alpha + beta + 1.
+  // A pair's total register first holds d, from which the size step takes |d| and sigma,
+  // and then alpha + beta + 1.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int COPY = lane % CONTROL_COPIES;
     localparam int LANE_PAIRS = (PAIRS - lane + LANES - 1) / LANES;
 
     logic [LANE_PAIRS-1:0]         pick_beta;          // A: beta, for d and the sum
-    logic [LANE_PAIRS-1:0]         pick_total;         // A: the sum register, for |d| and the diagonal
+    logic [LANE_PAIRS-1:0]         pick_total;         // A: the total register, for |d| and the diagonal
     logic [LANE_PAIRS-1:0]         total_invert;       // A: ones' complement of a negative d
     logic [LANE_PAIRS-1:0]         pick_size;          // A: |d|, for the half-angle operand
     logic [LANE_PAIRS-1:0]         pick_alpha;         // B: alpha

@@ -6,8 +6,9 @@ module fpe_root (
   input  logic           start,
   input  logic [1:0]     order,
   input  logic [159:0]   eig_diag,     // 8 x 20, slot s at [20*s +: 20]
-  input  logic [1279:0]  eig_v_re,     // 64 x 20, index r*8+s
-  input  logic [1279:0]  eig_v_im,
+  output logic           v_read,       // eigenvector read port, word two cycles later
+  output logic [5:0]     v_index,      // r*8 + s
+  input  logic [39:0]    v_word,       // {re, im} of V[r][s]
   output logic           busy,
   output logic           done,
   output logic           seed_valid,
@@ -18,49 +19,59 @@ module fpe_root (
 );
 
   localparam int SIZE = 8;
-  localparam int TRACKS = 8;
-  localparam int FRAME = 2 * TRACKS;             // an r and a q slot per track
-  localparam int DELAY = FRAME - 5;              // ring entries beside the five pipeline registers
-  localparam int DRAIN_CYCLES = 7;
+  localparam int SLOTS = 4;                      // seeds in flight, two per track
+  localparam int LAST_SLOT = 27;                 // 28 operations per iteration
+  localparam int LAST_ITERATION = 11;            // six per seed, the two seeds in turn
+  localparam int TRACK_OFFSET = 7;               // track 1 starts this many slots later
   localparam logic signed [20:0] BOUND = 21'sd393216;
   localparam logic signed [19:0] STEP_LIMIT = 20'sd2048;
-
-  localparam logic [1:0] KIND_NONE = 2'd0;
-  localparam logic [1:0] KIND_HORNER = 2'd1;
-  localparam logic [1:0] KIND_NEWTON = 2'd2;     // numerator and denominator products
-  localparam logic [1:0] KIND_SUM = 2'd3;
 
   typedef enum logic [2:0] {
     IDLE,
     CHOOSE,
     SUMS,
-    DRAIN,
     NEWTON,
     FINISH
   } state_t;
 
-  // Track t runs seed t, then seed t + 8, and starts t frames after track 0 so that only
-  // one track divides at a time. An iteration takes 16 frames of 16 cycles: phases 0 to 13
-  // are the Horner steps m = 13 down to 0, phase 14 issues the denominator and numerator,
-  // and phase 15 leaves the slots idle while the divider finishes.
+  typedef enum logic [2:0] {
+    OP_NONE,
+    OP_FIRST,                                    // q at m = 13, r at m = 12 from its product
+    OP_Q,
+    OP_R,
+    OP_DEN,
+    OP_NUM,
+    OP_SUM
+  } kind_t;
+
+  // A track runs two seeds and alternates them by iteration. An iteration takes 28 slots:
+  // slot 0 is the step m = 13, slots 1 and 2 are the denominator and numerator of the
+  // other seed's previous iteration, slot 3 is q at m = 12, and slots 4 to 27 are r and q
+  // for m = 11 down to 0. After the last batch a tail frame issues the last division.
   typedef struct packed {
     logic       active;
-    logic       batch;                  // 0 for seeds 0 to 7, 1 for seeds 8 to 15
-    logic [2:0] iteration;
-    logic [3:0] phase;
+    logic       tail;
+    logic [1:0] batch;
+    logic [3:0] iteration;
+    logic [4:0] slot;
   } program_t;
 
+  // The detail field is {conjugate, |m - 7|} for a Horner step, {last iteration, batch, 0}
+  // for a division, whose seed is {batch, parity, track}, and {last term, lag} for a sum.
   typedef struct packed {
-    logic [1:0] kind;
-    logic       q_slot;
-    logic       last_step;              // Horner step m = 0
-    logic [2:0] track;
-    logic       last_iteration;
-    logic       batch;
-    logic       first;                  // first term of a projector sum
-    logic       last;                   // last term of a projector sum
-    logic [2:0] lag;
+    kind_t      kind;
+    logic       track;
+    logic       parity;                          // seed B of the track
+    logic       last_step;                       // m = 0
+    logic [3:0] detail;
   } tag_t;
+
+  typedef struct packed {
+    kind_t      kind;
+    logic       track;
+    logic       parity;
+    logic       last_step;
+  } late_tag_t;
 
   // HANDSHAKE
   state_t      state;
@@ -106,10 +117,11 @@ module fpe_root (
   end
 
   // ENGINE CLOCK
-  // Every register below runs on the gated clock. The edge that clears busy still reaches
-  // them, so they stop in IDLE with no record pending. The gate also opens while the reset
-  // is held. A reset that is already low at power-up has no falling edge, and a simulation
-  // then resets these flops only at a clock edge, which a closed gate would never give.
+  // The control and pipeline registers run on the gated clock. The edge that clears busy
+  // still reaches them, so they stop in IDLE with no record pending. The gate also opens
+  // while the reset is held. A reset that is already low at power-up has no falling edge,
+  // and a simulation then resets these flops only at a clock edge, which a closed gate would
+  // never give. The rows further down have gates of their own on clk.
   logic engine_clk;
 
   fpe_clock_gate u_gate (
@@ -118,18 +130,6 @@ module fpe_root (
     .test_enable(scan_en),
     .gated_clk(engine_clk)
   );
-
-  // INPUT WORDS
-  logic signed [19:0] diag_word [SIZE];
-  logic [39:0]        v_word [SIZE * SIZE];      // {re, im}
-
-  for (genvar e = 0; e < SIZE; e++) begin : g_diag
-    assign diag_word[e] = eig_diag[20 * e +: 20];
-  end
-
-  for (genvar e = 0; e < SIZE * SIZE; e++) begin : g_vector
-    assign v_word[e] = {eig_v_re[20 * e +: 20], eig_v_im[20 * e +: 20]};
-  end
 
   logic [1:0] signal_count;
 
@@ -147,7 +147,7 @@ module fpe_root (
   logic               take;
   logic [2:0]         winner;
 
-  assign candidate = diag_word[scan_slot];
+  assign candidate = eig_diag[20 * scan_slot +: 20];
   assign take = !chosen[scan_slot] && (!best_valid || candidate > best_value);
   assign winner = take ? scan_slot : best_slot;
 
@@ -162,59 +162,103 @@ module fpe_root (
     end
   end
 
-  // PROJECTOR SUM SEQUENCE
-  // One V word is fetched per cycle, so a product issues every second cycle.
-  logic [2:0]  lag;
-  logic [1:0]  column;
-  logic [2:0]  row;
-  logic        fetch_second;
-  logic [2:0]  fetch_row;
-  logic [39:0] fetched;
-  logic [39:0] first_word;
-  logic [39:0] second_word;
-  logic        sum_issue;
-  logic        sum_first;
-  logic        sum_last;
-  logic [2:0]  sum_lag;
-  logic        row_end;
-  logic        column_end;
+  // PROJECTOR SUM REQUESTS
+  // Each product reads V[i][m], then V[i+k][m], one word a cycle, so a product issues
+  // every second cycle. Lags run from 7 down to 0, which gives Newton's first coefficients
+  // first.
+  logic [2:0] lag;
+  logic [1:0] column;
+  logic [2:0] row;
+  logic       second;
+  logic       row_end;
+  logic       column_end;
+  logic [2:0] request_row;
+  logic [2:0] request_column;
+  logic       requests_end;
 
-  logic [2:0]  fetch_column;
-
-  assign fetch_row = fetch_second ? row + lag : row;
-  assign fetch_column = (column == 2'd0) ? signal_slot[0] : (column == 2'd1) ? signal_slot[1] : signal_slot[2];
-  assign fetched = v_word[{fetch_row, fetch_column}];
   assign row_end = (row == 3'd7 - lag);
   assign column_end = (column == signal_count - 2'd1);
+  assign request_row = second ? row + lag : row;
+  assign request_column = (column == 2'd0) ? signal_slot[0] : (column == 2'd1) ? signal_slot[1] : signal_slot[2];
+  assign requests_end = second && row_end && column_end && (lag == 3'd0);
 
-  always_ff @(posedge engine_clk) begin
-    if (state == SUMS) begin
-      if (fetch_second)
-        second_word <= fetched;
-      else
-        first_word <= fetched;
+  typedef struct packed {
+    logic       valid;
+    logic       second;
+    logic       first_term;
+    logic       last_term;
+    logic [2:0] lag;
+  } request_t;
+
+  request_t request;
+  request_t request_wait;
+  request_t request_word;
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      v_read <= 1'b0;
+      v_index <= '0;
+      request <= '0;
+      request_wait <= '0;
+      request_word <= '0;
+    end else begin
+      v_read <= (state == SUMS);
+      v_index <= {request_row, request_column};
+      request.valid <= (state == SUMS);
+      request.second <= second;
+      request.first_term <= (column == 2'd0) && (row == 3'd0);
+      request.last_term <= column_end && row_end;
+      request.lag <= lag;
+      request_wait <= request;
+      request_word <= request_wait;
     end
   end
 
-  // CONTROL
-  logic [2:0] drain_count;
-  logic [3:0] slot;
-  program_t   history [TRACKS];
-  logic       final_record;
+  // The first word of a product is negated, so that the sums accumulate c_k = -s_k.
+  logic signed [20:0] first_re;
+  logic signed [20:0] first_im;
+  logic               sum_issue;
+
+  assign sum_issue = request_word.valid && request_word.second;
+
+  always_ff @(posedge engine_clk) begin
+    if (request_word.valid && !request_word.second) begin
+      first_re <= -21'($signed(v_word[39:20]));
+      first_im <= -21'($signed(v_word[19:0]));
+    end
+  end
+
+  // NEWTON PROGRAM
+  logic [1:0]  beat;                             // track 0 issues on beat 0, track 1 on beat 2
+  program_t    program_of [2];
+  logic        preparing;
+  logic        prepare_track;
+  program_t    prepared;
+  logic        final_record;
+
+  assign preparing = (state == NEWTON) && beat[0];
+  assign prepare_track = (beat == 2'd1);
+  assign prepared = program_of[prepare_track];
 
   function automatic program_t advance(input program_t current);
     program_t next;
     next = current;
-    if (current.phase != 4'd15) begin
-      next.phase = current.phase + 4'd1;
+    if (current.tail) begin
+      next.slot = current.slot + 5'd1;
+      if (current.slot == 5'd2)
+        next.active = 1'b0;
+    end else if (current.slot != 5'(LAST_SLOT)) begin
+      next.slot = current.slot + 5'd1;
     end else begin
-      next.phase = 4'd0;
-      if (current.iteration != 3'd5) begin
-        next.iteration = current.iteration + 3'd1;
+      next.slot = '0;
+      if (current.iteration != 4'(LAST_ITERATION)) begin
+        next.iteration = current.iteration + 4'd1;
       end else begin
-        next.iteration = 3'd0;
-        next.batch = 1'b1;
-        next.active = !current.batch;
+        next.iteration = '0;
+        if (current.batch != 2'd3)
+          next.batch = current.batch + 2'd1;
+        else
+          next.tail = 1'b1;
       end
     end
     return next;
@@ -230,17 +274,11 @@ module fpe_root (
       lag <= '0;
       column <= '0;
       row <= '0;
-      fetch_second <= 1'b0;
-      sum_issue <= 1'b0;
-      sum_first <= 1'b0;
-      sum_last <= 1'b0;
-      sum_lag <= '0;
-      drain_count <= '0;
-      slot <= '0;
-      for (int c = 0; c < TRACKS; c++)
-        history[c] <= '0;
+      second <= 1'b0;
+      beat <= '0;
+      program_of[0] <= '0;
+      program_of[1] <= '0;
     end else begin
-      sum_issue <= 1'b0;
       case (state)
         IDLE: begin
           if (busy) begin
@@ -262,21 +300,17 @@ module fpe_root (
             pass <= pass + 2'd1;
             if (pass == signal_count - 2'd1) begin
               state <= SUMS;
-              lag <= '0;
+              lag <= 3'd7;
               column <= '0;
               row <= '0;
-              fetch_second <= 1'b0;
+              second <= 1'b0;
             end
           end
         end
 
         SUMS: begin
-          fetch_second <= !fetch_second;
-          if (fetch_second) begin
-            sum_issue <= 1'b1;
-            sum_first <= (column == 2'd0) && (row == 3'd0);
-            sum_last <= column_end && row_end;
-            sum_lag <= lag;
+          second <= !second;
+          if (second) begin
             if (!row_end) begin
               row <= row + 3'd1;
             end else begin
@@ -285,34 +319,27 @@ module fpe_root (
                 column <= column + 2'd1;
               end else begin
                 column <= '0;
-                lag <= lag + 3'd1;
-                if (lag == 3'd7) begin
-                  state <= DRAIN;
-                  drain_count <= '0;
-                end
+                lag <= lag - 3'd1;
               end
             end
           end
-        end
-
-        DRAIN: begin
-          drain_count <= drain_count + 3'd1;
-          if (drain_count == 3'(DRAIN_CYCLES - 1)) begin
+          // Track 0 issues two cycles after the last product, on beat 0.
+          if (requests_end) begin
             state <= NEWTON;
-            slot <= 4'd15;
-            history[0] <= '{active: 1'b1, batch: 1'b0, iteration: 3'd0, phase: 4'd0};
-            for (int c = 1; c < TRACKS; c++)
-              history[c] <= '0;
+            beat <= '0;
+            program_of[0] <= '{active: 1'b1, tail: 1'b0, batch: 2'd0, iteration: 4'd0, slot: 5'd0};
+            program_of[1] <= '0;
           end
         end
 
         NEWTON: begin
-          slot <= slot + 4'd1;
-          // Shift one slot early so that the look-ahead for slot 0 sees the new frame.
-          if (slot == 4'd14) begin
-            history[0] <= history[0].active ? advance(history[0]) : history[0];
-            for (int c = 1; c < TRACKS; c++)
-              history[c] <= history[c - 1];
+          beat <= beat + 2'd1;
+          if (preparing) begin
+            if (prepared.active)
+              program_of[prepare_track] <= advance(prepared);
+            if (!prepare_track && program_of[0].batch == 2'd0 && program_of[0].iteration == 4'd0
+                && program_of[0].slot == 5'(TRACK_OFFSET) && !program_of[0].tail)
+              program_of[1].active <= 1'b1;
           end
           if (final_record)
             state <= FINISH;
@@ -329,52 +356,104 @@ module fpe_root (
     end
   end
 
-  // COEFFICIENTS
-  logic [39:0]        coefficient [SIZE];       // cq_k, {re, im} in Q4.15
-  logic signed [47:0] sum_re;
-  logic signed [47:0] sum_im;
-  logic               coefficient_write;
-  logic [2:0]         coefficient_lag;
-  tag_t               tag2;
-  logic signed [53:0] exact_re;
-  logic signed [53:0] exact_im;
+  // OPERATION DECODE
+  // The operation is decoded in the cycle before its issue and held for two cycles, which
+  // keeps the multiplier's a operand steady over both of its digits.
+  tag_t operation;
+  tag_t decoded;
 
-  function automatic logic [19:0] quantise(input logic signed [47:0] value);
-    logic signed [47:0] rounded;
-    rounded = (value + 48'sd1048576) >>> 21;
-    if (rounded > 48'sd524287)
-      return 20'h7FFFF;
-    if (rounded < -48'sd524288)
-      return 20'h80000;
-    return rounded[19:0];
-  endfunction
+  always_comb begin
+    logic [3:0] m;
+    logic [1:0] division_batch;
+    logic       last_iteration;
+    decoded = '0;
+    decoded.track = prepare_track;
+    decoded.parity = prepared.iteration[0];
+    last_iteration = (prepared.iteration == 4'(LAST_ITERATION));
+    m = '0;
+    if (prepared.slot == 5'd0)
+      m = 4'd13;
+    else if (prepared.slot[0])
+      m = 4'((5'd27 - prepared.slot) >> 1);
+    else
+      m = 4'((5'd26 - prepared.slot) >> 1);
+    decoded.detail = {m < 4'd7, (m >= 4'd7) ? 3'(m - 4'd7) : 3'(4'd7 - m)};
+    decoded.last_step = (m == 4'd0);
 
-  always_ff @(posedge engine_clk) begin
-    if (tag2.kind == KIND_SUM) begin
-      if (tag2.first) begin
-        sum_re <= 48'(exact_re);
-        sum_im <= 48'(exact_im);
-      end else begin
-        sum_re <= sum_re + 48'(exact_re);
-        sum_im <= sum_im + 48'(exact_im);
-      end
+    // The division belongs to the seed of the previous iteration.
+    division_batch = prepared.batch;
+    if (prepared.tail || prepared.iteration == 4'd0) begin
+      division_batch = prepared.tail ? prepared.batch : prepared.batch - 2'd1;
+      decoded.parity = 1'b1;
+      last_iteration = 1'b1;
+    end else begin
+      decoded.parity = !prepared.iteration[0];
     end
-    if (coefficient_write) begin
-      if (coefficient_lag == 3'd0)
-        coefficient[0] <= {quantise((48'sd1 <<< 39) - sum_re), 20'd0};
+
+    if (!prepared.active) begin
+      decoded.kind = OP_NONE;
+    end else if (prepared.tail) begin
+      decoded.kind = (prepared.slot == 5'd1) ? OP_DEN : (prepared.slot == 5'd2) ? OP_NUM : OP_NONE;
+    end else if (prepared.slot == 5'd0) begin
+      decoded.kind = OP_FIRST;
+      decoded.parity = prepared.iteration[0];
+    end else if (prepared.slot == 5'd1 || prepared.slot == 5'd2) begin
+      if (prepared.batch == 2'd0 && prepared.iteration == 4'd0)
+        decoded.kind = OP_NONE;
       else
-        coefficient[coefficient_lag] <= {quantise(-sum_re), quantise(-sum_im)};
+        decoded.kind = (prepared.slot == 5'd1) ? OP_DEN : OP_NUM;
+    end else begin
+      decoded.kind = prepared.slot[0] ? OP_Q : OP_R;
+      decoded.parity = prepared.iteration[0];
     end
+    if (decoded.kind == OP_DEN || decoded.kind == OP_NUM)
+      decoded.detail = {last_iteration, division_batch, 1'b0};
   end
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      coefficient_write <= 1'b0;
-      coefficient_lag <= '0;
-    end else begin
-      coefficient_write <= (tag2.kind == KIND_SUM) && tag2.last;
-      coefficient_lag <= tag2.lag;
+    if (!rst_n)
+      operation <= '0;
+    else if (state != NEWTON)
+      operation <= '0;
+    else if (preparing)
+      operation <= decoded;
+  end
+
+  // COEFFICIENT ROWS
+  // cq_k in Q4.15, {re, im}. b[7 + k] = cq_k and b[7 - k] = conj(cq_k).
+  logic [39:0]        coefficient [SIZE];
+  logic [19:0]        quantised_re;
+  logic [19:0]        quantised_im;
+  tag_t               tag [1:4];
+  late_tag_t          late [5:7];
+
+  for (genvar k = 0; k < SIZE; k++) begin : g_coefficient
+    logic row_clk;
+
+    fpe_clock_gate u_row_gate (
+      .clk(clk),
+      .enable(tag[4].kind == OP_SUM && tag[4].detail == {1'b1, 3'(k)}),
+      .test_enable(scan_en),
+      .gated_clk(row_clk)
+    );
+
+    // The imaginary part of cq_0 is zero and needs no flops.
+    logic [19:0] value_re;
+    logic [19:0] value_im;
+
+    always_ff @(posedge row_clk) begin
+      value_re <= quantised_re;
     end
+
+    if (k == 0) begin : g_real
+      assign value_im = '0;
+    end else begin : g_complex
+      always_ff @(posedge row_clk) begin
+        value_im <= quantised_im;
+      end
+    end
+
+    assign coefficient[k] = {value_re, value_im};
   end
 
   function automatic logic [63:0] extended(input logic [39:0] value, input logic conjugate);
@@ -385,14 +464,10 @@ module fpe_root (
     return {re, conjugate ? -im : im};
   endfunction
 
-  logic [63:0] leading;                         // ext(b_14)
-
-  assign leading = extended(coefficient[7], 1'b0);
-
-  // SEED STATE
-  logic signed [19:0] z_re [TRACKS];
-  logic signed [19:0] z_im [TRACKS];
-  logic [TRACKS-1:0] failed;
+  // SEED ROWS
+  // Row s holds seed 4k + s of batch k, so its parity and track are the two low index bits.
+  logic signed [19:0] z_re [SLOTS];
+  logic signed [19:0] z_im [SLOTS];
 
   function automatic logic [39:0] seed_start(input logic [3:0] seed);
     logic signed [19:0] axis [5];
@@ -418,197 +493,179 @@ module fpe_root (
     endcase
   endfunction
 
-  logic [39:0] start_word [2 * TRACKS];
+  // TRACK ROWS
+  // The last r and q of each track, written from the multiplier's sum.
+  logic signed [31:0] sum_re;
+  logic signed [31:0] sum_im;
+  logic [63:0]        r_value [2];
+  logic [63:0]        q_value [2];
 
-  for (genvar s = 0; s < 2 * TRACKS; s++) begin : g_start
-    assign start_word[s] = seed_start(4'(s));
-  end
+  for (genvar t = 0; t < 2; t++) begin : g_track
+    logic r_clk;
+    logic q_clk;
+    logic r_write;
+    logic q_write;
 
-  // SLOT LOOK-AHEAD
-  logic [3:0]  next_slot;
-  logic [2:0]  next_track;
-  program_t    next_program;
-  logic [1:0]  current_kind;
-  logic        current_q_slot;
-  logic        current_first_step;              // Horner step m = 13
-  logic        current_last_step;
-  logic [2:0]  current_track;
-  logic        current_last_iteration;
-  logic        current_batch;
-  logic [39:0] current_z;
-  logic [63:0] current_coefficient;             // ext(b_m) of this Horner step
-  logic [2:0]  coefficient_index;
+    assign q_write = (late[6].kind == OP_FIRST || late[6].kind == OP_Q) && late[6].track == t;
+    assign r_write = (late[6].kind == OP_R && late[6].track == t) || (late[7].kind == OP_FIRST && late[7].track == t);
 
-  assign next_slot = slot + 4'd1;
-  assign next_track = next_slot[3:1];
-  assign next_program = history[next_track];
-  assign coefficient_index = (next_program.phase <= 4'd6) ? 3'(4'd6 - next_program.phase)
-                                                           : 3'(next_program.phase - 4'd6);
+    fpe_clock_gate u_r_gate (
+      .clk(clk),
+      .enable(r_write),
+      .test_enable(scan_en),
+      .gated_clk(r_clk)
+    );
 
-  always_ff @(posedge engine_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      current_kind <= KIND_NONE;
-    end else if (state != NEWTON || !next_program.active || next_program.phase == 4'd15) begin
-      current_kind <= KIND_NONE;
-    end else if (next_program.phase == 4'd14) begin
-      current_kind <= KIND_NEWTON;
-    end else begin
-      current_kind <= KIND_HORNER;
+    fpe_clock_gate u_q_gate (
+      .clk(clk),
+      .enable(q_write),
+      .test_enable(scan_en),
+      .gated_clk(q_clk)
+    );
+
+    logic [63:0] r_row;
+    logic [63:0] q_row;
+
+    always_ff @(posedge r_clk) begin
+      r_row <= {sum_re, sum_im};
     end
+
+    always_ff @(posedge q_clk) begin
+      q_row <= {sum_re, sum_im};
+    end
+
+    assign r_value[t] = r_row;
+    assign q_value[t] = q_row;
   end
 
-  always_ff @(posedge engine_clk) begin
-    current_q_slot <= next_slot[0];
-    current_first_step <= (next_program.phase == 4'd0);
-    current_last_step <= (next_program.phase == 4'd13);
-    current_track <= next_track;
-    current_last_iteration <= (next_program.iteration == 3'd5);
-    current_batch <= next_program.batch;
-    current_z <= {z_re[next_track], z_im[next_track]};
-    current_coefficient <= extended(coefficient[coefficient_index], next_program.phase >= 4'd7);
-  end
-
-  // OPERAND SELECTION
-  logic [63:0]        ring [DELAY];             // {re, im} of r or q, one entry per slot
-  logic [63:0]        ring_input;
-  logic [39:0]        derivative;               // d' of the denominator, held for the numerator
+  // OPERANDS
+  logic [39:0]        b_operand;                 // z of a Horner step or d of a division
+  logic signed [15:0] d_re;
+  logic signed [15:0] d_im;
+  logic signed [23:0] n_re;
+  logic signed [23:0] n_im;
+  logic [63:0]        leading;                   // ext(b_14)
+  logic               mac_issue;
   logic signed [31:0] mac_a_re;
   logic signed [31:0] mac_a_im;
   logic signed [19:0] mac_b_re;
   logic signed [19:0] mac_b_im;
-  logic               mac_conj;
-  logic               mac_round;
-  logic signed [31:0] mac_add_re;
-  logic signed [31:0] mac_add_im;
-  tag_t               issue;
+  logic               horner;
+  logic               division;
 
-  always_comb begin
-    mac_a_re = ring[0][63:32];
-    mac_a_im = ring[0][31:0];
-    mac_b_re = current_z[39:20];
-    mac_b_im = current_z[19:0];
-    mac_conj = 1'b0;
-    mac_round = 1'b1;
-    mac_add_re = current_coefficient[63:32];
-    mac_add_im = current_coefficient[31:0];
-    issue = '0;
-    if (sum_issue) begin
-      mac_a_re = 32'($signed(first_word[39:20]));
-      mac_a_im = 32'($signed(first_word[19:0]));
-      mac_b_re = second_word[39:20];
-      mac_b_im = second_word[19:0];
-      mac_conj = 1'b1;
-      mac_round = 1'b0;
-      issue.kind = KIND_SUM;
-      issue.first = sum_first;
-      issue.last = sum_last;
-      issue.lag = sum_lag;
-    end else begin
-      issue.kind = current_kind;
-      issue.q_slot = current_q_slot;
-      issue.last_step = current_last_step;
-      issue.track = current_track;
-      issue.last_iteration = current_last_iteration;
-      issue.batch = current_batch;
-      if (current_kind == KIND_NEWTON) begin
-        // den = d' * conj(d') in the r slot, num = p' * conj(d') in the q slot
-        mac_conj = 1'b1;
-        mac_round = 1'b0;
-        mac_b_re = ring[0][51:32];
-        mac_b_im = ring[0][19:0];
-        if (current_q_slot) begin
-          mac_b_re = derivative[39:20];
-          mac_b_im = derivative[19:0];
-        end
-      end else if (!current_q_slot) begin
-        // r = r * z + q, with r = 0 and q = ext(b_14) before step 13
-        mac_add_re = ring[1][63:32];
-        mac_add_im = ring[1][31:0];
-        if (current_first_step) begin
-          mac_a_re = '0;
-          mac_a_im = '0;
-          mac_add_re = leading[63:32];
-          mac_add_im = leading[31:0];
-        end
-      end else if (current_first_step) begin
-        mac_a_re = leading[63:32];
-        mac_a_im = leading[31:0];
-      end
+  assign leading = extended(coefficient[7], 1'b0);
+  assign horner = (operation.kind == OP_FIRST || operation.kind == OP_Q || operation.kind == OP_R);
+  assign division = (operation.kind == OP_DEN || operation.kind == OP_NUM);
+
+  always_ff @(posedge engine_clk) begin
+    if (preparing) begin
+      if (decoded.kind == OP_DEN || decoded.kind == OP_NUM)
+        b_operand <= {20'(d_re), 20'(d_im)};
+      else
+        b_operand <= {z_re[{decoded.parity, decoded.track}], z_im[{decoded.parity, decoded.track}]};
     end
   end
 
-  always_ff @(posedge engine_clk) begin
-    if (current_kind == KIND_NEWTON && !current_q_slot)
-      derivative <= {ring[0][51:32], ring[0][19:0]};
+  // With no Newton operation the projector sums own the inputs.
+  always_comb begin
+    case (operation.kind)
+      OP_FIRST: {mac_a_re, mac_a_im} = leading;
+      OP_Q: {mac_a_re, mac_a_im} = q_value[operation.track];
+      OP_R: {mac_a_re, mac_a_im} = r_value[operation.track];
+      OP_DEN: {mac_a_re, mac_a_im} = {32'(d_re), 32'(d_im)};
+      OP_NUM: {mac_a_re, mac_a_im} = {32'(n_re), 32'(n_im)};
+      default: {mac_a_re, mac_a_im} = {32'(first_re), 32'(first_im)};
+    endcase
   end
 
-  // COMPLEX MULTIPLIER
-  logic signed [31:0] product_re;
-  logic signed [31:0] product_im;
+  assign mac_b_re = (operation.kind == OP_NONE) ? $signed(v_word[39:20]) : $signed(b_operand[39:20]);
+  assign mac_b_im = (operation.kind == OP_NONE) ? $signed(v_word[19:0]) : $signed(b_operand[19:0]);
+  assign mac_issue = sum_issue || (operation.kind != OP_NONE && !beat[0]);
+
+  // Addend of the step in the next cycle: ext(b_m) for q, the track's last q for r.
+  logic [63:0] addend;
+
+  always_ff @(posedge engine_clk) begin
+    if (tag[4].kind == OP_R)
+      addend <= q_value[tag[4].track];
+    else
+      addend <= extended(coefficient[tag[4].detail[2:0]], tag[4].detail[3]);
+  end
+
+  // COMPLEX MULTIPLY-ACCUMULATE
+  logic signed [53:0] exact_re;
+  logic signed [53:0] exact_im;
+  tag_t               issue;
+
+  always_comb begin
+    issue = operation;
+    if (!mac_issue) begin
+      issue = '0;
+    end else if (sum_issue) begin
+      issue = '0;
+      issue.kind = OP_SUM;
+      issue.detail = {request_word.last_term, request_word.lag};
+    end
+  end
 
   fpe_root_cmac u_cmac (
-    .clk(engine_clk),
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .issue(mac_issue),
     .a_re(mac_a_re),
     .a_im(mac_a_im),
     .b_re(mac_b_re),
     .b_im(mac_b_im),
-    .conj(mac_conj),
-    .round(mac_round),
-    .addend_re(mac_add_re),
-    .addend_im(mac_add_im),
+    .conj(!horner),
+    .accumulate(sum_issue && !request_word.first_term),
+    .round(horner),
+    .sum_start(sum_issue && request_word.first_term),
+    .trace(sum_issue && request_word.first_term && request_word.lag == 3'd0),
+    .addend_re($signed(addend[63:32])),
+    .addend_im($signed(addend[31:0])),
+    .reuse(late[6].kind == OP_FIRST),
     .exact_re(exact_re),
     .exact_im(exact_im),
-    .sum_re(product_re),
-    .sum_im(product_im)
+    .quantised_re(quantised_re),
+    .quantised_im(quantised_im),
+    .sum_re(sum_re),
+    .sum_im(sum_im)
   );
-
-  tag_t tag0;
-  tag_t tag1;
-  tag_t tag3;
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag0 <= '0;
-      tag1 <= '0;
-      tag2 <= '0;
-      tag3 <= '0;
+      for (int s = 1; s <= 4; s++)
+        tag[s] <= '0;
+      for (int s = 5; s <= 7; s++)
+        late[s] <= '0;
     end else begin
-      tag0 <= issue;
-      tag1 <= tag0;
-      tag2 <= tag1;
-      tag3 <= tag2;
+      tag[1] <= issue;
+      for (int s = 2; s <= 4; s++)
+        tag[s] <= tag[s - 1];
+      late[5] <= '{kind: tag[4].kind, track: tag[4].track, parity: tag[4].parity, last_step: tag[4].last_step};
+      for (int s = 6; s <= 7; s++)
+        late[s] <= late[s - 1];
     end
   end
 
   // NORMALISATION AFTER THE LAST HORNER STEP
   // bitlen(max(|re|, |im|)) equals bitlen(|re| | |im|), which avoids a magnitude compare.
+  // The shift is found on r at m = 0 as it leaves the multiplier, then one shifter gives d
+  // from the track's r and, four cycles later, n from its q.
   logic [31:0] magnitude_re;
   logic [31:0] magnitude_im;
   logic [31:0] merged;
   logic [5:0]  length;
   logic [4:0]  shift;
-  logic [4:0]  held_shift;
-  logic        at_derivative;
-  logic        at_polynomial;
-  logic        x_derivative;
-  logic        x_polynomial;
-  logic [63:0] x_value;
+  logic        derivative_out;
+  logic        derivative_zero;
 
-  assign magnitude_re = product_re[31] ? 32'(-product_re) : 32'(product_re);
-  assign magnitude_im = product_im[31] ? 32'(-product_im) : 32'(product_im);
+  assign magnitude_re = sum_re[31] ? 32'(-sum_re) : 32'(sum_re);
+  assign magnitude_im = sum_im[31] ? 32'(-sum_im) : 32'(sum_im);
   assign merged = magnitude_re | magnitude_im;
-  assign at_derivative = (tag3.kind == KIND_HORNER) && tag3.last_step && !tag3.q_slot;
-  assign at_polynomial = (tag3.kind == KIND_HORNER) && tag3.last_step && tag3.q_slot;
-
-  always_ff @(posedge engine_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      x_derivative <= 1'b0;
-      x_polynomial <= 1'b0;
-    end else begin
-      x_derivative <= at_derivative;
-      x_polynomial <= at_polynomial;
-    end
-  end
+  assign derivative_out = (late[6].kind == OP_R) && late[6].last_step;
+  assign derivative_zero = derivative_out && (merged == 32'd0);
 
   always_comb begin
     length = '0;
@@ -617,40 +674,36 @@ module fpe_root (
         length = 6'(b + 1);
   end
 
-  assign shift = (length > 6'd15) ? 5'(length - 6'd15) : 5'd0;
-
   always_ff @(posedge engine_clk) begin
-    x_value <= {product_re, product_im};
-    if (at_derivative)
-      held_shift <= shift;
+    if (derivative_out)
+      shift <= (length > 6'd15) ? 5'(length - 6'd15) : 5'd0;
   end
 
-  function automatic logic [31:0] saturate24(input logic signed [31:0] value);
+  function automatic logic signed [23:0] saturate24(input logic signed [31:0] value);
     if (value > 32'sd8388607)
-      return 32'sd8388607;
+      return 24'sd8388607;
     if (value < -32'sd8388608)
-      return -32'sd8388608;
-    return value;
+      return -24'sd8388608;
+    return value[23:0];
   endfunction
 
+  logic [63:0]        unshifted;
   logic signed [31:0] shifted_re;
   logic signed [31:0] shifted_im;
 
-  assign shifted_re = $signed(x_value[63:32]) >>> held_shift;
-  assign shifted_im = $signed(x_value[31:0]) >>> held_shift;
-
-  always_comb begin
-    ring_input = x_value;
-    if (x_derivative)
-      ring_input = {shifted_re, shifted_im};
-    else if (x_polynomial)
-      ring_input = {saturate24(shifted_re), saturate24(shifted_im)};
-  end
+  assign unshifted = (late[7].kind == OP_R) ? r_value[late[7].track] : q_value[late[7].track];
+  assign shifted_re = $signed(unshifted[63:32]) >>> shift;
+  assign shifted_im = $signed(unshifted[31:0]) >>> shift;
 
   always_ff @(posedge engine_clk) begin
-    for (int e = 0; e < DELAY - 1; e++)
-      ring[e] <= ring[e + 1];
-    ring[DELAY - 1] <= ring_input;
+    if (late[7].kind == OP_R && late[7].last_step) begin
+      d_re <= shifted_re[15:0];
+      d_im <= shifted_im[15:0];
+    end
+    if (late[7].kind == OP_Q && late[7].last_step) begin
+      n_re <= saturate24(shifted_re);
+      n_im <= saturate24(shifted_im);
+    end
   end
 
   // DIVISION
@@ -662,12 +715,12 @@ module fpe_root (
   fpe_root_divider u_divider (
     .clk(engine_clk),
     .rst_n(rst_n),
-    .den_valid(tag2.kind == KIND_NEWTON && !tag2.q_slot),
+    .den_valid(tag[4].kind == OP_DEN),
     .den(exact_re[31:0]),
-    .num_valid(tag2.kind == KIND_NEWTON && tag2.q_slot),
+    .num_valid(tag[4].kind == OP_NUM),
     .num_re(exact_re),
     .num_im(exact_im),
-    .num_tag({tag2.batch, tag2.last_iteration, tag2.track}),
+    .num_tag({tag[4].detail[3:1], tag[4].parity, tag[4].track}),
     .step_valid(step_valid),
     .step_tag(step_tag),
     .step_re(step_re),
@@ -675,72 +728,92 @@ module fpe_root (
   );
 
   // SEED UPDATE
-  logic [2:0]         update_track;
+  logic [3:0]         update_seed;
+  logic [1:0]         update_slot;
   logic               update_last;
-  logic               update_batch;
   logic signed [19:0] old_re;
   logic signed [19:0] old_im;
   logic signed [20:0] new_re;
   logic signed [20:0] new_im;
   logic               diverged;
   logic               small_step;
+  logic [SLOTS-1:0]   failed;
   logic               keep;
+  logic [39:0]        next_start;
 
-  assign update_track = step_tag[2:0];
-  assign update_last = step_tag[3];
-  assign update_batch = step_tag[4];
-  assign old_re = z_re[update_track];
-  assign old_im = z_im[update_track];
+  assign update_seed = step_tag[3:0];
+  assign update_slot = step_tag[1:0];
+  assign update_last = step_tag[4];
+  assign old_re = z_re[update_slot];
+  assign old_im = z_im[update_slot];
   assign new_re = 21'(old_re) - 21'(step_re);
   assign new_im = 21'(old_im) - 21'(step_im);
   assign diverged = (new_re >= BOUND) || (new_re <= -BOUND) || (new_im >= BOUND) || (new_im <= -BOUND);
   assign small_step = (step_re <= STEP_LIMIT) && (step_re >= -STEP_LIMIT)
                    && (step_im <= STEP_LIMIT) && (step_im >= -STEP_LIMIT);
-  assign keep = failed[update_track] || diverged;
+  assign keep = failed[update_slot] || diverged;
+  assign next_start = seed_start(update_seed + 4'd4);
 
   assign record_valid = step_valid && update_last;
-  assign record_index = {update_batch, update_track};
+  assign record_index = update_seed;
   assign record_re = keep ? old_re : new_re[19:0];
   assign record_im = keep ? old_im : new_im[19:0];
   assign record_ok = !keep && small_step;
-  assign final_record = record_valid && update_batch && (update_track == 3'(TRACKS - 1));
+  assign final_record = record_valid && (update_seed == 4'd15);
 
-  always_ff @(posedge engine_clk) begin
-    if (state == DRAIN) begin
-      for (int c = 0; c < TRACKS; c++) begin
-        z_re[c] <= start_word[c][39:20];
-        z_im[c] <= start_word[c][19:0];
-      end
-    end else if (step_valid) begin
-      if (update_last && !update_batch) begin
-        z_re[update_track] <= start_word[{1'b1, update_track}][39:20];
-        z_im[update_track] <= start_word[{1'b1, update_track}][19:0];
-      end else if (!keep) begin
-        z_re[update_track] <= new_re[19:0];
-        z_im[update_track] <= new_im[19:0];
-      end
+  // A seed's row takes its start value at the choice, its next value after each step, and
+  // the start value of the seed four higher after its last step. A failed seed keeps its z.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_seed
+    logic        z_clk;
+    logic        load;
+    logic        update;
+    logic [39:0] initial_value;
+
+    assign initial_value = seed_start(4'(s));
+    assign load = (state == CHOOSE);
+    assign update = step_valid && update_slot == 2'(s) && (update_last || !keep);
+
+    fpe_clock_gate u_z_gate (
+      .clk(clk),
+      .enable(load | update),
+      .test_enable(scan_en),
+      .gated_clk(z_clk)
+    );
+
+    logic [39:0] z_row;
+
+    always_ff @(posedge z_clk) begin
+      if (load)
+        z_row <= initial_value;
+      else if (update_last)
+        z_row <= next_start;
+      else
+        z_row <= {new_re[19:0], new_im[19:0]};
     end
+
+    assign z_re[s] = z_row[39:20];
+    assign z_im[s] = z_row[19:0];
   end
 
-  // A failed seed keeps its z and runs on in its slots without effect until its record.
+  // A failed seed runs on in its slots without effect until its record.
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       failed <= '0;
-    end else if (state == DRAIN) begin
+    end else if (state == CHOOSE) begin
       failed <= '0;
     end else begin
-      if (at_derivative && merged == 32'd0)
-        failed[tag3.track] <= 1'b1;
+      if (derivative_zero)
+        failed[{late[6].parity, late[6].track}] <= 1'b1;
       if (step_valid) begin
-        if (update_last && !update_batch)
-          failed[update_track] <= 1'b0;
+        if (update_last)
+          failed[update_slot] <= 1'b0;
         else if (diverged)
-          failed[update_track] <= 1'b1;
+          failed[update_slot] <= 1'b1;
       end
     end
   end
 
   // CHECKS
-  a_one_kind: assert property (@(posedge engine_clk) disable iff (!rst_n) !(sum_issue && current_kind != KIND_NONE));
+  a_one_source: assert property (@(posedge engine_clk) disable iff (!rst_n) !(sum_issue && operation.kind != OP_NONE));
 
 endmodule

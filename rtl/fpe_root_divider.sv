@@ -1,9 +1,9 @@
-// Restoring divider pair that turns a Newton numerator and denominator into a bounded step.
+// Restoring divider that turns a Newton numerator and denominator into a bounded step.
 module fpe_root_divider (
   input  logic               clk,
   input  logic               rst_n,
 
-  // DENOMINATOR, THEN NUMERATOR ONE CYCLE LATER
+  // DENOMINATOR, THEN NUMERATOR FOUR CYCLES LATER
   input  logic               den_valid,
   input  logic [31:0]        den,
   input  logic               num_valid,
@@ -22,24 +22,34 @@ module fpe_root_divider (
   localparam int PAIRS = 10;                // two quotient bits per cycle
 
   // CONTROL
+  // The real part divides first and the imaginary part follows on the same steps.
   logic       running;
+  logic       imaginary;                    // the part that is running
   logic [3:0] pair_count;
   logic       finishing;
   logic       signing;
+  logic       signing_imaginary;
+  logic       start_imaginary;
+
+  assign start_imaginary = finishing && !imaginary;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
+      imaginary <= 1'b0;
       pair_count <= '0;
       finishing <= 1'b0;
       signing <= 1'b0;
+      signing_imaginary <= 1'b0;
       step_valid <= 1'b0;
     end else begin
       finishing <= running && (pair_count == 4'(PAIRS - 1));
       signing <= finishing;
-      step_valid <= signing;
-      if (num_valid) begin
+      signing_imaginary <= imaginary;
+      step_valid <= signing && signing_imaginary;
+      if (num_valid || start_imaginary) begin
         running <= 1'b1;
+        imaginary <= start_imaginary;
         pair_count <= '0;
       end else if (running) begin
         pair_count <= pair_count + 4'd1;
@@ -52,26 +62,23 @@ module fpe_root_divider (
   // OPERANDS
   // A numerator of at least twice the denominator saturates the step. Below that the
   // remainder fits 33 bits.
-  function automatic logic [40:0] magnitude(input logic signed [53:0] value);
-    logic signed [53:0] absolute;
-    absolute = value[53] ? -value : value;
-    return absolute[40:0];
-  endfunction
+  logic [31:0]        divisor;
+  logic signed [41:0] held_im;
+  logic signed [41:0] numerator;
+  logic signed [41:0] absolute;
+  logic [40:0]        magnitude;
+  logic               negative_re;
+  logic               negative_im;
 
-  logic [31:0] divisor;
-  logic [40:0] magnitude_re;
-  logic [40:0] magnitude_im;
-
-  assign magnitude_re = magnitude(num_re);
-  assign magnitude_im = magnitude(num_im);
-
-  logic        negative_re;
-  logic        negative_im;
+  assign numerator = start_imaginary ? held_im : 42'(num_re);
+  assign absolute = numerator[41] ? -numerator : numerator;
+  assign magnitude = absolute[40:0];
 
   always_ff @(posedge clk) begin
     if (den_valid)
       divisor <= den;
     if (num_valid) begin
+      held_im <= 42'(num_im);
       negative_re <= num_re[53];
       negative_im <= num_im[53];
       step_tag <= num_tag;
@@ -88,57 +95,46 @@ module fpe_root_divider (
     return {1'b1, difference[31:0], 1'b0};
   endfunction
 
-  logic [32:0] remainder_re;
-  logic [32:0] remainder_im;
-  logic [19:0] quotient_re;
-  logic [19:0] quotient_im;
-  logic        saturate_re;
-  logic        saturate_im;
-  logic [33:0] first_re;
-  logic [33:0] first_im;
-  logic [33:0] second_re;
-  logic [33:0] second_im;
+  logic [32:0] remainder;
+  logic [19:0] quotient;
+  logic        saturate;
+  logic [33:0] first;
+  logic [33:0] second;
 
-  assign first_re = restore(remainder_re, divisor);
-  assign first_im = restore(remainder_im, divisor);
-  assign second_re = restore(first_re[32:0], divisor);
-  assign second_im = restore(first_im[32:0], divisor);
+  assign first = restore(remainder, divisor);
+  assign second = restore(first[32:0], divisor);
 
   always_ff @(posedge clk) begin
-    if (num_valid) begin
-      saturate_re <= magnitude_re >= {8'd0, divisor, 1'b0};
-      saturate_im <= magnitude_im >= {8'd0, divisor, 1'b0};
-      remainder_re <= magnitude_re[32:0];
-      remainder_im <= magnitude_im[32:0];
+    if (num_valid || start_imaginary) begin
+      saturate <= magnitude >= {8'd0, divisor, 1'b0};
+      remainder <= magnitude[32:0];
     end else if (running) begin
-      remainder_re <= second_re[32:0];
-      remainder_im <= second_im[32:0];
-      quotient_re <= {quotient_re[17:0], first_re[33], second_re[33]};
-      quotient_im <= {quotient_im[17:0], first_im[33], second_im[33]};
+      remainder <= second[32:0];
+      quotient <= {quotient[17:0], first[33], second[33]};
     end
   end
 
   // ROUNDED STEP
-  function automatic logic [19:0] bounded(input logic [19:0] quotient, input logic saturate);
+  function automatic logic [19:0] bounded(input logic [19:0] value, input logic limit);
     logic [20:0] half;
-    half = (21'(quotient) + 21'd1) >> 1;
-    if (saturate || half > 21'(STEP_MAX))
+    half = (21'(value) + 21'd1) >> 1;
+    if (limit || half > 21'(STEP_MAX))
       return STEP_MAX;
     return half[19:0];
   endfunction
 
-  logic [19:0] size_re;
-  logic [19:0] size_im;
+  logic [19:0]        size;
+  logic signed [19:0] signed_size;
+
+  assign signed_size = (signing_imaginary ? negative_im : negative_re) ? -$signed(size) : $signed(size);
 
   always_ff @(posedge clk) begin
-    if (finishing) begin
-      size_re <= bounded(quotient_re, saturate_re);
-      size_im <= bounded(quotient_im, saturate_im);
-    end
-    if (signing) begin
-      step_re <= negative_re ? -$signed(size_re) : $signed(size_re);
-      step_im <= negative_im ? -$signed(size_im) : $signed(size_im);
-    end
+    if (finishing)
+      size <= bounded(quotient, saturate);
+    if (signing && !signing_imaginary)
+      step_re <= signed_size;
+    if (signing && signing_imaginary)
+      step_im <= signed_size;
   end
 
   // CHECKS

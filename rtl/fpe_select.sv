@@ -25,8 +25,6 @@ module fpe_select
   localparam logic signed [20:0] GUARD = 21'sd32768;
   localparam logic signed [20:0] TURN = 21'sd1048576;
   localparam logic [19:0] HALF_TURN = 20'h80000;
-  localparam logic signed [11:0] GAIN_HIGH = 12'(GAIN_INV >> 10);
-  localparam logic signed [11:0] GAIN_LOW = 12'(GAIN_INV % 1024);
 
   // Binary angle of atan(2^-i) in 2^-20 turn
   function automatic logic [19:0] arctangent(input logic [4:0] i);
@@ -53,19 +51,18 @@ module fpe_select
   endfunction
 
   // INPUT HOLD
-  // Failed seeds are dropped here. The rotator takes 18 cycles a seed and one more record can
-  // wait, so the root's spacing of 18 cycles never loses one. a_record_kept checks it.
+  // Failed seeds are dropped here. A seed takes 35 cycles and one more record can wait,
+  // which covers the root's records, 30 and 82 cycles apart in turn. a_record_kept checks it.
   logic        hold_valid;
   logic [3:0]  hold_index;
   logic [19:0] hold_re;
   logic [19:0] hold_im;
   logic        engine_busy;
-  logic [4:0]  rotation;
-  logic        engine_free;
+  logic        gain_phase;
+  logic [4:0]  rotation;                 // micro-rotation, then gain bit less four
   logic        load;
 
-  assign engine_free = !engine_busy || (rotation == 5'(MICRO_ROTATIONS - 1));
-  assign load = hold_valid && engine_free;
+  assign load = hold_valid && !engine_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,46 +83,57 @@ module fpe_select
   end
 
   // VECTORING ROTATOR
-  // One micro-rotation per cycle. The angle accumulator wraps modulo one turn.
+  // One micro-rotation per cycle. The angle accumulator wraps modulo one turn. After the
+  // last micro-rotation x moves to y, and the same x adder forms x * GAIN_INV by shift and
+  // add, least significant bit first. The four low bits of the gain are zero and are
+  // skipped, so x ends at the product >> 20 and the last bit shifted out is its bit 19.
+  localparam logic [19:0] GAIN = 20'(GAIN_INV);
+
   logic signed [W-1:0] x;
   logic signed [W-1:0] y;
   logic [19:0]         angle;
   logic [3:0]          engine_index;
+  logic                rounding_bit;
   logic signed [W-1:0] start_x;
   logic signed [W-1:0] start_y;
   logic signed [W-1:0] x_shifted;
   logic signed [W-1:0] y_shifted;
+  logic signed [W-1:0] x_operand;
+  logic                subtract;
+  logic                gain_bit;
   logic signed [W-1:0] next_x;
   logic signed [W-1:0] next_y;
   logic [19:0]         next_angle;
+  logic                last_rotation;
+  logic                last_gain;
 
   assign start_x = W'($signed(hold_re));
   assign start_y = W'($signed(hold_im));
   assign x_shifted = x >>> rotation;
   assign y_shifted = y >>> rotation;
-
-  always_comb begin
-    if (y[W-1]) begin
-      next_x = x - y_shifted;
-      next_y = y + x_shifted;
-      next_angle = angle - arctangent(rotation);
-    end else begin
-      next_x = x + y_shifted;
-      next_y = y - x_shifted;
-      next_angle = angle + arctangent(rotation);
-    end
-  end
+  assign gain_bit = GAIN[rotation + 5'd4];
+  assign x_operand = gain_phase ? (gain_bit ? y : '0) : y_shifted;
+  assign subtract = !gain_phase && y[W-1];
+  assign next_x = subtract ? x - x_operand : x + x_operand;
+  assign next_y = y[W-1] ? y + x_shifted : y - x_shifted;
+  assign next_angle = y[W-1] ? angle - arctangent(rotation) : angle + arctangent(rotation);
+  assign last_rotation = !gain_phase && (rotation == 5'(MICRO_ROTATIONS - 1));
+  assign last_gain = gain_phase && (rotation == 5'd15);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_busy <= 1'b0;
+      gain_phase <= 1'b0;
       rotation <= '0;
     end else if (load) begin
       engine_busy <= 1'b1;
+      gain_phase <= 1'b0;
       rotation <= '0;
     end else if (engine_busy) begin
-      rotation <= rotation + 5'd1;
-      if (rotation == 5'(MICRO_ROTATIONS - 1))
+      rotation <= last_rotation ? 5'd0 : rotation + 5'd1;
+      if (last_rotation)
+        gain_phase <= 1'b1;
+      if (last_gain)
         engine_busy <= 1'b0;
     end
   end
@@ -137,42 +145,25 @@ module fpe_select
       angle <= start_x[W-1] ? HALF_TURN : 20'd0;
       engine_index <= hold_index;
     end else if (engine_busy) begin
-      x <= next_x;
-      y <= next_y;
-      angle <= next_angle;
+      if (gain_phase) begin
+        x <= next_x >>> 1;
+        rounding_bit <= next_x[0];
+      end else if (last_rotation) begin
+        x <= '0;
+        y <= next_x;
+        angle <= next_angle;
+      end else begin
+        x <= next_x;
+        y <= next_y;
+        angle <= next_angle;
+      end
     end
-  end
-
-  // GAIN COMPENSATION
-  // The rotator result is registered first because a new seed may load the rotator at the
-  // same edge. The constant product is split at bit 10 of the gain to keep each stage short.
-  logic                 finished;
-  logic                 result_valid;
-  logic signed [W-1:0]  result_x;
-  logic [19:0]          result_angle;
-  logic [3:0]           result_index;
-  logic                 gain_valid;
-  logic signed [W+10:0] gain_high;
-  logic signed [W+10:0] gain_low;
-  logic [19:0]          gain_angle;
-  logic [3:0]           gain_index;
-
-  assign finished = engine_busy && (rotation == 5'(MICRO_ROTATIONS - 1));
-
-  always_ff @(posedge clk) begin
-    if (finished) begin
-      result_x <= next_x;
-      result_angle <= next_angle;
-      result_index <= engine_index;
-    end
-    gain_high <= result_x * GAIN_HIGH;
-    gain_low <= result_x * GAIN_LOW;
-    gain_angle <= result_angle;
-    gain_index <= result_index;
   end
 
   // MAGNITUDE AND DELAY ANGLE
-  logic signed [W+20:0] rounded;
+  // They are taken in the cycle after the last gain step, in which a held seed may load.
+  logic                 finished;
+  logic signed [W:0]    rounded;
   logic                 magnitude_valid;
   logic signed [19:0]   magnitude;
   logic signed [20:0]   wrapped;
@@ -180,19 +171,19 @@ module fpe_select
   logic [19:0]          magnitude_angle;
   logic [3:0]           magnitude_index;
 
-  assign rounded = (((W + 21)'(gain_high) <<< 10) + (W + 21)'(gain_low) + (W + 21)'(524288)) >>> 20;
-  assign wrapped = {1'b0, 20'(-gain_angle)};
+  assign rounded = (W + 1)'(x) + (W + 1)'(rounding_bit);
+  assign wrapped = {1'b0, 20'(-angle)};
 
   always_ff @(posedge clk) begin
-    if (rounded > (W + 21)'(524287))
+    if (rounded > (W + 1)'(524287))
       magnitude <= 20'sh7FFFF;
-    else if (rounded < -(W + 21)'(524288))
+    else if (rounded < -(W + 1)'(524288))
       magnitude <= -20'sh80000;
     else
       magnitude <= rounded[19:0];
     magnitude_delay <= (wrapped >= TURN - GUARD) ? wrapped - TURN : wrapped;
-    magnitude_angle <= gain_angle;
-    magnitude_index <= gain_index;
+    magnitude_angle <= angle;
+    magnitude_index <= engine_index;
   end
 
   // QUALITY
@@ -227,8 +218,8 @@ module fpe_select
   assign in_window = (measure_quality >= window_lo) && (measure_quality <= window_hi);
   assign earlier = !best_valid || (measure_delay < best_delay)
                 || ((measure_delay == best_delay) && (measure_index < best_index));
-  assign drained = done_pending && !hold_valid && !engine_busy && !result_valid && !gain_valid
-                && !magnitude_valid && !measure_valid;
+  assign drained = done_pending && !hold_valid && !engine_busy && !finished && !magnitude_valid
+                && !measure_valid;
 
   always_ff @(posedge clk) begin
     if (measure_valid && in_window && earlier) begin
@@ -241,17 +232,15 @@ module fpe_select
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_valid <= 1'b0;
-      gain_valid <= 1'b0;
+      finished <= 1'b0;
       magnitude_valid <= 1'b0;
       measure_valid <= 1'b0;
       best_valid <= 1'b0;
       count <= '0;
       done_pending <= 1'b0;
     end else begin
-      result_valid <= finished;
-      gain_valid <= result_valid;
-      magnitude_valid <= gain_valid;
+      finished <= engine_busy && last_gain;
+      magnitude_valid <= finished;
       measure_valid <= magnitude_valid;
       if (drained) begin
         best_valid <= 1'b0;

@@ -18,6 +18,29 @@ module root_tb;
 
   always #5 clk = ~clk;
 
+  // REGISTER-FILE READ PORT
+  // The word of a request comes two cycles later and holds for one cycle. Other cycles
+  // carry noise, so that a word taken in the wrong cycle shows.
+  logic        v_read;
+  logic [5:0]  v_index;
+  logic [39:0] v_word;
+  logic        port_strobe = 1'b0;
+  logic [5:0]  port_index = '0;
+  int          port_reads = 0;
+
+  always @(posedge clk) begin
+    port_strobe <= v_read;
+    port_index <= v_index;
+    if (port_strobe) begin
+      v_word <= {eig_v_re[20 * port_index +: 20], eig_v_im[20 * port_index +: 20]};
+    end else begin
+      v_word <= {8'($urandom), $urandom};
+    end
+    if (v_read) begin
+      port_reads <= port_reads + 1;
+    end
+  end
+
   // ROOT AND SELECTOR AS WIRED AT THE TOP
   logic        root_busy;
   logic        root_done;
@@ -40,8 +63,9 @@ module root_tb;
     .start(start),
     .order(order),
     .eig_diag(eig_diag),
-    .eig_v_re(eig_v_re),
-    .eig_v_im(eig_v_im),
+    .v_read(v_read),
+    .v_index(v_index),
+    .v_word(v_word),
     .busy(root_busy),
     .done(root_done),
     .seed_valid(seed_valid),
@@ -319,7 +343,7 @@ module root_tb;
                  vector, label, order, cycles, select_cycles, min_spacing, errors == 0 ? "pass" : "FAIL");
       end else begin
         // SELECTOR ALONE
-        // Gap 0 sends the records in pairs on consecutive cycles.
+        // Gap 0 sends the records as the rooting engine does, 30 and 82 cycles apart in turn.
         for (int s = 0; s < SEEDS; s++) begin
           @(negedge clk);
           drive_valid = 1'b1;
@@ -327,11 +351,9 @@ module root_tb;
           drive_re = want_re[s];
           drive_im = want_im[s];
           drive_ok = want_ok[s];
-          if (gap != 0 || s % 2 == 1) begin
-            @(negedge clk);
-            drive_valid = 1'b0;
-            repeat ((gap == 0) ? 36 : gap - 2) @(negedge clk);
-          end
+          @(negedge clk);
+          drive_valid = 1'b0;
+          repeat ((gap != 0) ? gap - 2 : (s % 2 == 0) ? 28 : 80) @(negedge clk);
         end
         @(negedge clk);
         drive_valid = 1'b0;

@@ -121,7 +121,7 @@ def convert_select(out, path):
     for start in range(0, len(rows), step):
         block = rows[start:start + step]
         records = [(row[1], signed(row[2], 20), signed(row[3], 20), bool(row[4])) for row in block[1:1 + root.SEEDS]]
-        write_alone(out, f"model select vector {start // step}", records, (block[0][1], block[0][2]), 18)
+        write_alone(out, f"model select vector {start // step}", records, (block[0][1], block[0][2]), 35)
 
 
 def signed(value, bits):
@@ -168,13 +168,13 @@ def main():
             records = [(s, rng.randint(-393215, 393215), rng.randint(-393215, 393215), rng.random() < 0.7)
                        for s in range(root.SEEDS)]
             window = (0, 0xFFFF) if index % 2 else (rng.randint(4000, 17000), rng.randint(15000, 30000))
-            write_alone(out, f"random records {index}", records, window, [18, 0, 25, 40][index % 4])
+            write_alone(out, f"random records {index}", records, window, [35, 0, 36, 50][index % 4])
         twin = (rng.randint(-300000, 300000), rng.randint(-300000, 300000))
         records = [(s, *twin, True) if s in (3, 11) else (s, 200000, 100000, False) for s in range(root.SEEDS)]
-        write_alone(out, "equal roots at seeds 3 and 11", records, (0, 0xFFFF), 18)
+        write_alone(out, "equal roots at seeds 3 and 11", records, (0, 0xFFFF), 35)
         records = [(s, 262144 if s == 7 else -1000, -1 if s == 7 else 900, True) for s in range(root.SEEDS)]
         write_alone(out, "roots beside zero delay and near zero magnitude", records, (0, 0xFFFF), 0)
-        write_alone(out, "no accepted seed", [(s, 1000, 1000, False) for s in range(root.SEEDS)], DEFAULT_WINDOW, 18)
+        write_alone(out, "no accepted seed", [(s, 1000, 1000, False) for s in range(root.SEEDS)], DEFAULT_WINDOW, 35)
 
         if args.model_root:
             convert_root(out, args.model_root)

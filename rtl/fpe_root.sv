@@ -22,7 +22,7 @@ module fpe_root (
   localparam int SLOTS = 4;                      // seeds in flight, two per track
   localparam int LAST_SLOT = 27;                 // 28 operations per iteration
   localparam int LAST_ITERATION = 11;            // six per seed, the two seeds in turn
-  localparam int TRACK_OFFSET = 7;               // track 1 starts this many slots later
+  localparam int TRACK_OFFSET = 14;              // track 1 starts this many slots later
   localparam logic signed [20:0] BOUND = 21'sd393216;
   localparam logic signed [19:0] STEP_LIMIT = 20'sd2048;
 
@@ -214,19 +214,13 @@ module fpe_root (
     end
   end
 
-  // The first word of a product is negated, so that the sums accumulate c_k = -s_k.
-  logic signed [20:0] first_re;
-  logic signed [20:0] first_im;
+  // The first word of a product is negated, so that the sums accumulate c_k = -s_k. It is
+  // held in the register of Newton's n, which is free until Newton starts.
+  logic               first_word;
   logic               sum_issue;
 
+  assign first_word = request_word.valid && !request_word.second;
   assign sum_issue = request_word.valid && request_word.second;
-
-  always_ff @(posedge engine_clk) begin
-    if (request_word.valid && !request_word.second) begin
-      first_re <= -21'($signed(v_word[39:20]));
-      first_im <= -21'($signed(v_word[19:0]));
-    end
-  end
 
   // NEWTON PROGRAM
   logic [1:0]  beat;                             // track 0 issues on beat 0, track 1 on beat 2
@@ -542,7 +536,7 @@ module fpe_root (
   logic [39:0]        b_operand;                 // z of a Horner step or d of a division
   logic signed [15:0] d_re;
   logic signed [15:0] d_im;
-  logic signed [23:0] n_re;
+  logic signed [23:0] n_re;                      // or the first word of a projector sum
   logic signed [23:0] n_im;
   logic [63:0]        leading;                   // ext(b_14)
   logic               mac_issue;
@@ -572,9 +566,8 @@ module fpe_root (
       OP_FIRST: {mac_a_re, mac_a_im} = leading;
       OP_Q: {mac_a_re, mac_a_im} = q_value[operation.track];
       OP_R: {mac_a_re, mac_a_im} = r_value[operation.track];
-      OP_DEN: {mac_a_re, mac_a_im} = {32'(d_re), 32'(d_im)};
-      OP_NUM: {mac_a_re, mac_a_im} = {32'(n_re), 32'(n_im)};
-      default: {mac_a_re, mac_a_im} = {32'(first_re), 32'(first_im)};
+      OP_DEN: {mac_a_re, mac_a_im} = {32'($signed(b_operand[39:20])), 32'($signed(b_operand[19:0]))};
+      default: {mac_a_re, mac_a_im} = {32'(n_re), 32'(n_im)};
     endcase
   end
 
@@ -651,20 +644,24 @@ module fpe_root (
 
   // NORMALISATION AFTER THE LAST HORNER STEP
   // bitlen(max(|re|, |im|)) equals bitlen(|re| | |im|), which avoids a magnitude compare.
-  // The shift is found on r at m = 0 as it leaves the multiplier, then one shifter gives d
-  // from the track's r and, four cycles later, n from its q.
+  // One shifter on the multiplier's sum gives d from r at m = 0, with the shift found in
+  // the same cycle, and four cycles later n from q with the shift held.
   logic [31:0] magnitude_re;
   logic [31:0] magnitude_im;
   logic [31:0] merged;
   logic [5:0]  length;
+  logic [4:0]  shift_found;
+  logic [4:0]  shift_held;
   logic [4:0]  shift;
   logic        derivative_out;
+  logic        polynomial_out;
   logic        derivative_zero;
 
   assign magnitude_re = sum_re[31] ? 32'(-sum_re) : 32'(sum_re);
   assign magnitude_im = sum_im[31] ? 32'(-sum_im) : 32'(sum_im);
   assign merged = magnitude_re | magnitude_im;
   assign derivative_out = (late[6].kind == OP_R) && late[6].last_step;
+  assign polynomial_out = (late[6].kind == OP_Q) && late[6].last_step;
   assign derivative_zero = derivative_out && (merged == 32'd0);
 
   always_comb begin
@@ -674,9 +671,12 @@ module fpe_root (
         length = 6'(b + 1);
   end
 
+  assign shift_found = (length > 6'd15) ? 5'(length - 6'd15) : 5'd0;
+  assign shift = derivative_out ? shift_found : shift_held;
+
   always_ff @(posedge engine_clk) begin
     if (derivative_out)
-      shift <= (length > 6'd15) ? 5'(length - 6'd15) : 5'd0;
+      shift_held <= shift_found;
   end
 
   function automatic logic signed [23:0] saturate24(input logic signed [31:0] value);
@@ -687,22 +687,23 @@ module fpe_root (
     return value[23:0];
   endfunction
 
-  logic [63:0]        unshifted;
   logic signed [31:0] shifted_re;
   logic signed [31:0] shifted_im;
 
-  assign unshifted = (late[7].kind == OP_R) ? r_value[late[7].track] : q_value[late[7].track];
-  assign shifted_re = $signed(unshifted[63:32]) >>> shift;
-  assign shifted_im = $signed(unshifted[31:0]) >>> shift;
+  assign shifted_re = sum_re >>> shift;
+  assign shifted_im = sum_im >>> shift;
 
   always_ff @(posedge engine_clk) begin
-    if (late[7].kind == OP_R && late[7].last_step) begin
+    if (derivative_out) begin
       d_re <= shifted_re[15:0];
       d_im <= shifted_im[15:0];
     end
-    if (late[7].kind == OP_Q && late[7].last_step) begin
+    if (polynomial_out) begin
       n_re <= saturate24(shifted_re);
       n_im <= saturate24(shifted_im);
+    end else if (first_word) begin
+      n_re <= -24'($signed(v_word[39:20]));
+      n_im <= -24'($signed(v_word[19:0]));
     end
   end
 
@@ -739,7 +740,9 @@ module fpe_root (
   logic               small_step;
   logic [SLOTS-1:0]   failed;
   logic               keep;
-  logic [39:0]        next_start;
+  logic               starting;
+  logic [3:0]         start_seed;
+  logic [39:0]        z_data;
 
   assign update_seed = step_tag[3:0];
   assign update_slot = step_tag[1:0];
@@ -752,7 +755,12 @@ module fpe_root (
   assign small_step = (step_re <= STEP_LIMIT) && (step_re >= -STEP_LIMIT)
                    && (step_im <= STEP_LIMIT) && (step_im >= -STEP_LIMIT);
   assign keep = failed[update_slot] || diverged;
-  assign next_start = seed_start(update_seed + 4'd4);
+
+  // Rows take start values one at a time during the choice, and after a seed's last step
+  // that of the seed four higher.
+  assign starting = (state == CHOOSE) || update_last;
+  assign start_seed = (state == CHOOSE) ? {2'b00, scan_slot[1:0]} : update_seed + 4'd4;
+  assign z_data = starting ? seed_start(start_seed) : {new_re[19:0], new_im[19:0]};
 
   assign record_valid = step_valid && update_last;
   assign record_index = update_seed;
@@ -761,16 +769,14 @@ module fpe_root (
   assign record_ok = !keep && small_step;
   assign final_record = record_valid && (update_seed == 4'd15);
 
-  // A seed's row takes its start value at the choice, its next value after each step, and
-  // the start value of the seed four higher after its last step. A failed seed keeps its z.
+  // A failed seed keeps its z.
   for (genvar s = 0; s < SLOTS; s++) begin : g_seed
     logic        z_clk;
     logic        load;
     logic        update;
-    logic [39:0] initial_value;
+    logic [39:0] z_row;
 
-    assign initial_value = seed_start(4'(s));
-    assign load = (state == CHOOSE);
+    assign load = (state == CHOOSE) && scan_slot[1:0] == 2'(s);
     assign update = step_valid && update_slot == 2'(s) && (update_last || !keep);
 
     fpe_clock_gate u_z_gate (
@@ -780,15 +786,8 @@ module fpe_root (
       .gated_clk(z_clk)
     );
 
-    logic [39:0] z_row;
-
     always_ff @(posedge z_clk) begin
-      if (load)
-        z_row <= initial_value;
-      else if (update_last)
-        z_row <= next_start;
-      else
-        z_row <= {new_re[19:0], new_im[19:0]};
+      z_row <= z_data;
     end
 
     assign z_re[s] = z_row[39:20];

@@ -19,16 +19,14 @@ module fpe_root_divider (
 );
 
   localparam logic [19:0] STEP_MAX = 20'h7FFFF;
-  localparam int PAIRS = 10;                // two quotient bits per cycle
+  localparam int STEPS = 20;                // one quotient bit per cycle
 
   // CONTROL
   // The real part divides first and the imaginary part follows on the same steps.
   logic       running;
   logic       imaginary;                    // the part that is running
-  logic [3:0] pair_count;
+  logic [4:0] step_count;
   logic       finishing;
-  logic       signing;
-  logic       signing_imaginary;
   logic       start_imaginary;
 
   assign start_imaginary = finishing && !imaginary;
@@ -37,23 +35,19 @@ module fpe_root_divider (
     if (!rst_n) begin
       running <= 1'b0;
       imaginary <= 1'b0;
-      pair_count <= '0;
+      step_count <= '0;
       finishing <= 1'b0;
-      signing <= 1'b0;
-      signing_imaginary <= 1'b0;
       step_valid <= 1'b0;
     end else begin
-      finishing <= running && (pair_count == 4'(PAIRS - 1));
-      signing <= finishing;
-      signing_imaginary <= imaginary;
-      step_valid <= signing && signing_imaginary;
+      finishing <= running && (step_count == 5'(STEPS - 1));
+      step_valid <= finishing && imaginary;
       if (num_valid || start_imaginary) begin
         running <= 1'b1;
         imaginary <= start_imaginary;
-        pair_count <= '0;
+        step_count <= '0;
       end else if (running) begin
-        pair_count <= pair_count + 4'd1;
-        if (pair_count == 4'(PAIRS - 1))
+        step_count <= step_count + 5'd1;
+        if (step_count == 5'(STEPS - 1))
           running <= 1'b0;
       end
     end
@@ -98,19 +92,17 @@ module fpe_root_divider (
   logic [32:0] remainder;
   logic [19:0] quotient;
   logic        saturate;
-  logic [33:0] first;
-  logic [33:0] second;
+  logic [33:0] restored;
 
-  assign first = restore(remainder, divisor);
-  assign second = restore(first[32:0], divisor);
+  assign restored = restore(remainder, divisor);
 
   always_ff @(posedge clk) begin
     if (num_valid || start_imaginary) begin
       saturate <= magnitude >= {8'd0, divisor, 1'b0};
       remainder <= magnitude[32:0];
     end else if (running) begin
-      remainder <= second[32:0];
-      quotient <= {quotient[17:0], first[33], second[33]};
+      remainder <= restored[32:0];
+      quotient <= {quotient[18:0], restored[33]};
     end
   end
 
@@ -126,18 +118,17 @@ module fpe_root_divider (
   logic [19:0]        size;
   logic signed [19:0] signed_size;
 
-  assign signed_size = (signing_imaginary ? negative_im : negative_re) ? -$signed(size) : $signed(size);
+  assign size = bounded(quotient, saturate);
+  assign signed_size = (imaginary ? negative_im : negative_re) ? -$signed(size) : $signed(size);
 
   always_ff @(posedge clk) begin
-    if (finishing)
-      size <= bounded(quotient, saturate);
-    if (signing && !signing_imaginary)
+    if (finishing && !imaginary)
       step_re <= signed_size;
-    if (signing && signing_imaginary)
+    if (finishing && imaginary)
       step_im <= signed_size;
   end
 
   // CHECKS
-  a_divider_free: assert property (@(posedge clk) disable iff (!rst_n) num_valid |-> !(running || finishing || signing));
+  a_divider_free: assert property (@(posedge clk) disable iff (!rst_n) num_valid |-> !(running || finishing));
 
 endmodule

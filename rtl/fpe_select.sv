@@ -51,12 +51,11 @@ module fpe_select
   endfunction
 
   // INPUT HOLD
-  // Failed seeds are dropped here. A seed takes 35 cycles and one more record can wait,
-  // which covers the root's records, 30 and 82 cycles apart in turn. a_record_kept checks it.
+  // Failed seeds are dropped here. A seed takes 35 cycles, and one more record can wait in
+  // the rooting engine's output registers, which hold it until the next record. Records
+  // come at least 56 cycles apart, so the waiting one always loads first. a_record_kept
+  // checks it.
   logic        hold_valid;
-  logic [3:0]  hold_index;
-  logic [19:0] hold_re;
-  logic [19:0] hold_im;
   logic        engine_busy;
   logic        gain_phase;
   logic [4:0]  rotation;                 // micro-rotation, then gain bit less four
@@ -71,14 +70,6 @@ module fpe_select
       hold_valid <= 1'b1;
     end else if (load) begin
       hold_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (seed_valid && seed_ok) begin
-      hold_index <= seed_index;
-      hold_re <= seed_re;
-      hold_im <= seed_im;
     end
   end
 
@@ -107,8 +98,8 @@ module fpe_select
   logic                last_rotation;
   logic                last_gain;
 
-  assign start_x = W'($signed(hold_re));
-  assign start_y = W'($signed(hold_im));
+  assign start_x = W'($signed(seed_re));
+  assign start_y = W'($signed(seed_im));
   assign x_shifted = x >>> rotation;
   assign y_shifted = y >>> rotation;
   assign gain_bit = GAIN[rotation + 5'd4];
@@ -143,7 +134,7 @@ module fpe_select
       x <= start_x[W-1] ? -start_x : start_x;
       y <= start_x[W-1] ? -start_y : start_y;
       angle <= start_x[W-1] ? HALF_TURN : 20'd0;
-      engine_index <= hold_index;
+      engine_index <= seed_index;
     end else if (engine_busy) begin
       if (gain_phase) begin
         x <= next_x >>> 1;
@@ -295,6 +286,6 @@ module fpe_select
   end
 
   // CHECKS
-  a_record_kept: assert property (@(posedge clk) disable iff (!rst_n) (seed_valid && seed_ok) |-> (!hold_valid || load));
+  a_record_kept: assert property (@(posedge clk) disable iff (!rst_n) seed_valid |-> !hold_valid);
 
 endmodule

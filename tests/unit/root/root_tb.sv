@@ -343,7 +343,7 @@ module root_tb;
                  vector, label, order, cycles, select_cycles, min_spacing, errors == 0 ? "pass" : "FAIL");
       end else begin
         // SELECTOR ALONE
-        // Gap 0 sends the records as the rooting engine does, 30 and 82 cycles apart in turn.
+        // Gap 0 sends the records 30 and 82 cycles apart in turn, closer than the rooting engine.
         for (int s = 0; s < SEEDS; s++) begin
           @(negedge clk);
           drive_valid = 1'b1;

@@ -41,8 +41,8 @@ if [ -n "$mutant" ]; then
       pattern="sum_$part <= sat32(total_$part);"
       replacement="sum_$part <= (total_$part $condition) ? -32'sd1 : sat32(total_$part);" ;;
     "re product"|"im product")
-      pattern="36'(sat32(scaled_$part))"
-      replacement="36'((scaled_$part $condition) ? -32'sd1 : sat32(scaled_$part))" ;;
+      pattern="product_$part <= sat32(scaled_$part);"
+      replacement="product_$part <= (scaled_$part $condition) ? -32'sd1 : sat32(scaled_$part);" ;;
     *) echo "unknown mutant $mutant"; exit 2 ;;
   esac
   cmac=$build/fpe_root_cmac.sv
@@ -59,6 +59,8 @@ fi
 # The testbench goes first so that its timescale also covers the RTL.
 sources=(
   "$root/tests/unit/cmac/cmac_tb.sv"
+  "$root/rtl/fpe_clock_gate.sv"
+  "$root/tb/models/sg13g2_slgcp_1.sv"
   "$cmac"
 )
 

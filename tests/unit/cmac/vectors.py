@@ -16,11 +16,18 @@ A_MIN, A_MAX = LOW, HIGH
 B_MIN, B_MAX = -(1 << 19), (1 << 19) - 1
 FRACTION = 18
 HALF = 1 << (FRACTION - 1)
+SUM_START = 1 << 20
+TRACE = 8 << 36
+QUANTUM = 21
+COEFF_HIGH = (1 << 19) - 1
+COEFF_LOW = -(1 << 19)
 BOUNDS = {"high": HIGH, "low": LOW}
 SETTINGS = [(conj, rounding) for conj in (0, 1) for rounding in (0, 1)]
-HEADER = ("// '0 count' once, then one line per cycle: '1 a_re a_im b_re b_im conj round addend_re addend_im"
-          " exact_re exact_im sum_re sum_im' for an operand set, '2 a_re a_im b_re b_im conj round addend_re"
-          " addend_im' for an idle cycle whose outputs are not compared\n")
+HEADER = ("// '0 count' once, then one line per operation, issued every second cycle: '1 a_re a_im b_re b_im"
+          " conj accumulate round start trace addend_re addend_im reuse exact_re exact_im quantised_re"
+          " quantised_im sum_re sum_im reuse_re reuse_im', or '2' for two idle cycles. An operation with"
+          " accumulate follows its predecessor directly. reuse adds the held product to the sum in the"
+          " cycle after the add stage\n")
 
 
 # REFERENCE
@@ -29,26 +36,41 @@ def effective(b, conj):
     return (b[0], -b[1]) if conj else b
 
 
-def exact(a, b, conj, rounding):
-    """exact_re and exact_im: a * b or a * conj(b), plus half an LSB of Q13.18 with round."""
+def product(a, b, conj):
     br, bi = effective(b, conj)
-    offset = HALF if rounding else 0
-    return a[0] * br - a[1] * bi + offset, a[0] * bi + a[1] * br + offset
+    return a[0] * br - a[1] * bi, a[0] * bi + a[1] * br
 
 
-def product_term(a, b, conj, rounding):
-    """Q13.18 product before the addend, saturated to 32 bits."""
-    if rounding:
-        # The Horner step's own product, root._mulz, with b conjugated beforehand.
-        return root._mulz(a, effective(b, conj))
-    # The model has no truncating form of the step: the Newton and projector sums use the
-    # exact outputs only. Shift and saturation are those of root._mulz without its rounding.
-    value = exact(a, b, conj, 0)
+def base(rounding, start, trace):
+    """Start value of the accumulator: one bit per constant."""
+    value = (HALF if rounding else 0) + (SUM_START if start else 0)
+    return value + (TRACE if trace else 0), value
+
+
+def exact(a, b, conj, rounding, start=0, trace=0, previous=None):
+    """exact_re and exact_im: the start value, or the previous exact result, plus the product."""
+    re, im = product(a, b, conj)
+    if previous is not None:
+        return previous[0] + re, previous[1] + im
+    first = base(rounding, start, trace)
+    return first[0] + re, first[1] + im
+
+
+def scaled_product(value):
+    """Q13.18 product of an exact result, saturated to 32 bits as root._mulz does."""
     return sat(value[0] >> FRACTION, root.HORNER), sat(value[1] >> FRACTION, root.HORNER)
 
 
-def expected(a, b, conj, rounding, addend):
-    return exact(a, b, conj, rounding), root._add(product_term(a, b, conj, rounding), addend)
+def quantised(value):
+    """sat20(exact >>> 21), the projector coefficient of model.root.coefficients."""
+    return sat(value[0] >> QUANTUM, root.COEFF), sat(value[1] >> QUANTUM, root.COEFF)
+
+
+def product_term(a, b, conj, rounding):
+    """Q13.18 product before the addend, as the model forms it for a Horner step."""
+    if rounding:
+        return root._mulz(a, effective(b, conj))
+    return scaled_product(exact(a, b, conj, 0))
 
 
 def scaled(a, b, conj, rounding):
@@ -130,41 +152,59 @@ class Stream:
         self.lines = []
         self.count = 0
         self.seen = {}
+        self.last_exact = None
 
     def group(self, label):
         self.lines.append(f"// {label}\n")
 
-    def vector(self, a, b, conj, rounding, addend):
-        (exact_re, exact_im), (sum_re, sum_im) = expected(a, b, conj, rounding, addend)
-        self.note(a, b, conj, rounding, addend)
-        self.lines.append(vectors.line((1, 4), (a[0], 32), (a[1], 32), (b[0], 20), (b[1], 20), (conj, 4),
-                                       (rounding, 4), (addend[0], 32), (addend[1], 32), (exact_re, 54),
-                                       (exact_im, 54), (sum_re, 32), (sum_im, 32)) + "\n")
+    def vector(self, a, b, conj, rounding, addend, start=0, trace=0, accumulate=0, reuse=0):
+        previous = self.last_exact if accumulate else None
+        assert not accumulate or previous is not None
+        value = exact(a, b, conj, rounding, start, trace, previous)
+        term = scaled_product(value)
+        total = root._add(term, addend)
+        again = root._add(term, total)
+        if rounding and not (accumulate or start or trace):
+            assert total == root._add(product_term(a, b, conj, rounding), addend)
+        level = quantised(value)
+        self.note(value, term, total, again, addend, reuse, level, conj, rounding, start, trace, accumulate)
+        fields = [(1, 4), (a[0], 32), (a[1], 32), (b[0], 20), (b[1], 20), (conj, 4), (accumulate, 4),
+                  (rounding, 4), (start, 4), (trace, 4), (addend[0], 32), (addend[1], 32), (reuse, 4),
+                  (value[0], 54), (value[1], 54), (level[0], 20), (level[1], 20), (total[0], 32), (total[1], 32),
+                  (again[0], 32), (again[1], 32)]
+        self.lines.append(vectors.line(*fields) + "\n")
         self.count += 1
+        self.last_exact = value
 
     def idle(self, count=1):
         for _ in range(count):
-            a, b, conj, rounding, addend = random_operands(self.rng)
-            self.lines.append(vectors.line((2, 4), (a[0], 32), (a[1], 32), (b[0], 20), (b[1], 20), (conj, 4),
-                                           (rounding, 4), (addend[0], 32), (addend[1], 32)) + "\n")
+            self.lines.append("2\n")
+        self.last_exact = None
 
-    def note(self, a, b, conj, rounding, addend):
+    def note(self, value, term, total, again, addend, reuse, level, conj, rounding, start, trace, accumulate):
         """Count the saturation events of each part, stage and bound."""
-        before = scaled(a, b, conj, rounding)
-        product = product_term(a, b, conj, rounding)
         for index, part in enumerate(("re", "im")):
-            total = product[index] + addend[index]
-            for stage, value in (("product", before[index]), ("addend", total)):
+            stages = [("product", value[index] >> FRACTION), ("addend", term[index] + addend[index])]
+            if reuse:
+                stages.append(("reuse", term[index] + total[index]))
+            for stage, number in stages:
                 for name, bound in BOUNDS.items():
-                    if value == bound:
+                    if number == bound:
                         self.tally(f"{part} {stage} at {name} bound")
-                    elif value == bound + 1 or value == bound - 1:
-                        self.tally(f"{part} {stage} {value - bound:+d} from {name} bound")
-                if value > HIGH:
+                    elif number == bound + 1 or number == bound - 1:
+                        self.tally(f"{part} {stage} {number - bound:+d} from {name} bound")
+                if number > HIGH:
                     self.tally(f"{part} {stage} saturates high")
-                if value < LOW:
+                if number < LOW:
                     self.tally(f"{part} {stage} saturates low")
-        self.tally(f"conj {conj} round {rounding}")
+            coefficient = value[index] >> QUANTUM
+            for name, bound in (("high", COEFF_HIGH), ("low", COEFF_LOW)):
+                if coefficient == bound:
+                    self.tally(f"{part} coefficient at {name} bound")
+                elif abs(coefficient - bound) == 1:
+                    self.tally(f"{part} coefficient {coefficient - bound:+d} from {name} bound")
+        mode = "accumulate" if accumulate else f"round {rounding} start {start} trace {trace}"
+        self.tally(f"conj {conj}, {mode}")
 
     def tally(self, key):
         self.seen[key] = self.seen.get(key, 0) + 1
@@ -173,11 +213,83 @@ class Stream:
 # GROUPS
 
 def random_group(stream, count):
-    stream.group(f"{count} random operand sets, random conj and round, idle cycles between some")
+    stream.group(f"{count} random operand sets, random conj, start value, accumulation and reuse, idle cycles"
+                 " between some")
+    chain = 0
     for _ in range(count):
-        stream.vector(*random_operands(stream.rng))
+        a, b, conj, rounding, addend = random_operands(stream.rng)
+        start, trace = stream.rng.randrange(2), stream.rng.randrange(2)
+        accumulate = int(stream.last_exact is not None and chain < 3 and stream.rng.random() < 0.3)
+        chain = chain + 1 if accumulate else 0
+        stream.vector(a, b, conj, rounding, addend, start, trace, accumulate, stream.rng.randrange(2))
         if stream.rng.random() < 0.1:
             stream.idle(stream.rng.randint(1, 3))
+
+
+def projector_group(stream, rng):
+    """Projector sums as the engine forms them: the first term from 2^20, or 8 * 2^36 + 2^20 for
+    lag 0, then terms that accumulate, a the negated first word and b the second, conjugated."""
+    stream.group("projector sums of 1 to 24 terms from each start value, back to back")
+    for length in (1, 2, 3, 7, 8, 16, 24, 24):
+        for trace in (0, 1):
+            for index in range(length):
+                v = (rng.randint(B_MIN, B_MAX), rng.randint(B_MIN, B_MAX))
+                w = (rng.randint(B_MIN, B_MAX), rng.randint(B_MIN, B_MAX))
+                a = (-v[0], -v[1])
+                if index == 0:
+                    stream.vector(a, w, 1, 0, (0, 0), start=1, trace=trace)
+                else:
+                    stream.vector(a, w, 1, 0, (0, 0), accumulate=1)
+    stream.idle(2)
+    stream.group("an accumulation from each start value of the Horner and division steps")
+    for rounding, start, trace in ((0, 0, 0), (1, 0, 0), (0, 1, 0), (0, 1, 1), (1, 1, 1)):
+        for index in range(4):
+            a, b, conj, _, addend = random_operands(rng)
+            if index == 0:
+                stream.vector(a, b, conj, rounding, addend, start, trace)
+            else:
+                stream.vector(a, b, conj, 0, addend, accumulate=1)
+    stream.idle(2)
+
+
+def coefficient_bound_group(stream, rng):
+    """sat20(exact >>> 21) at and one LSB either side of each bound, in each part, reached by an
+    accumulation from each projector start value."""
+    for part in ("re", "im"):
+        index = 0 if part == "re" else 1
+        for name, bound in (("high", COEFF_HIGH), ("low", COEFF_LOW)):
+            stream.group(f"{part} projector coefficient at and beside the {name} bound")
+            for trace in (0, 1):
+                for level in (bound - 1, bound, bound + 1):
+                    for target in (level << QUANTUM, (level << QUANTUM) + (1 << QUANTUM) - 1):
+                        v = (rng.randint(-4096, 4095), rng.randint(-4096, 4095))
+                        w = (rng.randint(-4096, 4095), rng.randint(-4096, 4095))
+                        stream.vector((-v[0], -v[1]), w, 1, 0, (0, 0), start=1, trace=trace)
+                        rest = target - stream.last_exact[index]
+                        a, b = with_product(part, rest, 1, 0, rng)
+                        stream.vector(a, b, 1, 0, (0, 0), accumulate=1)
+                        assert stream.last_exact[index] == target
+            stream.idle(1)
+
+
+def reuse_group(stream, rng):
+    """The step after the first Horner step adds the held product to the sum it gave. Its
+    saturation is reached at and beside each bound in each part, and far beyond."""
+    for part in ("re", "im"):
+        index = 0 if part == "re" else 1
+        for name, bound in BOUNDS.items():
+            stream.group(f"{part} reused product plus sum at and beside the {name} bound")
+            for total in (bound - 1, bound, bound + 1, bound + bound // 2, 2 * bound):
+                for _ in range(2):
+                    # The product is in range, and the addend brings the first sum to total - product.
+                    low, high = max(LOW, total - HIGH), min(HIGH, total - LOW)
+                    value = rng.randint(low, high)
+                    a, b = with_product(part, (value << FRACTION) + rng.randrange(1 << FRACTION), 0, 1, rng)
+                    addend_value = max(LOW, min(HIGH, total - 2 * value))
+                    other = rng.randint(-(1 << 24), 1 << 24)
+                    addend = (addend_value, other) if part == "re" else (other, addend_value)
+                    stream.vector(a, b, 0, 1, addend, reuse=1)
+            stream.idle(1)
 
 
 def extreme_group(stream):
@@ -302,7 +414,7 @@ def horner_group(stream, rng):
 
     stream.group(f"{len(steps)} steps of root.horner, back to back")
     for w, z, addend, result in steps:
-        assert expected(w, z, 0, 1, addend)[1] == result
+        assert root._add(product_term(w, z, 0, 1), addend) == result
         stream.vector(w, z, 0, 1, addend)
     stream.idle(3)
 
@@ -320,6 +432,9 @@ def main():
     stream = Stream(rng)
     stream.idle(2)
     real_low_group(stream)
+    reuse_group(stream, rng)
+    projector_group(stream, rng)
+    coefficient_bound_group(stream, rng)
     product_bound_group(stream)
     product_far_group(stream)
     addend_bound_group(stream)
@@ -332,7 +447,7 @@ def main():
     if args.breaking:
         target = next(i for i, text in enumerate(stream.lines) if text.startswith("1 "))
         fields = stream.lines[target].split()
-        fields[11] = format(int(fields[11], 16) ^ 1, "08x")
+        fields[17] = format(int(fields[17], 16) ^ 1, "08x")
         stream.lines[target] = " ".join(fields) + "\n"
 
     with open(args.out, "w") as out:

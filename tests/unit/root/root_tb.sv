@@ -3,7 +3,10 @@
 module root_tb;
 
   localparam int SEEDS = 16;
+  localparam int ITERATIONS = 6;
   localparam int TIMEOUT = 8000;
+  localparam int ROOT_BOUND = 5750;             // start to done at model order 3
+  localparam int SELECT_BOUND = 96;             // done to sel_done
 
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
@@ -160,6 +163,36 @@ module root_tb;
     end
   end
 
+  // NEWTON TRACE
+  // Every step that leaves the divider is compared with the model's iteration of its seed,
+  // z before the step and the step itself, for as long as the model runs the seed.
+  logic [19:0] trace_z_re [SEEDS][ITERATIONS];
+  logic [19:0] trace_z_im [SEEDS][ITERATIONS];
+  logic [19:0] trace_delta_re [SEEDS][ITERATIONS];
+  logic [19:0] trace_delta_im [SEEDS][ITERATIONS];
+  int          trace_length [SEEDS];
+  int          steps_seen [SEEDS];
+  int          trace_errors = 0;
+
+  always @(posedge clk) begin
+    if (u_root.step_valid) begin
+      automatic int seed = int'(u_root.step_tag[3:0]);
+      automatic int iteration = steps_seen[seed];
+      if (iteration < trace_length[seed]
+          && (u_root.old_re !== trace_z_re[seed][iteration] || u_root.old_im !== trace_z_im[seed][iteration]
+              || u_root.step_re !== trace_delta_re[seed][iteration]
+              || u_root.step_im !== trace_delta_im[seed][iteration])) begin
+        if (trace_errors < 10) begin
+          $display("  seed %0d iteration %0d: z %h %h step %h %h, expected z %h %h step %h %h", seed, iteration,
+                   u_root.old_re, u_root.old_im, u_root.step_re, u_root.step_im, trace_z_re[seed][iteration],
+                   trace_z_im[seed][iteration], trace_delta_re[seed][iteration], trace_delta_im[seed][iteration]);
+        end
+        trace_errors++;
+      end
+      steps_seen[seed] <= iteration + 1;
+    end
+  end
+
   // VECTORS
   int          kind;
   int          gap;
@@ -182,6 +215,10 @@ module root_tb;
     int    c;
     int    d;
     int    e;
+    int    f;
+    for (int s = 0; s < SEEDS; s++) begin
+      trace_length[s] = 0;
+    end
     while (!$feof(file)) begin
       if ($fgets(text, file) == 0) begin
         break;
@@ -201,6 +238,7 @@ module root_tb;
         0, 4: complete = ($sscanf(text, "%h %h %h %h %h %h", tag, a, b, c, d, e) == 6);
         1: complete = ($sscanf(text, "%h %h %h", tag, a, b) == 3);
         2, 3: complete = ($sscanf(text, "%h %h %h %h %h", tag, a, b, c, d) == 5);
+        5: complete = ($sscanf(text, "%h %h %h %h %h %h %h", tag, a, b, c, d, e, f) == 7);
         default: complete = 1'b0;
       endcase
       if (tag == 0 && complete) begin
@@ -218,6 +256,12 @@ module root_tb;
         want_re[a] = 20'(b);
         want_im[a] = 20'(c);
         want_ok[a] = (d != 0);
+      end else if (tag == 5 && complete) begin
+        trace_z_re[a][b] = 20'(c);
+        trace_z_im[a][b] = 20'(d);
+        trace_delta_re[a][b] = 20'(e);
+        trace_delta_im[a][b] = 20'(f);
+        trace_length[a] = b + 1;
       end else if (tag == 4 && complete) begin
         want_found = (a != 0);
         want_distance = 16'(b);
@@ -287,7 +331,9 @@ module root_tb;
         // ROOT AND SELECTOR
         for (int s = 0; s < SEEDS; s++) begin
           got_count[s] = 0;
+          steps_seen[s] = 0;
         end
+        trace_errors = 0;
         records = 0;
         record_order_errors = 0;
         last_record = -1;
@@ -317,6 +363,24 @@ module root_tb;
         selection_seen = chain_done;
         if (root_busy) begin
           $display("  busy still set after done");
+          errors++;
+        end
+        if (trace_errors != 0) begin
+          $display("  %0d Newton steps differ from the model's", trace_errors);
+          errors++;
+        end
+        for (int s = 0; s < SEEDS; s++) begin
+          if (steps_seen[s] != ITERATIONS) begin
+            $display("  seed %0d took %0d steps", s, steps_seen[s]);
+            errors++;
+          end
+        end
+        if (order == 2'd3 && cycles > ROOT_BOUND) begin
+          $display("  %0d cycles from start to done, over %0d", cycles, ROOT_BOUND);
+          errors++;
+        end
+        if (select_cycles > SELECT_BOUND) begin
+          $display("  sel_done %0d cycles after done, over %0d", select_cycles, SELECT_BOUND);
           errors++;
         end
         if (records != SEEDS || record_order_errors != 0) begin

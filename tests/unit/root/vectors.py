@@ -6,15 +6,16 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[3]))
 
-from model import cases, cov, ingest, jacobi, root, select, vectors  # noqa: E402
+from model import cases, cordic, cov, ingest, jacobi, root, select, vectors  # noqa: E402
 from model.cov import SIZE  # noqa: E402
 
 DEFAULT_WINDOW = (12288, 21791)
 WINDOWS = [DEFAULT_WINDOW, (0, 0xFFFF), (16000, 16800), (21791, 12288)]
 HEADER = ("// '0 kind order lo hi gap' (kind 0 root and selector, kind 1 selector alone with records gap"
-          " cycles apart, 0 for pairs back to back), for kind 0: 8 lines '1 s diag', 64 lines '2 r s re im';"
+          " cycles apart, 0 for 30 and 82 cycles in turn), for kind 0: 8 lines '1 s diag', 64 lines '2 r s re im';"
           " 16 lines '3 index re im ok' (records expected from the root, or driven into the selector);"
-          " '4 found distance phase quality count'\n")
+          " for kind 0, '5 seed iteration z_re z_im delta_re delta_im' for each Newton iteration that the model"
+          " runs; '4 found distance phase quality count'\n")
 
 
 def line(*fields):
@@ -36,6 +37,46 @@ def zero_polynomial():
     v[0][0] = ((1 << 19) - 1, (1 << 19) - 1)
     v[0][1] = (1448, 0)
     return diag, v
+
+
+def failing_in_every_batch():
+    """A V whose order-1 polynomial makes a seed of every batch diverge, with the seed of the same
+    row in the next batch accepted, so that no failure may outlive its seed's row."""
+    v = [[(0, 0)] * SIZE for _ in range(SIZE)]
+    v[0][3] = (177465, -387540)
+    v[7][3] = (-353590, -436365)
+    return [0, 0, 0, 100, 0, 0, 0, 0], v
+
+
+def most_negative(rng):
+    """A solved matrix whose signal columns hold -2^19 in some parts, at order 3."""
+    diag, v = vectors.solved(7, rng)
+    slots = root.signal_slots(diag, 3)
+    v = [list(row) for row in v]
+    for index, (r, m) in enumerate((r, m) for r in range(SIZE) for m in slots):
+        if index % 3 == 0:
+            v[r][m] = (-(1 << 19), v[r][m][1])
+        if index % 4 == 1:
+            v[r][m] = (v[r][m][0], -(1 << 19))
+    return diag, v
+
+
+def select_magnitude(record):
+    return cordic.select(record[1], record[2])[0]
+
+
+def rounding_boundary(rng):
+    """Records whose gain product has bit 19 set and whose magnitude is 8 below a multiple of 16,
+    so that the quality changes with the rounding of the product."""
+    records = []
+    while len(records) < root.SEEDS:
+        z = (rng.randint(-393215, 393215), rng.randint(-393215, 393215))
+        x22, _, _ = cordic.vector_raw(*z)
+        product = x22 * cordic.GAIN_INV
+        magnitude = select_magnitude((0, *z))
+        if (product >> 19) & 1 and (magnitude + 8) % 16 == 0:
+            records.append((len(records), z[0], z[1], True))
+    return records
 
 
 def diverging(rng):
@@ -69,6 +110,12 @@ def write_chain(out, label, diag, v, order, window, breaking=False):
         for s in range(SIZE):
             out.write(line((2, 4), (r, 4), (s, 4), (v[r][s][0], 20), (v[r][s][1], 20)))
     write_records(out, records)
+    b = root.coefficients(v, root.signal_slots(diag, order))
+    for s in range(root.SEEDS):
+        trace = []
+        root.run_seed(b, s, trace)
+        for iteration, (z, delta) in enumerate(trace):
+            out.write(line((5, 4), (s, 4), (iteration, 4), (z[0], 20), (z[1], 20), (delta[0], 20), (delta[1], 20)) + "\n")
     write_result(out, result)
 
 
@@ -157,6 +204,11 @@ def main():
         write_chain(out, "all coefficients zero", diag, v, 2, DEFAULT_WINDOW)
         diag, v, order = diverging(rng)
         write_chain(out, "diverging seed", diag, v, order, DEFAULT_WINDOW)
+        diag, v = failing_in_every_batch()
+        write_chain(out, "a diverging seed in every batch, the next seed of its row accepted", diag, v, 1,
+                    (0, 0xFFFF))
+        diag, v = most_negative(rng)
+        write_chain(out, "V parts of -2^19 in the signal columns, order 3", diag, v, 3, (0, 0xFFFF))
 
         # SOLVED MATRICES
         for index in range(args.count):
@@ -175,6 +227,15 @@ def main():
         records = [(s, 262144 if s == 7 else -1000, -1 if s == 7 else 900, True) for s in range(root.SEEDS)]
         write_alone(out, "roots beside zero delay and near zero magnitude", records, (0, 0xFFFF), 0)
         write_alone(out, "no accepted seed", [(s, 1000, 1000, False) for s in range(root.SEEDS)], DEFAULT_WINDOW, 35)
+        corner = 393215
+        records = [(s, corner * (1 if s & 1 else -1), corner * (1 if s & 2 else -1), True) for s in range(4)]
+        records += [(s, (corner, 0, -corner, 0)[s % 4], (0, corner, 0, -corner)[s % 4], True) for s in range(4, 8)]
+        records += [(s, corner - s, corner - 3 * s, s % 3 != 0) for s in range(8, root.SEEDS)]
+        write_alone(out, "roots at the corners of the 1.5 box, the largest x22", records, (0, 0xFFFF), 0)
+        records = rounding_boundary(rng)
+        write_alone(out, "magnitudes whose rounding bit decides the quality", records, (0, 0xFFFF), 0)
+        quality = (select_magnitude(records[0]) + 8) >> 4
+        write_alone(out, "the same, window starting at the first seed's quality", records, (quality, 0xFFFF), 0)
 
         if args.model_root:
             convert_root(out, args.model_root)

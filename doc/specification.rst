@@ -352,6 +352,100 @@ sixth iteration a seed is accepted only if it has not failed and its last step,
 is no root, such as a seed that wanders across the disc and lands inside the magnitude
 window, moves by far more than that in its last step and is rejected.
 
+Engine structure
+~~~~~~~~~~~~~~~~
+
+Release 2.0 forms every product of the engine on one complex multiply-accumulate
+(``fpe_root_cmac``), which takes a new product every second cycle. The b operand (20 bits)
+is split at bit 11, and its two digits pass through three 33 x 12 multipliers on
+consecutive cycles, in the Karatsuba form ``k1 = br (ar + ai)``, ``k2 = ar (bi - br)``,
+``k3 = ai (br + bi)``, ``re = k1 - k3``, ``im = k1 + k2``. A 54-bit accumulator per part adds
+the low digit products at weight 1 and the high ones at weight ``2^11`` to a start value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - start value
+     - result used
+   * - Horner step
+     - ``2^17``, the rounding of ``rnd(., 18)``
+     - ``sat32(sat32(acc >>> 18) + addend)``, six cycles after issue
+   * - denominator, numerator
+     - 0
+     - the exact sum, four cycles after issue
+   * - first term of a projector sum
+     - ``2^20``, and ``8 * 2^36 + 2^20`` for the real part of ``c_0``
+     - none
+   * - further term of a projector sum
+     - the sum so far
+     - ``cq_k = sat20(acc >>> 21)`` after the last term
+
+The first word of each projector product is negated, so the accumulator ends at
+``c_k + 2^20`` and the coefficient needs no adder of its own. Every product is the same
+integer as in the model, and every rounding and saturation acts on the same value.
+
+The eigenvectors are read through the register file's read port, one word a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - meaning
+   * - ``v_read``
+     - out
+     - request, only between ``start`` and the last projector sum
+   * - ``v_index[5:0]``
+     - out
+     - ``r * 8 + s`` of ``V[r][s]``
+   * - ``v_word[39:0]``
+     - in
+     - ``{re, im}`` of the word requested two cycles before
+
+The choice takes ``M`` passes of 8 cycles. The sums then read ``V[i][m]`` and
+``V[i+k][m]`` in consecutive cycles and issue one product every second cycle, lags 7 down
+to 0, which is ``72 M`` cycles. Newton's first steps need only ``cq_7`` and ``cq_6``, so
+Newton issues right after the last product.
+
+Newton runs two tracks. A track issues every fourth cycle and holds two seeds, which
+alternate by iteration. Its iteration has 28 slots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - operation
+   * - 0
+     - ``q`` at ``m = 13``, with ``a = b[14] << 3``
+   * - 1, 2
+     - denominator and numerator of the other seed's last iteration
+   * - 3
+     - ``q`` at ``m = 12``
+   * - 4 to 27
+     - ``r`` and ``q`` for ``m = 11`` down to 0
+
+``r`` at ``m = 12`` takes no product of its own. It is ``mulz(b[14] << 3, z)``, the product
+of slot 0, which the multiplier holds for a second add in the cycle after the first.
+The normalising shift is found on ``r`` at ``m = 0`` as it leaves the multiplier, and one
+shifter gives ``d`` then and ``n`` from ``q`` four cycles later. The divider takes one
+restoring step a cycle, 20 for the real part and then 20 for the imaginary part, and the
+step is ready 43 cycles after the numerator.
+
+Batch ``k`` (0 to 3) runs seeds ``4k`` and ``4k+1`` first, on tracks 0 and 1, and seeds
+``4k+2`` and ``4k+3`` second. The batches follow without a gap, so the first iteration of
+a batch carries the last division of the one before, and a frame after the last batch
+carries the final one. Track 1 runs 14 slots (58 cycles) behind track 0, so the divider
+is free for each numerator, and the records leave in seed order, 58 and 54 cycles apart in
+turn. The coefficients, the four seeds and each track's last ``r`` and ``q`` are rows behind
+clock gates.
+
+At model order 3 the engine takes 5,737 cycles from ``start`` to ``done``: 24 for the
+choice, 216 for the sums and 5,495 from the first Newton issue (48 iterations of 28 slots
+of 4 cycles a track, 5,376, plus the stagger, the last division and the record). Orders 1
+and 2 take 80 and 160 cycles less. The last record, seed 15, comes one cycle before
+``done``, and the selector finishes 39 cycles after ``done``.
+
 First-path selector
 -------------------
 
@@ -372,6 +466,17 @@ quadrant step negates). This gives ``|z|`` and ``arg z`` (``a20``).
 
 A root at delay phase ``psi`` corresponds to a distance of ``psi / 2 pi x 150 m``, because a
 channel spacing of 1 MHz gives a round-trip ambiguity of 150 m.
+
+The selector vectors one seed at a time, one micro-rotation a cycle, on 22-bit ``x`` and
+``y`` adders with barrel shifters and the angle accumulator. After the 18th
+micro-rotation ``x`` moves to ``y``, and the ``x`` adder forms ``P = x22 * 636752`` by shift
+and add, least significant bit first: ``x = (x + (g_i ? y : 0)) >>> 1`` for the gain bits
+``g_4`` to ``g_19`` (bits 0 to 3 are zero). ``x`` then holds ``P >> 20``, and the last bit
+shifted out is ``P[19]``, so the magnitude is ``sat20((P >> 20) + P[19])``. A seed takes 35
+cycles. Magnitude, delay angle and quality follow in two register stages, then the
+earliest-path compare. Failed seeds are dropped. A record that comes while the rotator
+is busy waits as a flag, and its value stays in the rooting engine's output registers,
+which change only with the next record (assertion ``a_record_kept``).
 
 Cycle budget
 ------------

@@ -245,24 +245,73 @@ logic.
        found it on synthetic products. Three other seeds of the search found nothing in
        about 740 bit-exact evaluations.
 
-The unit test of the complex multiplier checks the saturation of ``fpe_root_cmac`` apart
-from the solver's path. It streams 7,711 operand sets from ``tests/unit/cmac/vectors.py``
-back to back, with idle cycles between some, and compares ``exact_re`` and ``exact_im``
-three cycles and ``sum_re`` and ``sum_im`` four cycles after each with the reference
-model's Horner step (``root._mulz`` and ``root._add``, truncating where ``round`` is off,
-since the model has no such step). Each sum is driven to both bounds, at them and one LSB
-either side, through the product and through the addend, at every setting of ``conj``
-and ``round``. In 527 vectors the real sum falls below ``-2^31``. We ran it with seed 1:
+The unit test of the complex multiply-accumulate (``tests/unit/cmac``) checks
+``fpe_root_cmac`` apart from the engine's schedule. It issues 8,037 operations from
+``tests/unit/cmac/vectors.py`` every second cycle, with idle pairs between some, and drives
+noise on every input in the cycles that carry nothing for an operation (b and the flags in
+the cycle after issue, the addend outside its cycle). It compares the exact sum and
+``sat20(exact >>> 21)`` four cycles after issue, the Horner sum six cycles after and the
+reused product plus that sum seven cycles after, with the model's Horner step
+(``root._mulz`` and ``root._add``) and projector coefficient. The vectors cover:
+
+* each Horner sum at both bounds, at them and one LSB either side, through the product and
+  through the addend, at every setting of ``conj`` and ``round``, and 527 real sums below
+  ``-2^31``;
+* the reused product plus its sum at, beside and far beyond each bound in each part;
+* projector sums of 1 to 24 terms from both projector start values, and accumulations
+  from every start value;
+* the coefficient at and one LSB either side of both ``sat20`` bounds in each part;
+* 3,000 random operations with random start values, accumulations and reuse.
+
+We ran it with seed 1:
 
 * ``bash tests/unit/cmac/run.sh`` passes in the simulator, and so does ``--verilator``.
 * ``--break`` fails on the one spoiled expected value.
 * ``--mutant re_sum_low``, a copy of the RTL under ``build/`` that gives ``-1`` where the
-  real sum saturates low (the change of mutant 5), fails 527 vectors.
-* The seven other copies, with ``-1`` in the other part, at the product's saturation or at
-  the high bound, fail 465 to 710 vectors each.
+  real sum saturates low (the change of mutant 5), fails 570 vectors. The seven other
+  copies, with ``-1`` in the other part, at the product's saturation or at the high bound,
+  fail 503 to 731 vectors each.
+* Copies with a coefficient bound moved by one LSB (either bound), the ``8 * 2^36`` start
+  dropped, the reuse taking the addend, or the accumulation restarting fail on their
+  groups.
 
-The unit test is not part of the sign-off bench, so the sign-off mutant check still rests
-on the ``saturation`` case.
+The unit test of the rooting engine (``tests/unit/root``) runs the engine and the selector
+as the top level wires them, with a model of the register file's read port that returns
+noise in every cycle but the one two cycles after a request. It plays 49 vectors from
+``tests/unit/root/vectors.py``: the issue cases, constructed polynomials, solved matrices,
+``python3 -m model.vectors root`` and ``select``, and the selector alone with records 30 and
+82 cycles apart in turn or 35 to 50 apart. Every record and result word must equal the
+model's, and besides that:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - seen to fail on
+   * - each step that leaves the divider, and ``z`` before it, equals the model's iteration
+       of its seed (``root.run_seed`` with a trace), and each seed takes six steps
+     - a copy whose division takes the wrong seed of the track (88 steps differ)
+   * - a diverging seed in every batch, with the seed of the same row in the next batch
+       accepted
+     - a copy in which a failure outlives its seed's record
+   * - V parts of ``-2^19`` in the signal columns at order 3
+     - a copy that negates the first word in 20 bits
+   * - at most 5,750 cycles from ``start`` to ``done`` at order 3, at most 96 from ``done``
+       to ``sel_done``, records in seed order
+     - a copy in which track 1 starts an iteration late (5,849 cycles, records out of order)
+   * - roots at the corners of the 1.5 box, and magnitudes whose rounding bit decides the
+       quality, in a full window and in one that starts at that quality
+     - a copy of the selector without the rounding bit
+
+``bash tests/unit/root/run.sh`` passes in the simulator, and ``--break`` fails on the
+spoiled record. The saturation of the reused product cannot be reached through the
+engine, because with ``z`` inside the 1.5 box the product of ``b[14] << 3`` stays below
+``2^24`` and ``r`` at ``m = 12`` below ``2^25``, so only the multiply-accumulate's own test
+covers it.
+
+The unit tests are not part of the sign-off bench, so the sign-off mutant check still
+rests on the ``saturation`` case.
 
 Release 1.1
 -----------

@@ -109,11 +109,18 @@ module fpe_root (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (record_valid) begin
-      seed_re <= record_re;
-      seed_im <= record_im;
-    end
+  logic record_clk;
+
+  fpe_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(record_valid),
+    .test_enable(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    seed_re <= record_re;
+    seed_im <= record_im;
   end
 
   // ENGINE CLOCK
@@ -151,15 +158,23 @@ module fpe_root (
   assign take = !chosen[scan_slot] && (!best_valid || candidate > best_value);
   assign winner = take ? scan_slot : best_slot;
 
+  logic best_clk;
+
+  fpe_clock_gate u_best_gate (
+    .clk(clk),
+    .enable(state == CHOOSE && take),
+    .test_enable(scan_en),
+    .gated_clk(best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best_value <= candidate;
+    best_slot <= scan_slot;
+  end
+
   always_ff @(posedge engine_clk) begin
-    if (state == CHOOSE) begin
-      if (take) begin
-        best_value <= candidate;
-        best_slot <= scan_slot;
-      end
-      if (scan_slot == 3'd7)
-        signal_slot[pass] <= winner;
-    end
+    if (state == CHOOSE && scan_slot == 3'd7)
+      signal_slot[pass] <= winner;
   end
 
   // PROJECTOR SUM REQUESTS
@@ -551,13 +566,20 @@ module fpe_root (
   assign horner = (operation.kind == OP_FIRST || operation.kind == OP_Q || operation.kind == OP_R);
   assign division = (operation.kind == OP_DEN || operation.kind == OP_NUM);
 
-  always_ff @(posedge engine_clk) begin
-    if (preparing) begin
-      if (decoded.kind == OP_DEN || decoded.kind == OP_NUM)
-        b_operand <= {20'(d_re), 20'(d_im)};
-      else
-        b_operand <= {z_re[{decoded.parity, decoded.track}], z_im[{decoded.parity, decoded.track}]};
-    end
+  logic operand_clk;
+
+  fpe_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(preparing),
+    .test_enable(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    if (decoded.kind == OP_DEN || decoded.kind == OP_NUM)
+      b_operand <= {20'(d_re), 20'(d_im)};
+    else
+      b_operand <= {z_re[{decoded.parity, decoded.track}], z_im[{decoded.parity, decoded.track}]};
   end
 
   // With no Newton operation the projector sums own the inputs.
@@ -693,15 +715,33 @@ module fpe_root (
   assign shifted_re = sum_re >>> shift;
   assign shifted_im = sum_im >>> shift;
 
-  always_ff @(posedge engine_clk) begin
-    if (derivative_out) begin
-      d_re <= shifted_re[15:0];
-      d_im <= shifted_im[15:0];
-    end
+  logic d_clk;
+  logic n_clk;
+
+  fpe_clock_gate u_d_gate (
+    .clk(clk),
+    .enable(derivative_out),
+    .test_enable(scan_en),
+    .gated_clk(d_clk)
+  );
+
+  fpe_clock_gate u_n_gate (
+    .clk(clk),
+    .enable(polynomial_out | first_word),
+    .test_enable(scan_en),
+    .gated_clk(n_clk)
+  );
+
+  always_ff @(posedge d_clk) begin
+    d_re <= shifted_re[15:0];
+    d_im <= shifted_im[15:0];
+  end
+
+  always_ff @(posedge n_clk) begin
     if (polynomial_out) begin
       n_re <= saturate24(shifted_re);
       n_im <= saturate24(shifted_im);
-    end else if (first_word) begin
+    end else begin
       n_re <= -24'($signed(v_word[39:20]));
       n_im <= -24'($signed(v_word[19:0]));
     end
@@ -714,8 +754,9 @@ module fpe_root (
   logic signed [19:0] step_im;
 
   fpe_root_divider u_divider (
-    .clk(engine_clk),
+    .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .den_valid(tag[4].kind == OP_DEN),
     .den(exact_re[31:0]),
     .num_valid(tag[4].kind == OP_NUM),

@@ -2,6 +2,7 @@
 module fpe_root_divider (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // DENOMINATOR, THEN NUMERATOR FOUR CYCLES LATER
   input  logic               den_valid,
@@ -68,15 +69,32 @@ module fpe_root_divider (
   assign absolute = numerator[41] ? -numerator : numerator;
   assign magnitude = absolute[40:0];
 
-  always_ff @(posedge clk) begin
-    if (den_valid)
-      divisor <= den;
-    if (num_valid) begin
-      held_im <= 42'(num_im);
-      negative_re <= num_re[53];
-      negative_im <= num_im[53];
-      step_tag <= num_tag;
-    end
+  logic divisor_clk;
+  logic numerator_clk;
+
+  fpe_clock_gate u_divisor_gate (
+    .clk(clk),
+    .enable(den_valid),
+    .test_enable(scan_en),
+    .gated_clk(divisor_clk)
+  );
+
+  fpe_clock_gate u_numerator_gate (
+    .clk(clk),
+    .enable(num_valid),
+    .test_enable(scan_en),
+    .gated_clk(numerator_clk)
+  );
+
+  always_ff @(posedge divisor_clk) begin
+    divisor <= den;
+  end
+
+  always_ff @(posedge numerator_clk) begin
+    held_im <= 42'(num_im);
+    negative_re <= num_re[53];
+    negative_im <= num_im[53];
+    step_tag <= num_tag;
   end
 
   // RESTORING STEPS
@@ -96,11 +114,20 @@ module fpe_root_divider (
 
   assign restored = restore(remainder, divisor);
 
-  always_ff @(posedge clk) begin
+  logic step_clk;
+
+  fpe_clock_gate u_step_gate (
+    .clk(clk),
+    .enable(num_valid | start_imaginary | running),
+    .test_enable(scan_en),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (num_valid || start_imaginary) begin
       saturate <= magnitude >= {8'd0, divisor, 1'b0};
       remainder <= magnitude[32:0];
-    end else if (running) begin
+    end else begin
       remainder <= restored[32:0];
       quotient <= {quotient[18:0], restored[33]};
     end
@@ -121,11 +148,29 @@ module fpe_root_divider (
   assign size = bounded(quotient, saturate);
   assign signed_size = (imaginary ? negative_im : negative_re) ? -$signed(size) : $signed(size);
 
-  always_ff @(posedge clk) begin
-    if (finishing && !imaginary)
-      step_re <= signed_size;
-    if (finishing && imaginary)
-      step_im <= signed_size;
+  logic real_clk;
+  logic imaginary_clk;
+
+  fpe_clock_gate u_real_gate (
+    .clk(clk),
+    .enable(finishing & !imaginary),
+    .test_enable(scan_en),
+    .gated_clk(real_clk)
+  );
+
+  fpe_clock_gate u_imaginary_gate (
+    .clk(clk),
+    .enable(finishing & imaginary),
+    .test_enable(scan_en),
+    .gated_clk(imaginary_clk)
+  );
+
+  always_ff @(posedge real_clk) begin
+    step_re <= signed_size;
+  end
+
+  always_ff @(posedge imaginary_clk) begin
+    step_im <= signed_size;
   end
 
   // CHECKS

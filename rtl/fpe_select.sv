@@ -129,26 +129,57 @@ module fpe_select
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
+  // The rotator's registers hold through clock gates: x through the gain as well, y and
+  // the angle only while they rotate.
+  logic x_clk;
+  logic y_clk;
+  logic index_clk;
+
+  fpe_clock_gate u_x_gate (
+    .clk(clk),
+    .enable(load | engine_busy),
+    .test_enable(scan_en),
+    .gated_clk(x_clk)
+  );
+
+  fpe_clock_gate u_y_gate (
+    .clk(clk),
+    .enable(load | (engine_busy & !gain_phase)),
+    .test_enable(scan_en),
+    .gated_clk(y_clk)
+  );
+
+  fpe_clock_gate u_index_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .gated_clk(index_clk)
+  );
+
+  always_ff @(posedge x_clk) begin
+    if (load)
       x <= start_x[W-1] ? -start_x : start_x;
+    else if (gain_phase)
+      x <= next_x >>> 1;
+    else if (last_rotation)
+      x <= '0;
+    else
+      x <= next_x;
+    rounding_bit <= next_x[0];
+  end
+
+  always_ff @(posedge y_clk) begin
+    if (load) begin
       y <= start_x[W-1] ? -start_y : start_y;
       angle <= start_x[W-1] ? HALF_TURN : 20'd0;
-      engine_index <= seed_index;
-    end else if (engine_busy) begin
-      if (gain_phase) begin
-        x <= next_x >>> 1;
-        rounding_bit <= next_x[0];
-      end else if (last_rotation) begin
-        x <= '0;
-        y <= next_x;
-        angle <= next_angle;
-      end else begin
-        x <= next_x;
-        y <= next_y;
-        angle <= next_angle;
-      end
+    end else begin
+      y <= last_rotation ? next_x : next_y;
+      angle <= next_angle;
     end
+  end
+
+  always_ff @(posedge index_clk) begin
+    engine_index <= seed_index;
   end
 
   // MAGNITUDE AND DELAY ANGLE
@@ -212,13 +243,20 @@ module fpe_select
   assign drained = done_pending && !hold_valid && !engine_busy && !finished && !magnitude_valid
                 && !measure_valid;
 
-  always_ff @(posedge clk) begin
-    if (measure_valid && in_window && earlier) begin
-      best_delay <= measure_delay;
-      best_angle <= measure_angle;
-      best_quality <= measure_quality;
-      best_index <= measure_index;
-    end
+  logic best_clk;
+
+  fpe_clock_gate u_best_gate (
+    .clk(clk),
+    .enable(measure_valid & in_window & earlier),
+    .test_enable(scan_en),
+    .gated_clk(best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best_delay <= measure_delay;
+    best_angle <= measure_angle;
+    best_quality <= measure_quality;
+    best_index <= measure_index;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -271,17 +309,24 @@ module fpe_select
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drained) begin
-      if (!best_valid) begin
-        sel_distance <= '0;
-        sel_phase <= '0;
-        sel_quality <= '0;
-      end else begin
-        sel_distance <= (best_delay <= 0) ? 16'd0 : distance_scaled[16] ? 16'hFFFF : distance_scaled[15:0];
-        sel_phase <= 16'(phase_sum >>> 4);
-        sel_quality <= best_quality;
-      end
+  logic result_clk;
+
+  fpe_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(drained),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (!best_valid) begin
+      sel_distance <= '0;
+      sel_phase <= '0;
+      sel_quality <= '0;
+    end else begin
+      sel_distance <= (best_delay <= 0) ? 16'd0 : distance_scaled[16] ? 16'hFFFF : distance_scaled[15:0];
+      sel_phase <= 16'(phase_sum >>> 4);
+      sel_quality <= best_quality;
     end
   end
 

@@ -49,9 +49,9 @@ module fpe_root_cmac (
   logic signed [32:0] op_a_sum;
   logic signed [31:0] op_a_re;
   logic signed [31:0] op_a_im;
-  logic signed [11:0] high_first;
-  logic signed [11:0] high_second;
-  logic signed [11:0] high_third;
+  logic signed [8:0]  high_first;
+  logic signed [10:0] high_second;
+  logic signed [10:0] high_third;
   logic signed [11:0] digit_first;
   logic signed [11:0] digit_second;
   logic signed [11:0] digit_third;
@@ -60,12 +60,12 @@ module fpe_root_cmac (
     op_a_sum <= a_sum;
     op_a_re <= a_re;
     op_a_im <= a_im;
-    high_first <= 12'($signed(b_re[19:11]));
-    high_second <= 12'($signed(b_difference[21:11]));
-    high_third <= 12'($signed(b_sum[21:11]));
-    digit_first <= issue ? {1'b0, b_re[10:0]} : high_first;
-    digit_second <= issue ? {1'b0, b_difference[10:0]} : high_second;
-    digit_third <= issue ? {1'b0, b_sum[10:0]} : high_third;
+    high_first <= b_re[19:11];
+    high_second <= b_difference[21:11];
+    high_third <= b_sum[21:11];
+    digit_first <= issue ? {1'b0, b_re[10:0]} : 12'(high_first);
+    digit_second <= issue ? {1'b0, b_difference[10:0]} : 12'(high_second);
+    digit_third <= issue ? {1'b0, b_sum[10:0]} : 12'(high_third);
   end
 
   // DIGIT PRODUCTS

@@ -666,16 +666,16 @@ module fpe_root (
 
   // NORMALISATION AFTER THE LAST HORNER STEP
   // bitlen(max(|re|, |im|)) equals bitlen(|re| | |im|), which avoids a magnitude compare.
-  // One shifter on the multiplier's sum gives d from r at m = 0, with the shift found in
-  // the same cycle, and four cycles later n from q with the shift held.
+  // The shift is found on r at m = 0 as it leaves the multiplier. The multiplier holds its
+  // sum to the next add, so one shifter gives d from r a cycle later and n from q as it
+  // leaves.
   logic [31:0] magnitude_re;
   logic [31:0] magnitude_im;
   logic [31:0] merged;
   logic [5:0]  length;
-  logic [4:0]  shift_found;
-  logic [4:0]  shift_held;
   logic [4:0]  shift;
   logic        derivative_out;
+  logic        derivative_held;
   logic        polynomial_out;
   logic        derivative_zero;
 
@@ -683,6 +683,7 @@ module fpe_root (
   assign magnitude_im = sum_im[31] ? 32'(-sum_im) : 32'(sum_im);
   assign merged = magnitude_re | magnitude_im;
   assign derivative_out = (late[6].kind == OP_R) && late[6].last_step;
+  assign derivative_held = (late[7].kind == OP_R) && late[7].last_step;
   assign polynomial_out = (late[6].kind == OP_Q) && late[6].last_step;
   assign derivative_zero = derivative_out && (merged == 32'd0);
 
@@ -693,12 +694,9 @@ module fpe_root (
         length = 6'(b + 1);
   end
 
-  assign shift_found = (length > 6'd15) ? 5'(length - 6'd15) : 5'd0;
-  assign shift = derivative_out ? shift_found : shift_held;
-
   always_ff @(posedge engine_clk) begin
     if (derivative_out)
-      shift_held <= shift_found;
+      shift <= (length > 6'd15) ? 5'(length - 6'd15) : 5'd0;
   end
 
   function automatic logic signed [23:0] saturate24(input logic signed [31:0] value);
@@ -720,7 +718,7 @@ module fpe_root (
 
   fpe_clock_gate u_d_gate (
     .clk(clk),
-    .enable(derivative_out),
+    .enable(derivative_held),
     .test_enable(scan_en),
     .gated_clk(d_clk)
   );

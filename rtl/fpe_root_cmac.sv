@@ -26,7 +26,7 @@ module fpe_root_cmac (
   output logic signed [53:0] exact_im,
   output logic [19:0]        quantised_re,  // sat20(exact >>> 21)
   output logic [19:0]        quantised_im,
-  output logic signed [31:0] sum_re,        // six cycles after issue
+  output logic signed [31:0] sum_re,        // six cycles after issue, held to the next add
   output logic signed [31:0] sum_im
 );
 
@@ -83,6 +83,7 @@ module fpe_root_cmac (
   logic       low_step;                     // low digit products in the registers
   logic       high_step;
   logic       final_step;                   // exact result in the accumulator
+  logic       adding;                       // product plus addend
   logic [1:0] stage_accumulate;
   logic [1:0] stage_round;
   logic [1:0] stage_start;
@@ -95,11 +96,13 @@ module fpe_root_cmac (
       low_step <= 1'b0;
       high_step <= 1'b0;
       final_step <= 1'b0;
+      adding <= 1'b0;
     end else begin
       issued <= issue;
       low_step <= issued;
       high_step <= low_step;
       final_step <= high_step;
+      adding <= final_step;
     end
   end
 
@@ -179,13 +182,22 @@ module fpe_root_cmac (
   end
 
   // PRODUCT PLUS ADDEND
+  // The sum is held until the next add, so that it can be read in the cycle after it too.
+  logic               sum_clk;
   logic signed [35:0] total_re;
   logic signed [35:0] total_im;
+
+  fpe_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(adding | reuse),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
 
   assign total_re = 36'(product_re) + 36'(reuse ? sum_re : addend_re);
   assign total_im = 36'(product_im) + 36'(reuse ? sum_im : addend_im);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     sum_re <= sat32(total_re);
     sum_im <= sat32(total_im);
   end

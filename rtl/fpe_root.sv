@@ -285,8 +285,6 @@ module fpe_root (
       row <= '0;
       second <= 1'b0;
       beat <= '0;
-      program_of[0] <= '0;
-      program_of[1] <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -336,20 +334,11 @@ module fpe_root (
           if (requests_end) begin
             state <= NEWTON;
             beat <= '0;
-            program_of[0] <= '{active: 1'b1, tail: 1'b0, batch: 2'd0, iteration: 4'd0, slot: 5'd0};
-            program_of[1] <= '0;
           end
         end
 
         NEWTON: begin
           beat <= beat + 2'd1;
-          if (preparing) begin
-            if (prepared.active)
-              program_of[prepare_track] <= advance(prepared);
-            if (!prepare_track && program_of[0].batch == 2'd0 && program_of[0].iteration == 4'd0
-                && program_of[0].slot == 5'(TRACK_OFFSET) && !program_of[0].tail)
-              program_of[1].active <= 1'b1;
-          end
           if (final_record)
             state <= FINISH;
         end
@@ -419,13 +408,36 @@ module fpe_root (
       decoded.detail = {last_iteration, division_batch, 1'b0};
   end
 
-  always_ff @(posedge engine_clk or negedge rst_n) begin
-    if (!rst_n)
+  // The programs and the operation move only when Newton starts and when an operation is
+  // prepared. Both tracks end inactive, so the operation is none outside Newton.
+  logic program_start;
+  logic program_clk;
+
+  assign program_start = (state == SUMS) && requests_end;
+
+  fpe_clock_gate u_program_gate (
+    .clk(clk),
+    .enable(preparing | program_start | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(program_clk)
+  );
+
+  always_ff @(posedge program_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      program_of[0] <= '0;
+      program_of[1] <= '0;
       operation <= '0;
-    else if (state != NEWTON)
-      operation <= '0;
-    else if (preparing)
+    end else if (program_start) begin
+      program_of[0] <= '{active: 1'b1, tail: 1'b0, batch: 2'd0, iteration: 4'd0, slot: 5'd0};
+      program_of[1] <= '0;
+    end else begin
+      if (prepared.active)
+        program_of[prepare_track] <= advance(prepared);
+      if (!prepare_track && program_of[0].batch == 2'd0 && program_of[0].iteration == 4'd0
+          && program_of[0].slot == 5'(TRACK_OFFSET) && !program_of[0].tail)
+        program_of[1].active <= 1'b1;
       operation <= decoded;
+    end
   end
 
   // COEFFICIENT ROWS

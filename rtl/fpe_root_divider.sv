@@ -123,14 +123,16 @@ module fpe_root_divider (
     .gated_clk(step_clk)
   );
 
+  // The quotient also shifts when a part loads. The step of the real part is taken at that
+  // edge, and the next 20 steps fill the quotient again.
   always_ff @(posedge step_clk) begin
     if (num_valid || start_imaginary) begin
       saturate <= magnitude >= {8'd0, divisor, 1'b0};
       remainder <= magnitude[32:0];
     end else begin
       remainder <= restored[32:0];
-      quotient <= {quotient[18:0], restored[33]};
     end
+    quotient <= {quotient[18:0], restored[33]};
   end
 
   // ROUNDED STEP

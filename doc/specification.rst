@@ -427,8 +427,9 @@ alternate by iteration. Its iteration has 28 slots:
 
 ``r`` at ``m = 12`` takes no product of its own. It is ``mulz(b[14] << 3, z)``, the product
 of slot 0, which the multiplier holds for a second add in the cycle after the first.
-The normalising shift is found on ``r`` at ``m = 0`` as it leaves the multiplier, and one
-shifter gives ``d`` then and ``n`` from ``q`` four cycles later. The divider takes one
+The normalising shift is found on ``r`` at ``m = 0`` as it leaves the multiplier, which
+holds each sum until its next add, so one shifter gives ``d`` from ``r`` a cycle later and
+``n`` from ``q`` as it leaves. The divider takes one
 restoring step a cycle, 20 for the real part and then 20 for the imaginary part, and the
 step is ready 43 cycles after the numerator.
 
@@ -443,8 +444,9 @@ clock gates.
 At model order 3 the engine takes 5,737 cycles from ``start`` to ``done``: 24 for the
 choice, 216 for the sums and 5,495 from the first Newton issue (48 iterations of 28 slots
 of 4 cycles a track, 5,376, plus the stagger, the last division and the record). Orders 1
-and 2 take 80 and 160 cycles less. The last record, seed 15, comes one cycle before
-``done``, and the selector finishes 39 cycles after ``done``.
+and 2 take 80 and 160 cycles less. Seed 14 reaches the selector 58 cycles before seed 15,
+so the selector has finished it when seed 15 comes, one cycle before ``done``. Seed 15 alone
+is left at the end, and the selector finishes 39 cycles after ``done``.
 
 First-path selector
 -------------------

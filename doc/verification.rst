@@ -291,7 +291,9 @@ model's, and besides that:
      - seen to fail on
    * - each step that leaves the divider, and ``z`` before it, equals the model's iteration
        of its seed (``root.run_seed`` with a trace), and each seed takes six steps
-     - a copy whose division takes the wrong seed of the track (88 steps differ)
+     - a copy whose division takes the wrong seed of the track (88 steps differ), and a
+       copy of the multiply-accumulate whose sum is not held until its next add, from which
+       ``d`` is taken a cycle late (94 to 96 steps differ)
    * - a diverging seed in every batch, with the seed of the same row in the next batch
        accepted
      - a copy in which a failure outlives its seed's record

@@ -250,8 +250,9 @@ The unit test of the complex multiply-accumulate (``tests/unit/cmac``) checks
 ``tests/unit/cmac/vectors.py`` every second cycle, with idle pairs between some, and drives
 noise on every input in the cycles that carry nothing for an operation (b and the flags in
 the cycle after issue, the addend outside its cycle). It compares the exact sum and
-``sat20(exact >>> 21)`` four cycles after issue, the Horner sum six cycles after and the
-reused product plus that sum seven cycles after, with the model's Horner step
+``sat20(exact >>> 21)`` four cycles after issue, the Horner sum six cycles after, and seven
+cycles after either the reused product plus that sum or the sum still held, with the
+model's Horner step
 (``root._mulz`` and ``root._add``) and projector coefficient. The vectors cover:
 
 * each Horner sum at both bounds, at them and one LSB either side, through the product and
@@ -272,8 +273,8 @@ We ran it with seed 1:
   copies, with ``-1`` in the other part, at the product's saturation or at the high bound,
   fail 503 to 731 vectors each.
 * Copies with a coefficient bound moved by one LSB (either bound), the ``8 * 2^36`` start
-  dropped, the reuse taking the addend, or the accumulation restarting fail on their
-  groups.
+  dropped, the reuse taking the addend, the accumulation restarting, or the sum loaded in
+  every cycle fail on their groups.
 
 The unit test of the rooting engine (``tests/unit/root``) runs the engine and the selector
 as the top level wires them, with a model of the register file's read port that returns

@@ -202,20 +202,19 @@ module cmac_tb;
     if (sum_re !== entry.sum_re || sum_im !== entry.sum_im) begin
       report(index, "sum", $sformatf("%h %h", sum_re, sum_im), $sformatf("%h %h", entry.sum_re, entry.sum_im));
     end
-    if (!entry.reuse) begin
-      compared++;
-      if (vector_failed[index]) begin
-        failed++;
-      end
-    end
   endfunction
 
+  // Without reuse the sum holds through the next cycle, since the next add is a cycle later.
   function automatic void check_reuse(int index);
     entry_t entry;
+    logic [31:0] want_re;
+    logic [31:0] want_im;
     entry = entries[index];
-    if (sum_re !== entry.reuse_re || sum_im !== entry.reuse_im) begin
-      report(index, "reused sum", $sformatf("%h %h", sum_re, sum_im), $sformatf("%h %h", entry.reuse_re,
-             entry.reuse_im));
+    want_re = entry.reuse ? entry.reuse_re : entry.sum_re;
+    want_im = entry.reuse ? entry.reuse_im : entry.sum_im;
+    if (sum_re !== want_re || sum_im !== want_im) begin
+      report(index, entry.reuse ? "reused sum" : "held sum", $sformatf("%h %h", sum_re, sum_im),
+             $sformatf("%h %h", want_re, want_im));
     end
     compared++;
     if (vector_failed[index]) begin
@@ -257,7 +256,7 @@ module cmac_tb;
       if (cycle >= SUM_LATENCY && slot[cycle - SUM_LATENCY] >= 0) begin
         check_sum(slot[cycle - SUM_LATENCY]);
       end
-      if (cycle >= REUSE_LATENCY && slot[cycle - REUSE_LATENCY] >= 0 && entries[slot[cycle - REUSE_LATENCY]].reuse) begin
+      if (cycle >= REUSE_LATENCY && slot[cycle - REUSE_LATENCY] >= 0) begin
         check_reuse(slot[cycle - REUSE_LATENCY]);
       end
 

@@ -426,12 +426,11 @@ alternate by iteration. Its iteration has 28 slots:
      - ``r`` and ``q`` for ``m = 11`` down to 0
 
 ``r`` at ``m = 12`` takes no product of its own. It is ``mulz(b[14] << 3, z)``, the product
-of slot 0, which the multiplier holds for a second add in the cycle after the first.
-The normalising shift is found on ``r`` at ``m = 0`` as it leaves the multiplier, which
-holds each sum until its next add, so one shifter gives ``d`` from ``r`` a cycle later and
-``n`` from ``q`` as it leaves. The divider takes one
-restoring step a cycle, 20 for the real part and then 20 for the imaginary part, and the
-step is ready 43 cycles after the numerator.
+of slot 0, which the multiplier holds for a second add in the cycle after the first. The
+normalising shift is found on ``r`` at ``m = 0`` as it leaves the multiplier, which holds
+each sum until its next add, so one shifter gives ``d`` from ``r`` a cycle later and ``n``
+from ``q`` as it leaves. The divider takes one restoring step a cycle, 20 for the real part
+and then 20 for the imaginary part, and the step is ready 43 cycles after the numerator.
 
 Batch ``k`` (0 to 3) runs seeds ``4k`` and ``4k+1`` first, on tracks 0 and 1, and seeds
 ``4k+2`` and ``4k+3`` second. The batches follow without a gap, so the first iteration of
@@ -442,9 +441,9 @@ turn. The coefficients, the four seeds and each track's last ``r`` and ``q`` are
 clock gates.
 
 At model order 3 the engine takes 5,737 cycles from ``start`` to ``done``: 24 for the
-choice, 216 for the sums and 5,495 from the first Newton issue (48 iterations of 28 slots
-of 4 cycles a track, 5,376, plus the stagger, the last division and the record). Orders 1
-and 2 take 80 and 160 cycles less. Seed 14 reaches the selector 58 cycles before seed 15,
+choice, 216 for the sums and 5,495 from the last request to ``done`` (48 iterations of 28
+slots of 4 cycles a track, 5,376, plus the stagger, the final frame, the last division and
+the record). Orders 1 and 2 take 80 and 160 cycles less. Seed 14 reaches the selector 58 cycles before seed 15,
 so the selector has finished it when seed 15 comes, one cycle before ``done``. Seed 15 alone
 is left at the end, and the selector finishes 39 cycles after ``done``.
 

@@ -327,8 +327,9 @@ module belper_fpe
 
   // JACOBI SOLVER
   logic [159:0]      eig_diag;
-  logic [1279:0]     eig_v_re;
-  logic [1279:0]     eig_v_im;
+  logic              v_read;
+  logic [5:0]        v_index;
+  logic [39:0]       v_word;
 
   fpe_solver u_solver (
     .clk(clk),
@@ -343,8 +344,9 @@ module belper_fpe
     .done(solve_done),
     .busy(solve_busy),
     .eig_diag(eig_diag),
-    .eig_v_re(eig_v_re),
-    .eig_v_im(eig_v_im)
+    .v_read(v_read),
+    .v_index(v_index),
+    .v_word(v_word)
   );
 
   // ROOTING ENGINE
@@ -361,8 +363,9 @@ module belper_fpe
     .start(root_start),
     .order(root_order),
     .eig_diag(eig_diag),
-    .eig_v_re(eig_v_re),
-    .eig_v_im(eig_v_im),
+    .v_read(v_read),
+    .v_index(v_index),
+    .v_word(v_word),
     .busy(root_busy),
     .done(root_done),
     .seed_valid(seed_valid),

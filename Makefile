@@ -170,3 +170,40 @@ signoff: eco
 test:
 	tests/run_unit.sh
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff_ci
+
+# RELEASE 2.0 FLOORPLAN
+# The outline of a synthesized netlist at 63% with scan flops, spare cells and SRAMs.
+OUTLINE_NETLIST ?= $(NETLIST)
+
+outline:
+	python3 scripts/outline.py $(OUTLINE_NETLIST)
+
+# Clock latency and skew at the slow, typical and fast corners in the functional mode, on the
+# layout after the tree with placement estimates, or on any DEF with CLOCK_DEF and its
+# extraction with CLOCK_SPEF (a stem, such as $(RESULTS)/6_final).
+CLOCK_DEF ?= $(RESULTS)/4_cts.def
+CLOCK_SPEF ?=
+CLOCK_CORNERS = slow typ fast
+CLOCK_WORK ?= $(LOGS)
+CLOCK_THREADS ?= 4
+
+$(RESULTS)/4_cts.def: $(RESULTS)/4_cts.odb
+	$(call layout_def,4_cts)
+
+clock-report: $(CLOCK_DEF)
+	mkdir -p $(CLOCK_WORK)
+	for corner in $(CLOCK_CORNERS); do \
+		LAYOUT_DEF=$(CLOCK_DEF) $(if $(CLOCK_SPEF),LAYOUT_SPEF=$(CLOCK_SPEF)_$$corner.spef) SDC=$(SDC) CLOCK_CORNER=$$corner \
+			timeout 1800 openroad -exit -no_splash -threads $(CLOCK_THREADS) scripts/clock_report.tcl > $(CLOCK_WORK)/clock_$$corner.log 2>&1 \
+			|| { grep -E "^(FAIL|Error)" $(CLOCK_WORK)/clock_$$corner.log | head -20; exit 1; }; \
+		grep -E "^latency" $(CLOCK_WORK)/clock_$$corner.log; \
+	done
+
+# The regions and the settings that draw them reach the unit picture (make units-image
+# UNITS_GUIDES=flow/unit_regions.tcl draws them on a layout that has none).
+export UNIT_REGION_FILL ?= $(shell sed -n 's/^export UNIT_REGION_FILL = //p' flow/config.mk)
+export UNIT_REGION_FILL_LIMIT ?= $(shell sed -n 's/^export UNIT_REGION_FILL_LIMIT = //p' flow/config.mk)
+export UNIT_REGION_CHANNEL ?= $(shell sed -n 's/^export UNIT_REGION_CHANNEL = //p' flow/config.mk)
+export UNIT_REGION_LANES ?= $(shell sed -n 's/^export UNIT_REGION_LANES = //p' flow/config.mk)
+
+.PHONY: outline clock-report

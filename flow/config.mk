@@ -57,11 +57,6 @@ export PLACE_DENSITY = 0.70
 # Repair aims 30% under the SDC's slew limit, because routed wires come out longer than
 # the global router's estimate.
 export SLEW_MARGIN = 30
-# Unit guides, for a trial only (make ... UNIT_GUIDES=1): the placer holds a region's cells
-# inside it, and the trial's clock tree came out with 3.4 ns of skew.
-ifneq ($(UNIT_GUIDES),)
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/unit_guides.tcl
-endif
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_done.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 # Spare cells go in after legalisation, so that only they move, and before the clock tree,
@@ -98,3 +93,23 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # Decap cells break the kit's Metal1 rule M1.b, so only plain fill goes in.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# RELEASE 2.0 FLOORPLAN
+# The raw rows stand against the east core edge, and the free width west of them is one
+# corridor through all four SRAM rows, at least SRAM_CORRIDOR wide.
+export SRAM_CORRIDOR = 100
+# Unit regions along the data flow, from 2.0's first layout on (UNIT_REGIONS = 1). They are
+# drawn at 62% of members' cell area and never over 65%: placement repair added 7.5% to the
+# cells of 1.0, and the placement density is 70%. Both placers keep other cells out of a
+# region, and so does the tree builder, which is why cells that repair puts inside a region
+# join its group (flow/region_members.tcl).
+export UNIT_REGIONS ?= 0
+export UNIT_REGION_FILL = 0.62
+export UNIT_REGION_FILL_LIMIT = 0.65
+# At the budget of 126,500 cells the units below the SRAM band fill about 62% of it, and 20 um
+# channels between their regions would take them to 66%, so neighbouring regions keep 10 um.
+export UNIT_REGION_CHANNEL = 10
+export UNIT_REGION_LANES = 1
+ifeq ($(UNIT_REGIONS),1)
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/unit_regions.tcl
+endif

@@ -51,24 +51,49 @@ set rows {
   {MX {u_prod2 u_cal1 u_prod3}}
 }
 set gaps [list 0 $channel [expr {2 * $halo}] $channel]
-set west [expr {ceil(($core_x0 + $::env(MACRO_WEST_MARGIN)) / $site_width) * $site_width}]
 
-# PASSAGE
-# The last SRAM of every row stands against the east core edge, so that no narrow strip is
-# left beside it. The passage west of it must be at least SRAM_PASSAGE wide in every row, and
-# the other SRAMs of a row stand SRAM_SPACING apart.
+proc macro_width {inst} {
+  expr {double([[$inst getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# CORRIDOR AND PASSAGE
+# A raw row is nearly as wide as the core, so the raw rows stand against the east core edge and
+# the free width lies west of them as one corridor. The product rows start at the same x, so
+# the corridor runs straight through all four rows, and their last SRAM stands against the east
+# edge with a passage west of it. The SRAM rows block Metal1 to Metal4, so the corridor and the
+# passage carry every signal between the channels and the rest of the core.
+set raw_row [lindex $rows 0 1]
+set x [expr {floor(($core_x1 - [macro_width [dict get $srams [lindex $raw_row end]]]) / $site_width) * $site_width}]
+foreach name [lreverse [lrange $raw_row 0 end-1]] {
+  set x [expr {floor(($x - $spacing - [macro_width [dict get $srams $name]]) / $site_width) * $site_width}]
+}
+set west $x
+set corridor [expr {$west - $core_x0}]
+if {$corridor < $::env(SRAM_CORRIDOR)} {
+  utl::error FLW 905 [format "The raw rows leave a west corridor of %.1f um, less than %s um, so the core must be at least %.2f um wide." \
+    $corridor $::env(SRAM_CORRIDOR) [expr {$core_x1 - $west + $::env(SRAM_CORRIDOR)}]]
+}
+
+set places {}
 foreach row $rows {
   set names [lindex $row 1]
   set x $west
-  foreach name [lrange $names 0 end-1] {
-    set x [expr {$x + double([[[dict get $srams $name] getMaster] getWidth]) / $dbu + $spacing}]
-  }
-  set last [expr {double([[[dict get $srams [lindex $names end]] getMaster] getWidth]) / $dbu}]
-  set room [expr {$core_x1 - $last - ($x - $spacing)}]
-  if {$room < $passage} {
-    utl::error FLW 904 "Row of $names leaves a passage of [format %.1f $room] um, less than $passage um."
+  foreach name $names {
+    set width [macro_width [dict get $srams $name]]
+    if {$name eq [lindex $names end]} {
+      set last [expr {floor(($core_x1 - $width) / $site_width) * $site_width}]
+      set room [expr {$last - $x + $spacing}]
+      if {[llength $names] > 2 && $room < $passage} {
+        utl::error FLW 904 [format "Row of %s leaves a passage of %.1f um, less than %s um." $names $room $passage]
+      }
+      set x $last
+    }
+    dict set places $name $x
+    set x [expr {ceil(($x + $width + $spacing) / $site_width) * $site_width}]
   }
 }
+utl::info FLW 906 [format "SRAM rows from x = %.2f um: west corridor %.1f um, passage %.1f um in the product rows." \
+  $west $corridor $room]
 
 set top $core_y1
 foreach row $rows gap $gaps {
@@ -76,20 +101,15 @@ foreach row $rows gap $gaps {
   set height [expr {double([[[dict get $srams [lindex $names 0]] getMaster] getHeight]) / $dbu}]
   set y [expr {$top - $gap - $height}]
   set y [expr {$core_y0 + floor(($y - $core_y0) / $row_height) * $row_height}]
-  set x $west
   foreach name $names {
     set inst [dict get $srams $name]
-    set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-    if {$name eq [lindex $names end]} {
-      set x [expr {floor(($core_x1 - $width) / $site_width) * $site_width}]
-    }
+    set x [dict get $places $name]
     $inst setOrient $orient
     $inst setLocation 0 0
     set box [$inst getBBox]
     $inst setLocation [expr {round($x * $dbu) - [$box xMin]}] [expr {round($y * $dbu) - [$box yMin]}]
     $inst setPlacementStatus FIRM
     puts [format "SRAM %-8s %s at %.2f %.2f" $name $orient $x $y]
-    set x [expr {ceil(($x + $width + $spacing) / $site_width) * $site_width}]
   }
   set top $y
 }

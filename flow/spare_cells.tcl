@@ -140,6 +140,10 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 
 # LEGALISATION
+# A spare group that starts inside a unit's region joins that region, or the legaliser would
+# push it to the region's edge.
+source [file join [file dirname [info script]] region_members.tcl]
+
 # Only the spares move: every placed cell is locked around the legaliser and released after.
 set locked {}
 foreach inst [$block getInsts] {

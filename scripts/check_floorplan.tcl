@@ -386,6 +386,22 @@ if {$spread > 1} {
   pass "8 scan chains of $lengths flops, $inverted_links links inverted"
 }
 
+# UNITS
+# Units stand in placement regions from 2.0's first layout on (UNIT_REGIONS in the flow settings,
+# or on make's command line).
+if {[info exists ::env(UNIT_REGIONS)]} {
+  set regions_on $::env(UNIT_REGIONS)
+} elseif {[dict exists $settings UNIT_REGIONS]} {
+  set regions_on [dict get $settings UNIT_REGIONS]
+} else {
+  set regions_on 0
+}
+if {$regions_on} {
+  source [file join [file dirname [info script]] check_units.tcl]
+} else {
+  puts "note: unit regions are off in the flow settings, so units and output registers are not checked"
+}
+
 if {$failures > 0} {
   puts "check_floorplan: $failures failures"
   exit 1

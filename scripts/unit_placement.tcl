@@ -36,10 +36,14 @@ puts $data "core [box_um [$block getCoreArea]]"
 # UNIT OF EACH INSTANCE
 # Names are matched with the DEF escapes removed. Flattening joins the levels with a dot or a
 # slash, and the solver is split one level further into its register file, scheduler and lanes.
+# The result output's last stage, which has a region of its own, is told apart from the rest.
 proc unit_of {name} {
   set name [string map {\\ {}} $name]
   if {[regexp {^u_solver[./](u_[a-z]+|g_lane\[[0-9]+\])[./]} $name -> part]} {
     return u_solver/$part
+  }
+  if {[regexp {^u_out[./](res_|spare_)} $name]} {
+    return u_out/stage
   }
   if {[regexp {^(u_[a-z_]+[0-9]*)[./]} $name -> part]} {
     return $part

@@ -15,6 +15,7 @@ UNITS = [
     ("u_root", "rooting engine", r"u_root$", "#911eb4"),
     ("u_select", "first-path selector", r"u_select$", "#f032e6"),
     ("u_out", "result output", r"u_out$", "#9a6324"),
+    ("u_out stage", "result output stage", r"u_out/stage$", "#ff8fb1"),
     ("u_ctrl, u_rst_sync", "control and reset", r"u_(ctrl|rst_sync)$", "#000075"),
     ("u_raw*, u_prod*, u_cal*", "SRAM read registers", r"u_(raw|prod|cal)[0-9]$", "#808000"),
 ]

@@ -1395,7 +1395,8 @@ Cycle budget at two lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Cycles from the last tone of the worst procedure of the workload run to its result word.
-The figures of 1.1 are measured by ``tests/step_cycles.sh``.
+The measured figures are those of ``tests/step_cycles.sh``, on 1.1 and on the merged RTL of
+2.0.
 
 .. list-table::
    :header-rows: 1
@@ -1403,38 +1404,48 @@ The figures of 1.1 are measured by ``tests/step_cycles.sh``.
    * - step
      - 1.1
      - 2.0 plan
+     - 2.0 measured
    * - ingest drain and slot hand-over
+     - 10
      - 10
      - 10
    * - covariance builder and register-file load
      - 1,257
      - 2,450
+     - 2,381
    * - Jacobi, 8 sweeps x 7 rounds of 67 cycles, with its hand-over
+     - 3,759
      - 3,759
      - 3,759
    * - eigenvalue choice and projector sums
      - 247
      - 262
+     - 240
    * - Newton, 16 seeds x 6 iterations
      - 3,186
      - 5,565
+     - 5,495
    * - last selection, distance, phase
      - 24
      - 96
+     - 39
    * - result word to the port
      - 4
      - 8
+     - 6
    * - collisions with the next procedure
      - 0 (1 refused read)
      - up to 300 (287 tones)
+     - 0 (1 refused read)
    * - total
      - 8,487
      - 12,149 (12,449 with every collision)
+     - 11,930
 
-The covariance, Newton and selection lines allow for a path's refill, batch ends and the
-last three seeds reaching the selector together, which the overlaps above are meant to
-hide. The total leaves 151 cycles to the 12,600 of the target with every collision counted,
-and 1,551 to the bound, so each unit's own cycle count is measured against its line.
+The covariance, Newton and selection lines of the plan allow for a path's refill, batch
+ends and the last three seeds reaching the selector together. With every collision counted
+the measured figure would be at most 12,230, which leaves 370 cycles to the 12,600 of the
+target and 1,770 to the bound.
 
 Known risks under the new structure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1504,13 +1504,17 @@ again from the area of the first synthesis of 2.0 and frozen at its RTL freeze.
   Every region has a density bound, and the script stops when a region is fuller.
 
 * The clock tree is built with the regions in place. In 1.0's trial with regions the tree
-  came out with 3.4 ns of skew. Cells that the tree builder and the repair steps add belong
-  to no region, and we take as the working cause that legalization moved them out of the
-  regions, away from the sinks that they drive. This is checked on the first trial, and
-  such cells are given the region of the place where they were put. The spare cells,
-  which are added after detailed placement, are given the region in which they start by
-  the same rule. ``make clock-report``
-  measures skew and insertion delay at each corner.
+  came out with 3.4 ns of skew. The tree builder gives its buffers the region of their sinks
+  only when every clock sink stands in a region. Otherwise it puts the whole tree outside
+  every region, and the leaves reach into the regions over long wires. The cells outside the
+  unit regions (the west column, the channels, the spare cells) therefore join a region of
+  their own while the tree is built, which leaves a ring round each SRAM's halo out so that
+  the buffer at its clock pin has a place, and that region is removed after the tree
+  (``flow/clock_regions.tcl``). On a cut-out of 1.0's placement with one region per unit,
+  this gave 74 to 90 ps of skew against 81 to 102 ps without regions and 357 to 440 ps with
+  the regions alone. The spare cells, which are added after detailed placement, and the cells
+  that repair adds inside a region join that region (``flow/region_members.tcl``).
+  ``make clock-report`` measures skew and insertion delay at each corner.
 * Spare cells are placed as in 1.0, with the same kinds in tiles scaled to the outline.
 
 Release 1.1

@@ -101,8 +101,8 @@ export SRAM_CORRIDOR = 100
 # Unit regions along the data flow, from 2.0's first layout on (UNIT_REGIONS = 1). They are
 # drawn at 62% of members' cell area and never over 65%: placement repair added 7.5% to the
 # cells of 1.0, and the placement density is 70%. Both placers keep other cells out of a
-# region, and so does the tree builder, which is why cells that repair puts inside a region
-# join its group (flow/region_members.tcl).
+# region, which is why cells that repair puts inside a region join its group
+# (flow/region_members.tcl).
 export UNIT_REGIONS ?= 0
 export UNIT_REGION_FILL = 0.62
 export UNIT_REGION_FILL_LIMIT = 0.65
@@ -112,4 +112,10 @@ export UNIT_REGION_CHANNEL = 10
 export UNIT_REGION_LANES = 1
 ifeq ($(UNIT_REGIONS),1)
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/unit_regions.tcl
+# The tree builder keeps the whole tree outside the regions unless every clock sink has a region,
+# so the cells outside the unit regions get one of their own while the tree is built. The same
+# script removes it after the tree and then runs the step's own hook.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_regions.tcl
+export CLOCK_DONE_TCL := $(POST_CTS_TCL)
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_regions.tcl
 endif

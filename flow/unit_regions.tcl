@@ -1,7 +1,7 @@
 # Units are held to the data flow by placement regions. Both placers keep every cell outside a
 # region's group out of its boxes, whatever the region's type, so the regions leave a column on
-# the west edge and some room in each band for the units that have none, and are released before
-# the clock tree is built (flow/region_release.tcl).
+# the west edge and some room in each band for the units that have none. They stay in place
+# while the clock tree is built (flow/clock_regions.tcl).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

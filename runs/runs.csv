@@ -35,3 +35,4 @@ route_p12,2,159677,1909.9 x 2865.2,,detailed route,0.439,,0.058,2,0,,route_overf
 route_p15,2,159677,1909.9 x 2865.2,,detailed route,0.255,,0.069,0,0,,route_overflow.rst
 tone_tag_eco,2,158598,1909.9 x 2865.2,70.0,metal-only ECO on 1.0,0.256,,0.072,,0,3160779,tone_tag.rst
 census_1_1,2,97035 (units outside the lanes alone),,,unit synthesis,,,,,,1546315,unit_composition.rst
+synth_2_0,2,119222,,,synthesis,0.08 (estimate),,,,,2584669,synthesis_2_0.rst

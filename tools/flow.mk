@@ -25,6 +25,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 layout_def = LAYOUT_DB=$(RESULTS)/$(1).odb LAYOUT_DEF=$(RESULTS)/$(1).def \
 	timeout 900 $(LAYOUT_TOOL) -exit -no_splash tools/write_def.tcl > $(LOGS)/$(1)_def.log 2>&1
 
-PLACE_REPORT = RESULTS=$(RESULTS) REPORTS=$(REPORTS) SDC=$(SDC) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+ROUTE_ADJUSTMENTS = $(foreach layer,METAL2 METAL3 UPPER,$(layer)_ADJUSTMENT=$(shell sed -n 's/^export $(layer)_ADJUSTMENT ?= //p' flow/config.mk))
+PLACE_REPORT = RESULTS=$(RESULTS) REPORTS=$(REPORTS) SDC=$(SDC) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 $(ROUTE_ADJUSTMENTS) \
 	timeout 3600 $(LAYOUT_TOOL) -exit -no_splash -threads $(FLOW_THREADS) flow/report_place.tcl \
 	> $(LOGS)/3_place_report.log 2>&1

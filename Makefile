@@ -15,7 +15,7 @@ include tools/equiv.mk
 include tools/views.mk
 include tools/census.mk
 
-.PHONY: synth floorplan place early check image units-image cts route gds extract timing eco eco-stage signoff test route-check fanout balance scan scan-shift equiv
+.PHONY: synth floorplan place early check image units-image cts grt route gds extract timing eco eco-stage signoff test route-check fanout balance scan scan-shift equiv
 
 synth: $(NETLIST) $(NETLIST_SDC)
 
@@ -68,6 +68,10 @@ early: $(RESULTS)/3_place.def
 cts: synth
 	$(FLOW) cts
 	$(call layout_def,4_cts)
+
+# Global route alone, to judge a layout before detailed routing.
+grt: synth
+	$(FLOW) grt
 
 route: synth
 	$(FLOW) route

@@ -142,8 +142,7 @@ if {$outside eq "NULL" && $clock_nets > 0} {
       continue
     }
     set inst [$driver getInst]
-    set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
-    if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
       set group [$inst getGroup]
       dict incr tree [expr {$group eq "NULL" ? "none" : [$group getName]}]
     }

@@ -19,10 +19,11 @@ export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(ma
 export CORNERS = slow fast
 
 # FLOORPLAN
-# The outline was frozen with the RTL: flow/outline.tcl gave a core of 1,909.92 x 2,865.24 um
-# for 2,777,237 um2 of cells with scan flops and 669,653 um2 of SRAMs at 63%.
-export DIE_AREA = 0 0 1930.08 2887.92
-export CORE_AREA = 10.08 11.34 1920.00 2876.58
+# Release 2.0's outline from its first synthesis (make outline): 1,915,390 um2 of cells,
+# 267,196 um2 more with scan flops, 9,399 um2 of spare cells and 669,653 um2 of SRAMs at 63%
+# give a core of 1,740.48 x 2,611.98 um. Releases 1.0 and 1.1 had 1,909.92 x 2,865.24 um.
+export DIE_AREA = 0 0 1760.64 2634.66
+export CORE_AREA = 10.08 11.34 1750.56 2623.32
 export CORE_UTILIZATION_TARGET = 63
 export CORE_ASPECT = 1.5
 export CORE_MARGIN = 10
@@ -53,7 +54,8 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.70
+# 0.76 for 2.0's first trial, with its unit regions (see RELEASE 2.0 FLOORPLAN below); 1.0 placed at 0.70.
+export PLACE_DENSITY = 0.76
 # Repair aims 30% under the SDC's slew limit, because routed wires come out longer than
 # the global router's estimate.
 export SLEW_MARGIN = 30
@@ -103,9 +105,13 @@ export SRAM_CORRIDOR = 100
 # cells of 1.0, and the placement density is 70%. Both placers keep other cells out of a
 # region, which is why cells that repair puts inside a region join its group
 # (flow/region_members.tcl).
-export UNIT_REGIONS ?= 0
+export UNIT_REGIONS ?= 1
+# The first trial of 2.0 found the units below the SRAM band at 71% of its room, because at
+# 63% over the whole core the SRAM band holds little logic besides its macros. It ran with the
+# bound at 72% and the placement density at 0.76, and its global route overflows, so both
+# stand until the band is mended (run record "Release 2.0: floorplan and first trial").
 export UNIT_REGION_FILL = 0.62
-export UNIT_REGION_FILL_LIMIT = 0.65
+export UNIT_REGION_FILL_LIMIT = 0.72
 # At the budget of 126,500 cells the units below the SRAM band fill about 62% of it, and 20 um
 # channels between their regions would take them to 66%, so neighbouring regions keep 10 um.
 export UNIT_REGION_CHANNEL = 10

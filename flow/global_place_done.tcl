@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] read_registers.tcl]
+source [file join [file dirname [info script]] output_registers.tcl]
 source [file join [file dirname [info script]] reset_sync.tcl]
 source [file join [file dirname [info script]] clone_flops.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -1,0 +1,159 @@
+Release 2.0: floorplan and first trial
+======================================
+
+The first synthesis of 2.0 (run record "Release 2.0: first synthesis of the new RTL")
+gave the outline, and the first trial placed the block in it with the units held to the
+data flow by regions, then built the clock tree with the regions in place. The trial ran
+on commit ``f0a37dc`` with the flow changes of this record, ``FLOW_THREADS=8``.
+
+Outline
+-------
+
+``make outline`` (``scripts/outline.py``) sums the LEF areas of the netlist's cells, adds
+the area that the scan swap adds to each flop, 70 spare groups and the ten SRAMs, and
+sizes a 3:2 core at 63%, snapped to sites and rows, with 1.0's margins to the die.
+
+.. code-block:: text
+
+   cells                119222       1915390 um2
+   scan swap             18408       +267196 um2  18015 sg13g2_dfrbpq_1, 393 sg13g2_dfrbpq_2
+   spare cells             700          9399 um2  70 groups of 134.3 um2
+   SRAMs                    10        669653 um2
+   total                             2861637 um2
+   core 1740.48 x 2611.98 um (3626 sites, 691 rows), utilisation 62.95%
+   die  1760.64 x 2634.66 um
+   SRAM rows: raw row 1588.96 um, west corridor 151.5 um, passage 319.0 um
+
+Fed 1.0's frozen cell area (2,777,237 um2, no spares), the script gives 1.0's core of
+1,909.92 x 2,865.24 um exactly. The die of 2.0 is 4,638,700 um2, 17% under 1.0's
+5,573,940 um2.
+
+SRAMs and pins
+--------------
+
+A row of two 256x64 macros with a 20 um slot is 1,589 um wide, so the raw rows stand
+against the east core edge and the width left, 150.7 um after snapping, lies west of them
+as one corridor through all four rows. The product rows start at the same x, so their
+last macro stands against the east edge with a passage of 319.5 um west of it
+(``flow/macros.tcl``, FLW-0906). Below a core width of 1,689.76 um the corridor would be
+under 100 um and the script stops. Rows, orientations, 160 um channels and halos are 1.0's,
+and so are the pin order, edges, pitches and layers.
+
+Regions
+-------
+
+``flow/unit_regions.tcl`` finds each unit's cells by name and draws its region from their
+area, before global placement. The units below the SRAM band need 2,026,362 um2 of cells
+in 2,849,186 um2, 71%, because at 63% over the whole core the SRAM band holds only the
+packet decoder, the ingest and the SRAM read registers beside its macros. The script's
+bound of 65% (0.70 density over the 7.5% that repair added to 1.0's cells) stopped the
+first try. The trial ran with the bound at 72% and a placement density of 0.76
+(``flow/config.mk``), which is open: the product channel and the corridor are the crowded
+parts at placement (below).
+
+.. code-block:: text
+
+   Region front      10.1  2351.4   272.3  2492.4 um,   1160 cells,  22916 um2, 62% full.
+   Region ingest     10.1  1931.8  1750.6  2072.8 um,  10556 cells, 144196 um2, 59% full.
+   Region output     10.1   230.1    84.5   448.7 um,    274 cells,  10088 um2, 62% full.
+   Region cov       104.5  1564.1  1750.6  1783.1 um,  14356 cells, 256313 um2, 71% full.
+   Region select    104.5    11.3   324.4   252.8 um,   2264 cells,  37759 um2, 71% full.
+   Region root      334.4    11.3  1750.6   252.8 um,  15475 cells, 243159 um2, 71% full.
+   Region sched     638.2  1386.5  1216.9  1554.1 um,   2981 cells,  69303 um2, 71% full.
+   Region mrf       638.2   262.8  1216.9  1376.5 um,  21016 cells, 460622 um2, 71% full.
+   Region lane0     108.3   262.8   628.2  1554.1 um,  31510 cells, 479896 um2, 71% full.
+   Region lane1    1226.9   262.8  1746.8  1554.1 um,  31502 cells, 479310 um2, 71% full.
+
+The raw write path pattern (``u_ingest/raw_``) matched no cell, because the ingest's raw
+write registers are named ``a_word``, ``a_address`` and ``a_path``; they sit in the ingest
+region, in the product channel, not in the raw channel.
+
+.. image:: ../doc/images/placed_units_2_0.png
+   :width: 600
+
+Output registers
+----------------
+
+Within the output region, global placement left 13 of the 65 output registers more than
+150 um from their pins (241 um the farthest), and ``make check`` failed on them. Each
+register that drives a result pin is now put level with its pin at the west edge after
+global placement (``flow/output_registers.tcl``, FLW-0915), as the SRAM read registers are
+put at their pins. The farthest then stands 61 um from its pin.
+
+Placed layout
+-------------
+
+.. code-block:: text
+
+   worst slack max 0.211
+   tns max 0.000
+   worst slack min -0.428     (before the tree, repaired after it)
+   ok: utilisation 66.1% (cells 2333799 um2, SRAMs 669653 um2)
+   ok: 8 scan chains of 2301 2301 2301 2301 2301 2301 2301 2301 flops, 0 links inverted
+   ok: region ... holds 100.0% of its members' cell area        (each of the 10 regions)
+   ok: 65 result output registers within 150 um of their pins, the farthest 61 um
+   check_floorplan: all passed
+   [INFO GRT-9038] Overflow: 2764 tracks on 1891 gcell edges, 850 edges short of tracks.
+
+Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and 190 ps of
+uncertainty, meets the period with 0.211 ns, inside the 5% that the plan asks before
+routing. The global route of the placement report overflows by 2,764 tracks. The worst
+edges lie at x = 1,000 to 1,015 um in the product channel and its rows (the calibration
+SRAMs' read data, the ingest and the tone words), where the passage meets ``cal0`` and
+``cal1``, and at the west end of the raw channel (x = 151 to 158 um). The layout is not
+routed in detail until that is mended.
+
+Clock tree with the regions in place
+------------------------------------
+
+1.0's trial with regions gave 3.4 ns of skew. On a cut-out of 1.0's placement (13,748
+cells) the cause was traced to the tree builder, which gives its buffers the region of
+their sinks only when every clock sink stands in a region, and otherwise puts the whole
+tree outside every region, into the channels.
+
+=================================================  ==================  =============
+case on the cut-out                                skew at 62/63/65%   clock wire
+=================================================  ==================  =============
+no regions                                         94 / 102 / 81 ps    34.4 mm
+regions as drawn                                   440 / 417 / 357 ps  61.0 mm
+clock slots through the regions every 80 um        474 ps at 63%       60.0 mm
+buffers moved to their loads' centroid after       510 / 616 / 469 ps  39.0 mm
+cells outside the unit regions given a region      90 / 74 / 82 ps     38.5 mm
+=================================================  ==================  =============
+
+The last is the fix (``flow/clock_regions.tcl``): while the tree is built the cells of no
+unit region join a region of their own, which leaves a ring round each SRAM halo out so
+that the buffer at its clock pin has a place, and that region is removed after the tree.
+On the full trial:
+
+.. code-block:: text
+
+   [INFO FLW-0972] Region outside_units: 20 boxes and 10 macro rings; cells given a
+                   region: outside_units 9913; in a ring, kept in place: 1985.
+   [INFO CTS-0901]  Latency 4563.3 - 4880.0 ps, skew 316.7 ps, largest slew at a register
+                    601.4 ps, wire 962912 um
+   [INFO FLW-0973] Clock tree cells by region: outside_units 280, root 510, ingest 214,
+                   lane0 524, mrf 3261, lane1 506, output 43, select 82, cov 474, front 48,
+                   sched 202, none 11.
+
+``make clock-report`` on the tree with placement estimates, functional mode:
+
+======  ==========================  ==========  ======================
+corner  register latency            skew        SRAM latency
+======  ==========================  ==========  ======================
+slow    4.753 to 5.541 ns           0.788 ns    4.385 to 4.976 ns
+typ     2.990 to 3.695 ns           0.705 ns    2.782 to 3.123 ns
+fast    2.026 to 2.631 ns           0.605 ns    1.895 to 2.107 ns
+======  ==========================  ==========  ======================
+
+The 3.4 ns of 1.0's trial is gone, and every tree cell but 11 stands in a region. The tree
+is still worse than 1.0's final one (117 ps by the builder, 0.447 ns by the same report
+with extraction at slow, 600 mm of wire): 1.6 times the wire, 1.3 ns more latency and 601
+ps of slew at a register. That is open for closure.
+
+Not checked
+-----------
+
+* Detailed routing, extraction and sign-off of 2.0 have not been run.
+* The clock report here uses placement estimates; 1.0's figures above used extraction.
+* The fill bound of 72% and density of 0.76 are the trial's, and not justified beyond it.

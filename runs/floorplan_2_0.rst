@@ -151,9 +151,34 @@ is still worse than 1.0's final one (117 ps by the builder, 0.447 ns by the same
 with extraction at slow, 600 mm of wire): 1.6 times the wire, 1.3 ns more latency and 601
 ps of slew at a register. That is open for closure.
 
+Global route after the tree
+---------------------------
+
+``make grt`` (2 min) on the tree's layout:
+
+.. code-block:: text
+
+   Metal2          567161        191939           33.84%             0 / 10 / 738
+   Metal3          916429        352471           38.46%             5 /  0 / 152
+   Metal4         1156586        397196           34.34%             0 /  2 / 137
+   Metal5         1327265        409820           30.88%             1 /  0 / 52
+   Total          3967441       1351426           34.06%             6 / 12 / 1079
+   [INFO GRT-9011] Tightest area (1728.0, 2289.6) (1760.6, 2318.4) um: 133% of what
+                   detailed routing can fill; 6.6% of the die is above 100%.
+   [INFO FLW-0009] Clock clk slack -1.120
+
+The overflow falls from 2,764 at placement to 1,079, mostly on Metal2, with the tightest
+spot at the east end of the raw rows' inner halo. The repair after the tree left setup at
+-1.12 ns by the flow's estimate. Its worst paths run inside lane 1's followers (-0.78 ns
+after repair) and from ``scan_en`` into the scan inputs of the ingest's address registers
+(-0.79 ns), both with the tree's 1.3 ns of extra latency at their capture side or in the
+port budget. Detailed routing was not started, since the global route still overflows and
+timing is not near.
+
 Not checked
 -----------
 
-* Detailed routing, extraction and sign-off of 2.0 have not been run.
+* Detailed routing, extraction and sign-off of 2.0 have not been run. The misses are
+  listed in ``tb/pending``.
 * The clock report here uses placement estimates; 1.0's figures above used extraction.
 * The fill bound of 72% and density of 0.76 are the trial's, and not justified beyond it.

@@ -36,3 +36,5 @@ route_p15,2,159677,1909.9 x 2865.2,,detailed route,0.255,,0.069,0,0,,route_overf
 tone_tag_eco,2,158598,1909.9 x 2865.2,70.0,metal-only ECO on 1.0,0.256,,0.072,,0,3160779,tone_tag.rst
 census_1_1,2,97035 (units outside the lanes alone),,,unit synthesis,,,,,,1546315,unit_composition.rst
 synth_2_0,2,119222,,,synthesis,0.08 (estimate),,,,,2584669,synthesis_2_0.rst
+trial_2_0_place,2,119222,1740.5 x 2612.0,66.1,placement,0.211,0.000,-0.428,2764,,2333799,floorplan_2_0.rst
+trial_2_0_grt,2,119222,1740.5 x 2612.0,70.0,global route after the clock tree,-1.120,,,1079,,3175895,floorplan_2_0.rst

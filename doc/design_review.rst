@@ -9,8 +9,12 @@ plan (C1 and C2), and a third from a review of the layout signed off on commit `
 off (run record "Closing run"). E1 is the functional change of release 1.1. D1 to D7 come
 from the review of release 2.0's plan (specification, Release 2.0), which worked its cycle
 budget, the 288th-tone hold, register-file port conflicts, the new outline and the clock
-tree under the unit regions through concrete cases. The covering tests and runs of D1 to
-D7 are the ones planned for 2.0; the rows say which have been run.
+tree under the unit regions through concrete cases. Of their covering tests and runs,
+these have been made on 2.0's RTL and first trial: D1 (the output unit test and the bench
+pass), D2 (the first synthesis has 119,222 cells), D3 (the spare cells join the region
+they start in), D4 (the ingest region is 59% full), D6 (``tests/step_cycles.sh`` gives
+11,930 cycles) and D7 (``scripts/check_fanout.tcl`` on the tree's layout: 26 loads at
+most). D5's wire timing waits for a routed layout.
 
 .. list-table::
    :header-rows: 1

@@ -175,6 +175,9 @@ after repair) and from ``scan_en`` into the scan inputs of the ingest's address 
 port budget. Detailed routing was not started, since the global route still overflows and
 timing is not near.
 
+``scripts/check_fanout.tcl`` on the tree's layout counts at most 26 loads on a flop
+(``u_solver.u_mrf/permute_q[0]``, one of the permute copies), 11,666 flops checked.
+
 Not checked
 -----------
 

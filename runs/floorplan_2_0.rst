@@ -175,6 +175,23 @@ after repair) and from ``scan_en`` into the scan inputs of the ingest's address 
 port budget. Detailed routing was not started, since the global route still overflows and
 timing is not near.
 
+The 3,459 congested gcells of the global route's report (``congestion-5.rpt``) lie in two
+places, counted in 100 um squares:
+
+* Across the raw and product rows at y = 2,200 to 2,300 um, x = 500 to 1,500 um (about 700
+  gcells). The SRAM rows block Metal1 to Metal4, and the raw rows now have no passage of
+  their own, only the 151 um west corridor, where 1.0 had a 260 um passage beside the
+  80 um margin. Nets between the raw channel and the rest of the core therefore cross the
+  macros on Metal5 or crowd the corridor. This is the corridor load that the review
+  could not show failing (design review, checked and found sound).
+* Inside the register file's region, x = 800 to 1,100 um, y = 700 to 1,000 um (about 900
+  gcells). Its read and write multiplexers have the block's highest pin density, and the
+  region packs them at 71% under a placement density of 0.76, where 1.0's placement
+  spread the register file over a radius of 481 um.
+
+So the next trial needs a way through the raw rows and a lower fill for the register file
+than for the lanes, not a higher router effort.
+
 ``scripts/check_fanout.tcl`` on the tree's layout counts at most 26 loads on a flop
 (``u_solver.u_mrf/permute_q[0]``, one of the permute copies), 11,666 flops checked.
 

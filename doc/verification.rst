@@ -455,7 +455,9 @@ macro every second cycle). It checks:
   cycles, and a stall of one cycle (at least 12 cycles apart) costs one cycle;
 * the read side never waits more than the round trip of 8 cycles while the spare word is
   empty;
-* no read from the 21st cycle of a stall on.
+* no read from the 21st cycle of a stall on;
+* no raw read and no ``res_valid`` outside a report, from ``report_take`` to
+  ``report_done``, and none in the 30 cycles between reset and the first report.
 
 With seed 1 and 200 reports it passes, with 2,639 rewinds and 128 stalls of 200 cycles.
 Each broken copy fails: ``no_rewind`` (a refused word is dropped without a rewind) and
@@ -464,7 +466,10 @@ Each broken copy fails: ``no_rewind`` (a refused word is dropped without a rewin
 stalls, ``spare_full_wait`` (wait whenever the spare word is full) on 4 readouts and
 ``no_skip`` (no request left out when the spare word fills) on 7 readouts that one-cycle
 stalls slowed, and ``early_done`` (``report_done`` when the last word enters the output
-stage) on 8,827 errors.
+stage) on 8,827 errors. ``filled_ready`` (mutant 95 of 2.0's draw, ``spare_filled`` never
+set) fails on the same 7 readouts as ``no_skip``, and ``request_valid_set`` (mutant 1,
+``request_valid`` reset to 1) on unknown read selects in cycle 1. ``--mutants`` runs all
+nine and fails if one passes or cannot be built or run.
 
 Solver and lane unit tests
 --------------------------
@@ -535,6 +540,132 @@ same and on another bank, and expects ``(y', x')`` of the first result. This is 
 property that lets the register file issue an operation swapped. With ``--break swap`` the
 swapped operands keep the flag ``i``, and the test fails (170 and 168 mismatching
 cycles with two and four banks).
+
+Release 2.0
+-----------
+
+The bench and its cases are those of release 1.1, locked, so every figure below was made
+with them unchanged on the merged RTL of 2.0 (commit ``cd94611`` and later, with the RTL of
+``5ba5e68``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``tests/run_bench.sh``
+     - 12 of 12 runs BENCH PASS, bit-exact with the model. The workload prints
+       ``FIGURE solve_cycles 11930``, ``cov_cycles 2351``, ``lanes 2``,
+       ``lane_latency 13`` and ``tone_words_per_cycle 0.9965``
+   * - ``tests/run_bench_random.sh``
+     - 156 of 156 runs pass from random start states (12 seeds and all ones)
+   * - ``tests/run_xcheck.sh``
+     - XCHECK PASS (20,000 cycles, 1,156 tone words and a result word taken)
+   * - ``tests/run_unit.sh``
+     - 13 of 13 pass: the schedule and model checks, the case check, the lane, solver,
+       covariance (and its broken copies), rooting, multiply-accumulate, ingest and output
+       unit tests, the bench and the four-state check
+   * - ``signoff run ... --only lock,design,bench,coverage,mutants``
+     - PASS, with 98.9% of lines and 98.1% of branches covered (1.0: 98.8% and 97.9%),
+       and 90% of the 30 drawn mutants and 95% of the 20 control mutants caught
+
+The solve now takes 11,930 cycles, against 8,487 in 1.1 and the 12,600 that 2.0 allows,
+because the covariance builder and the rooting engine share their datapaths over time. The
+ingest takes one tone word a cycle as before, and ``tone_words_per_cycle`` drops from
+0.9983 to 0.9965 because a slot is now freed two cycles later, when its last word is
+accepted at the port.
+
+Survivors of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the sign-off mutant check on the merged 2.0 RTL (``signoff run
+signoff/belper_fpe.toml --only lock,design,bench,coverage,mutants``). It caught 27 of 30
+mutants over all modules (90%, one set aside and redrawn) and 19 of 20 in control logic
+(95%, with mutant 97 proved equivalent). Four mutants passed every bench run. We checked
+each one against the RTL. Two of them can change what the ports show, and project checks
+outside the locked bench now catch both. The other two cannot change the ports.
+
+* Mutant 1 (``fpe_out``: ``request_valid`` resets to 1). After reset, the read side holds
+  a request that no report made. Its ``request_path``, ``request_channel`` and
+  ``request_index`` are the unreset values. The request is granted while reset is still
+  low or in the first cycle after it, and the word reaches the output stage about six
+  cycles after release. After any readout, ``request_index`` holds 1 or more, so the
+  output stage drops the word and the ports show no change. The bench resets only after
+  traffic or from a random start, which is why the mutant passed it. At power-up, though,
+  ``request_index`` can start at 0. The output stage then takes the stray word as a result
+  word, so ``res_valid`` rises with a raw SRAM word and no procedure behind it. If
+  ``request_last`` also started at 0, the stage next expects index 1, so it drops the
+  first real result word and every word of that readout moves up one place. The output
+  unit test shows this in Verilator from a zero start: an unexpected word in cycle 6, then
+  raw words where the first report's result word should be. Two checks now catch the
+  mutant, and the RTL passes both:
+
+  - In four states, ``res_valid`` becomes unknown and stays unknown. The four-state check
+    fails from cycle 8 (``tests/run_xcheck.sh --mutant request_valid_set``).
+  - The output test now waits 30 cycles after reset before it offers the first report. It
+    fails on any raw read, or any ``res_valid``, outside a report. ``tests/unit/out/run.sh
+    --mutant request_valid_set`` fails in cycle 1 in the simulator (unknown read selects)
+    and in cycle 6 in Verilator (the stray word).
+
+* Mutant 95 (``fpe_out``: ``!res_ready`` stuck at 0 in ``spare_filled``). ``spare_filled``
+  never rises, so the read side never skips the one request that lets a full spare word
+  drain. The words at the port and their order do not change, and the bench compares
+  only those. Their cycles do change. While the spare word stays full, the next one-cycle
+  stall of ``res_ready`` makes the output stage refuse the arriving word, and that costs
+  a rewind of about eight cycles. The specification allows one cycle for such a stall
+  (Release 2.0, Units, result output). The mutant acts exactly like the output test's
+  broken copy ``no_skip`` and fails the same check. The test case is stalls of exactly
+  one cycle, at least 12 cycles apart, with no ingest writes. Seven readouts took 368 to
+  388 cycles for 288 words with 17 to 23 stalled cycles, where 288 cycles plus the stalls
+  are expected. The mutant is now on the test's list as ``--mutant filled_ready``. It
+  fails in the simulator and in Verilator, and the RTL passes both.
+
+* Mutant 20 (``fpe_lane`` of lane 1: ``follow_busy[2]`` stuck at 1 in the clock gate
+  enable). Lane 1's gate stays open, so the lane is clocked in every cycle. In the RTL it
+  is clocked only while ``lane_enable`` is high or an operand is in flight. The lanes are
+  unchanged from 1.0. The scheduler and register file around them are new, though, so we
+  checked the 1.0 argument again:
+
+  - The mutant adds edges only when no operand is in flight, because ``busy`` covers
+    every valid stage and the output register.
+  - On those edges the valid pipeline, a reset shift register, shifts in ``lead_valid``
+    and ``follow_valid``. Both are low there, so it stays at zero.
+  - The followers' held direction bits are written only by a valid steer.
+  - Every other lane flop is a plain pipeline stage that loads on every edge. A result
+    that leaves with its valid bit has therefore passed only edges that the RTL gives it
+    too, and it equals the RTL's result.
+  - The register file writes a lane output only on a strobe that meets a valid follower
+    result (assertion ``write_meets_result``). The scheduler takes ``lead_magnitude`` only
+    in the steps of a leader result.
+  - The round token alone sets the cycles of every issue and every sample, so one solve
+    shows them for every solve.
+  - A reset clears the valid pipeline in both the RTL and the mutant.
+
+  We checked two of these premises with probes in a copy of the solver unit test at two
+  lanes. Every operand entered while ``lane_enable`` was high, and each lane's 2,492
+  samples of ``lead_magnitude`` all fell in a cycle with ``lead_valid_out`` high. We also
+  held both lanes' gates open. The solver test still passed all 18 vectors bit-exact, in
+  Verilator and from four-state and random starts, and the four-state check passed too.
+  The mutant is equivalent at the ports and costs only clock power.
+
+* Mutant 23 (``fpe_cov``: ``fifo_count`` without its reset). This is mutant 6 of 1.0, and
+  its argument still holds for the reworked builder. Three places read the count:
+
+  - ``fifo_push_slot``, which matters only together with ``fifo_push``;
+  - the load enables of the two prefetch words, which also need ``fifo_push`` or
+    ``word_take``;
+  - ``frame_start``, which needs state ``PASS_A`` or ``PASS_B``.
+
+  The builder leaves ``IDLE`` only on ``start``, which is the cycle of ``run_start``, and
+  the count is cleared at that same edge. Until then ``fifo_push`` stays low, because
+  ``granted_d2`` is a reset flop fed only by grants, and a request needs a state other
+  than ``IDLE``. ``word_take`` stays low as well. A reset in mid-pass returns the state to
+  ``IDLE`` and clears ``granted_d2``, so nothing reads a stale count before the next
+  ``run_start``. A copy without the reset passed the covariance unit test in four states
+  (95 of 95 vectors, with the count unknown until the first start) and the four-state
+  check at the top level. The mutant is equivalent. It does leave a control flop without
+  the asynchronous reset that the specification asks for (Clocks, reset and test), and no
+  port shows that.
 
 Release 1.1
 -----------

@@ -33,10 +33,12 @@ run root bash tests/unit/root/run.sh
 run cmac bash tests/unit/cmac/run.sh
 run ingest bash tests/unit/ingest/run.sh
 run out bash tests/unit/out/run.sh
+run out_mutants bash tests/unit/out/run.sh --mutants
 
 # TOP LEVEL
 run bench bash tests/run_bench.sh
 run xcheck bash tests/run_xcheck.sh
+run xcheck_mutants bash tests/run_xcheck.sh --mutants
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -8,6 +8,7 @@ module out_tb;
   localparam int ROUND_TRIP = 8;               // read request to the returned index
   localparam int STALL_LIMIT = 5000;           // cycles without a transfer
   localparam int REPORTED = 20;
+  localparam int FIRST_GAP = 30;               // idle cycles after reset before the first report
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -120,6 +121,7 @@ module out_tb;
   int          long_stalls = 0;
   int          replays = 0;
   bit          advance = 1'b0;
+  bit          in_report = 1'b0;               // from report_take to report_done
 
   task automatic new_report();
     bit readout;
@@ -223,6 +225,17 @@ module out_tb;
       error("control output unknown");
     end
 
+    // Quiet between reports, and after reset until the first one
+    if (report_take === 1'b1) begin
+      in_report = 1'b1;
+    end
+    if (!in_report && readout_select !== 4'd0) begin
+      error($sformatf("raw read %b outside a report", readout_select));
+    end
+    if (!in_report && res_valid !== 1'b0) begin
+      error("res_valid outside a report");
+    end
+
     // Hold while waiting
     if (held && (res_valid !== 1'b1 || res_data !== held_data)) begin
       error($sformatf("res_data changed from %h to %h while waiting", held_data, res_data));
@@ -284,6 +297,9 @@ module out_tb;
       wait_run = 0;
     end
     replays += int'(dut.back_rewind);
+    if (report_done === 1'b1) begin
+      in_report = 1'b0;
+    end
 
     if (int'(cycle) - last_transfer_cycle > STALL_LIMIT) begin
       error("watchdog: no word for too long");
@@ -319,6 +335,7 @@ module out_tb;
     repeat (3) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
+    gap = FIRST_GAP;
 
     while (reports < report_count) begin
       @(negedge clk);

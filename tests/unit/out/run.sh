@@ -1,17 +1,36 @@
 #!/usr/bin/env bash
-# Usage: tests/unit/out/run.sh [--verilator] [--mutant NAME] [REPORTS] [SEED]
+# Usage: tests/unit/out/run.sh [--verilator] [--mutant NAME | --mutants] [REPORTS] [SEED]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/unit_out
+build=${OUT_BUILD:-$root/build/unit_out}
 cd "$root"
 
 simulator=four-state
+flags=()
 mutant=
 while [ $# -gt 0 ]; do
   case "$1" in
-    --verilator) simulator=verilator; shift ;;
+    --verilator) simulator=verilator; flags=(--verilator); shift ;;
     --mutant) mutant=$2; build=$build/mutant_$2; shift 2 ;;
+    --mutants)
+      # Every broken copy must fail. A copy that cannot be built or run counts as a
+      # survivor, not as caught.
+      shift
+      mkdir -p "$build"
+      survivors=0
+      for name in no_rewind no_compare window7 no_spare_wait spare_full_wait no_skip early_done \
+                  filled_ready request_valid_set; do
+        log=$build/mutant_$name.log
+        OUT_BUILD=$build "$0" "${flags[@]}" --mutant "$name" "$@" > "$log" 2>&1 || true
+        if grep -qE "ERROR cycle|FAILED" "$log"; then
+          echo "mutant $name caught: $(grep -m 1 -E "ERROR cycle|FAILED" "$log")"
+        else
+          echo "mutant $name not caught, see $log"
+          survivors=$((survivors + 1))
+        fi
+      done
+      exit $((survivors != 0)) ;;
     *) break ;;
   esac
 done
@@ -26,7 +45,9 @@ mkdir -p "$build"
 # cycle), no_spare_wait keeps reading while the spare word waits, spare_full_wait waits
 # whenever the spare word is full (a one-cycle stall then costs a replay), early_done
 # reports done when the last word enters the output stage, no_skip leaves out no cycle when
-# the spare word fills (later one-cycle stalls then cost replays).
+# the spare word fills (later one-cycle stalls then cost replays). filled_ready and
+# request_valid_set are mutants 95 and 1 of the 2.0 sign-off draw: the first never marks
+# the spare word as filled, the second resets the read request to valid.
 out=$root/rtl/fpe_out.sv
 if [ -n "$mutant" ]; then
   case "$mutant" in
@@ -51,6 +72,12 @@ if [ -n "$mutant" ]; then
     early_done)
       pattern="report_done <= res_valid && res_ready && res_last;"
       replacement="report_done <= arrival_take && readout_hop_last;" ;;
+    filled_ready)
+      pattern="spare_filled <= !spare_valid && res_valid && !res_ready && arrival_take;"
+      replacement="spare_filled <= !spare_valid && res_valid && 1'b0 && arrival_take;" ;;
+    request_valid_set)
+      pattern=$'next_index <= 9\'d0;\n      request_valid <= 1\'b0;'
+      replacement=$'next_index <= 9\'d0;\n      request_valid <= 1\'b1;' ;;
     *) echo "unknown mutant $mutant"; exit 2 ;;
   esac
   out=$build/fpe_out.sv

@@ -36,7 +36,7 @@ if not drc_report.exists():
 markers = sum(1 for line in drc_report.read_text().splitlines() if line.startswith("violation type"))
 if markers == 0:
     print("ok: no router DRC marker")
-elif listed("belper_fpe:routing"):
+elif listed("route-drc"):
     print(f"pending: {markers} router DRC markers")
 else:
     print(f"FAIL: {markers} router DRC markers, not in {pending_file}")
@@ -55,8 +55,8 @@ def slack(run, kind):
 
 
 for name, key, value in (
-    ("setup", "belper_fpe:slack:setup/func/slow", slack("func-slow", "setup")),
-    ("hold", "belper_fpe:slack:hold/func/fast", slack("func-fast", "hold")),
+    ("setup", "route-setup", slack("func-slow", "setup")),
+    ("hold", "route-hold", slack("func-fast", "hold")),
 ):
     text = f"worst {value:.3f} ns"
     if value >= 0:

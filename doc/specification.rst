@@ -1501,7 +1501,11 @@ again from the area of the first synthesis of 2.0 and frozen at its RTL freeze.
   - the readout register at the west end of the raw channel and the hop halfway down the
     west side in small regions of their own.
 
-  Every region has a density bound, and the script stops when a region is fuller.
+  Every region has a density bound, and the script stops when a region is fuller. At 63%
+  over the whole core the SRAM band holds little logic besides its macros, so the units
+  below it need 71% of their room. The first trial ran with a bound of 72% and a
+  placement density of 0.76, and its global route overflowed (run record "Release 2.0:
+  floorplan and first trial"), so the band's share of the logic is still to be settled.
 
 * The clock tree is built with the regions in place. In 1.0's trial with regions the tree
   came out with 3.4 ns of skew. The tree builder gives its buffers the region of their sinks

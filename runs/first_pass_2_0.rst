@@ -40,8 +40,8 @@ and hold to +0.033 ns on its estimates:
 Sign-off
 --------
 
-The run started at 20:54 UTC. Its checks so far (the register check ``rtl`` had not ended
-after 1 h 23 min when this record was written):
+The run started at 20:54 UTC and took 1 h 46 min, of which the register check ``rtl``
+took 1 h 45 min. It ended:
 
 .. code-block:: text
 
@@ -76,6 +76,22 @@ after 1 h 23 min when this record was written):
    PASS  routing      6 of 6 items passed
    PASS  drc          3 of 3 items passed
    PASS  lvs          11 of 11 items passed
+   PASS  rtl          7 of 7 items passed
+         note: not a full proof: 811 of 57340 compare points rest on 20000 random cycles
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed
+   FAIL  record       10 of 21 items passed
+         fail bench_solve_cycles: 11930, recorded as 8487 (within 170)
+         fail cell_area_um2: 2.5146e+06, recorded as 3.1608e+06 (within 6.32e+04)
+   SIGNOFF FAIL belper_fpe (not signed off): 28 passed; failed: slack, electrical, record;
+   not applicable: frozen, levels, faults
+
+Main figures: ``synth_cells`` 119,220, die 4,638,700 um2, cell area 2,514,600 um2, setup
+-0.302 ns, hold +0.039 ns, 92.2 mW in the workload (1.0: 128.4 mW), and
+``solve_cycles_at_four_lanes`` 9,930 against the bound of 12,000. The goals, the size
+target among them, pass. The record check compares with 1.0's figures in
+``runs/signoff.csv``, which 2.0 is meant to change, so it fails until 2.0's closing run
+records its own.
 
 The two other slack items that failed were the run's own pending rows, which then named
 the flow's corners by their short names and matched nothing; ``tb/pending`` now uses

@@ -128,6 +128,11 @@ calibration works on ``Pi``, ``Sn = -(Pr + Pi)`` and ``D = Pi - Pr``. Unlike ``P
    Qr + 2^23 = ~(m1 + m2)                           Qi + 2^23 = m1 - m3
 
 Each line is an exact integer identity, so ``rnd(Q, 24)`` comes out as in the formula above.
+A whole 24x17 product does not fit one cycle at the slow corner (the first full pass of 2.0
+missed setup by 0.302 ns on it), so each multiplier forms two partial products, one on the
+high and one on the low byte of ``Ci + Cq``, ``Ci`` or ``Cq``, and the next stage adds the
+two halves (``m = 256 mh + ml``) together with the sums. The rounding constants ride in the
+low halves.
 The real part is formed inverted (``~x = -x - 1``), which lets both rounding constants
 ride in the multipliers. Since ``|Q| <= |L| |R| |C| <= 2^38.5``, the sums are exact in 41
 bits and ``|rnd(Q, 24)|`` stays at most 23,171, so ``sat16`` never clamps. It is kept in the
@@ -149,9 +154,9 @@ RTL on the 17-bit rounded value all the same.
    * - t+4
      - ``Pi``, ``Sn``, ``D``, ``Ci + Cq``, ``Ci``, ``Cq``
    * - t+5
-     - ``m1``, ``m2``, ``m3``
+     - the high and low partial products of ``m1``, ``m2``, ``m3``
    * - t+6
-     - the two sums, ``sat16`` and the product write
+     - the halves added, the two sums, ``sat16`` and the product write
 
 The write cycles and ``end_drained`` are those of 1.1. Each operand register feeds one
 multiplier, so 1.1's copies of ``Pr`` and ``Pi`` are gone.

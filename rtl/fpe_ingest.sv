@@ -187,16 +187,25 @@ module fpe_ingest
   localparam logic signed [39:0] ROUND_REAL = -(40'sd1 <<< 23) - 40'sd1;
   localparam logic signed [39:0] ROUND_IMAGINARY = -(40'sd1 <<< 23);
 
-  logic signed [39:0] e_first;                // Pi*(Ci + Cq)
-  logic signed [39:0] e_second;               // Ci*(-(Pr + Pi)) - 2^23 - 1
-  logic signed [39:0] e_third;                // Cq*(Pi - Pr) - 2^23
+  // Each 24-bit operand is multiplied by the high and the low byte of its partner in this
+  // stage, and the two halves are added in the next, because a whole 24x17 product does not
+  // fit one cycle at the slow corner.
+  logic signed [32:0] e_first_high;           // Pi*(Ci + Cq)[16:8]
+  logic signed [32:0] e_first_low;            // Pi*(Ci + Cq)[7:0]
+  logic signed [32:0] e_second_high;          // -(Pr + Pi)*Ci[15:8]
+  logic signed [32:0] e_second_low;           // -(Pr + Pi)*Ci[7:0] - 2^23 - 1
+  logic signed [32:0] e_third_high;           // (Pi - Pr)*Cq[15:8]
+  logic signed [32:0] e_third_low;            // (Pi - Pr)*Cq[7:0] - 2^23
   logic [1:0]         e_path;
   logic [7:0]         e_address;
 
   always_ff @(posedge clk) begin
-    e_first <= d_imaginary * d_phasor_sum;
-    e_second <= d_phasor_i * d_sum_negated + ROUND_REAL;
-    e_third <= d_phasor_q * d_difference + ROUND_IMAGINARY;
+    e_first_high <= d_imaginary * $signed(d_phasor_sum[16:8]);
+    e_first_low <= d_imaginary * $signed({1'b0, d_phasor_sum[7:0]});
+    e_second_high <= d_sum_negated * $signed(d_phasor_i[15:8]);
+    e_second_low <= d_sum_negated * $signed({1'b0, d_phasor_i[7:0]}) + ROUND_REAL;
+    e_third_high <= d_difference * $signed(d_phasor_q[15:8]);
+    e_third_low <= d_difference * $signed({1'b0, d_phasor_q[7:0]}) + ROUND_IMAGINARY;
     e_path <= d_path;
     e_address <= d_address;
   end
@@ -213,12 +222,18 @@ module fpe_ingest
     end
   endfunction
 
+  logic signed [40:0] e_first;
+  logic signed [40:0] e_second;
+  logic signed [40:0] e_third;
   logic signed [40:0] e_real_inverted;
   logic signed [40:0] e_imaginary;
   logic signed [16:0] e_xr;                   // rnd(Qr, 24)
   logic signed [16:0] e_xi;                   // rnd(Qi, 24)
   logic [1:0]         f_path;
 
+  assign e_first = (41'(e_first_high) <<< 8) + 41'(e_first_low);
+  assign e_second = (41'(e_second_high) <<< 8) + 41'(e_second_low);
+  assign e_third = (41'(e_third_high) <<< 8) + 41'(e_third_low);
   assign e_real_inverted = 41'(e_second) + 41'(e_first);
   assign e_imaginary = 41'(e_first) - 41'(e_third);
   assign e_xr = ~e_real_inverted[40:24];

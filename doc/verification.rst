@@ -575,6 +575,22 @@ ingest takes one tone word a cycle as before, and ``tone_words_per_cycle`` drops
 0.9983 to 0.9965 because a slot is now freed two cycles later, when its last word is
 accepted at the port.
 
+Equivalence and the selector's gain table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the first full pass the project's equivalence check (``make equiv``) ended without an
+answer, on the routed netlist and on the synthesized one alike. Given the synthesis's inner
+stages as hints it named the cause: 16 compare points in the selector differed, all behind
+``gain_bit``, the read of the 20-bit gain constant at index ``rotation + 4``. The 5-bit index
+reaches 31, and a read past bit 19 is x in the RTL. The selector reads the bit only in its
+gain phase, at indexes 4 to 19, but the check takes any start state, and under
+``golden_x: free`` the netlist must agree with every value that the x may take. The gain
+constant is now padded to 32 bits with zeros. The bench and its figures are unchanged, and
+the check's own job, run by hand on the synthesized netlist of the padded RTL, then gave
+EQUIVALENT in 35 s with 4 threads, with or without the hints (1.1's routed netlist took
+48 s). The four-state check had not shown the x, because no reachable
+state reads past bit 19.
+
 Survivors of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -78,7 +78,9 @@ module fpe_select
   // last micro-rotation x moves to y, and the same x adder forms x * GAIN_INV by shift and
   // add, least significant bit first. The four low bits of the gain are zero and are
   // skipped, so x ends at the product >> 20 and the last bit shifted out is its bit 19.
-  localparam logic [19:0] GAIN = 20'(GAIN_INV);
+  // The gain is padded to the 32 values of its 5-bit index, so that a read past bit 19 gives 0
+  // and not x. Only the gain phase reads it, at indexes 4 to 19.
+  localparam logic [31:0] GAIN = 32'(20'(GAIN_INV));
 
   logic signed [W-1:0] x;
   logic signed [W-1:0] y;

@@ -77,11 +77,14 @@ proc region {name x0 y0 x1 y1 cells} {
 }
 
 # MEMBERS
-# Members are found by instance name. The raw write path leaves the ingest for the raw channel,
-# and only the result output's last stage goes to the result pins. Its readout logic stays by the
-# raw SRAMs whose words it reads.
-set raw_path [unit_cells {^u_ingest[./]raw_}]
-set ingest [unit_cells {^u_ingest[./](?!raw_)}]
+# Members are found by instance name. The raw write path (the tone word, path and slot registers
+# that drive the raw SRAMs) leaves the ingest for the raw channel, and only the result output's
+# last stage goes to the result pins. Its readout logic stays by the raw SRAMs whose words it reads.
+# The ingest spans the whole product channel, so the tie cells and read registers of the product
+# and calibration SRAMs join it. Outside its group they were pushed into the passage and the raw
+# channel, up to 400 um from the pins that they serve.
+set raw_path [unit_cells {^u_ingest[./]a_(word|path|slot)(\[|\$)}]
+set ingest [concat [unit_cells {^u_ingest[./](?!a_(word|path|slot)(\[|\$))}] [unit_cells {^u_(prod|cal)[0-9][./]}]]
 set front [concat [unit_cells {^u_pkt_dec[./]}] $raw_path]
 set cov [unit_cells {^u_cov[./]}]
 set mrf [unit_cells {^u_solver[./]u_mrf[./]}]

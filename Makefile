@@ -209,5 +209,6 @@ export UNIT_REGION_FILL ?= $(shell sed -n 's/^export UNIT_REGION_FILL = //p' flo
 export UNIT_REGION_FILL_LIMIT ?= $(shell sed -n 's/^export UNIT_REGION_FILL_LIMIT = //p' flow/config.mk)
 export UNIT_REGION_CHANNEL ?= $(shell sed -n 's/^export UNIT_REGION_CHANNEL = //p' flow/config.mk)
 export UNIT_REGION_LANES ?= $(shell sed -n 's/^export UNIT_REGION_LANES = //p' flow/config.mk)
+export UNIT_REGION_STRIP_FILL ?= $(shell sed -n 's/^export UNIT_REGION_STRIP_FILL = //p' flow/config.mk)
 
 .PHONY: outline clock-report

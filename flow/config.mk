@@ -106,12 +106,15 @@ export SRAM_CORRIDOR = 100
 # region, which is why cells that repair puts inside a region join its group
 # (flow/region_members.tcl).
 export UNIT_REGIONS ?= 1
-# The first trial of 2.0 found the units below the SRAM band at 71% of its room, because at
-# 63% over the whole core the SRAM band holds little logic besides its macros. It ran with the
-# bound at 72% and the placement density at 0.76, and its global route overflows, so both
-# stand until the band is mended (run record "Release 2.0: floorplan and first trial").
+# At 63% over the whole core the SRAM band holds little logic besides its macros, so the units
+# below it need 71% of their room. The bound is 72% and the placement density 0.76, which the
+# trials of 2.0 placed and routed globally without a crowded lane (run record "Release 2.0:
+# floorplan and first trial").
 export UNIT_REGION_FILL = 0.62
 export UNIT_REGION_FILL_LIMIT = 0.72
+# The register file's multiplexers have the highest pin density of the block, and its region was
+# the crowded one below the band in the global route, so it is drawn emptier than the lanes.
+export UNIT_REGION_STRIP_FILL = 0.66
 # At the budget of 126,500 cells the units below the SRAM band fill about 62% of it, and 20 um
 # channels between their regions would take them to 66%, so neighbouring regions keep 10 um.
 export UNIT_REGION_CHANNEL = 10

@@ -49,7 +49,7 @@ proc band_fill {name area room} {
   expr {max($::env(UNIT_REGION_FILL), $needed)}
 }
 
-proc region {name x0 y0 x1 y1 cells} {
+proc region {name x0 y0 x1 y1 cells {extra {}}} {
   if {[llength $cells] == 0} {
     utl::error FLW 933 "Region $name has no members."
   }
@@ -59,21 +59,33 @@ proc region {name x0 y0 x1 y1 cells} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set limit $::env(UNIT_REGION_FILL_LIMIT)
   set area [cell_area $cells]
-  set share [expr {$area / (($x1 - $x0) * ($y1 - $y0))}]
+  set boxes [concat [list [list $x0 $y0 $x1 $y1]] $extra]
+  set room 0.0
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    set room [expr {$room + ($bx1 - $bx0) * ($by1 - $by0)}]
+  }
+  set share [expr {$area / $room}]
   if {$share > $limit + 0.001} {
     utl::error FLW 931 [format "Region %s holds %.0f um2 of cells in %.0f um2, %.0f%% full, over the limit of %.0f%%." \
-      $name $area [expr {($x1 - $x0) * ($y1 - $y0)}] [expr {100 * $share}] [expr {100 * $limit}]]
+      $name $area $room [expr {100 * $share}] [expr {100 * $limit}]]
   }
   set region [odb::dbRegion_create [ord::get_db_block] $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    odb::dbBox_create $region [expr {round($bx0 * $dbu)}] [expr {round($by0 * $dbu)}] \
+      [expr {round($bx1 * $dbu)}] [expr {round($by1 * $dbu)}]
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $cells {
     $group addInst $inst
   }
   utl::info FLW 932 [format "Region %-12s %7.1f %7.1f %7.1f %7.1f um, %6d cells, %8.0f um2, %.0f%% full." \
     $name $x0 $y0 $x1 $y1 [llength $cells] $area [expr {100 * $share}]]
+  foreach box $extra {
+    utl::info FLW 939 [format "Region %-12s also %7.1f %7.1f %7.1f %7.1f um." $name {*}$box]
+  }
 }
 
 # MEMBERS
@@ -92,6 +104,7 @@ set sched [unit_cells {^u_solver[./]u_sched[./]}]
 set root [unit_cells {^u_root[./]}]
 set select [unit_cells {^u_select[./]}]
 set output [unit_cells {^u_out[./](res_|spare_)}]
+set hop [unit_cells {^u_out[./]readout_hop_}]
 set lanes {}
 foreach inst [unit_cells {^u_solver[./]g_lane\[[0-9]+\][./]}] {
   regexp {g_lane\[([0-9]+)\]} [string map {\\ {}} [$inst getName]] -> lane
@@ -168,6 +181,14 @@ region output $core_x0 $pin_y0 [expr {$core_x0 + $output_width}] $pin_y1 $output
 set west [expr {$core_x0 + $output_width + 20.0}]
 set width [expr {$core_x1 - $west}]
 
+# The readout hop stands in the column halfway between the SRAM band and the output stage, so
+# that neither leg of the raw readout is longer than about 1 mm. Left free, its index and valid
+# registers went to the passages beside the calibration SRAMs, over 2 mm from the output stage
+# that compares them. It is drawn at half the drawing fill for the buffers of its long wires.
+set hop_height [expr {[cell_area $hop] / (0.5 * $fill * $output_width)}]
+set hop_y0 [expr {($band_bottom + $pin_y1 - $hop_height) / 2}]
+region hop $core_x0 $hop_y0 [expr {$core_x0 + $output_width}] [expr {$hop_y0 + $hop_height}] $hop
+
 # FILL BELOW THE SRAM BAND
 # The units below the SRAM band fill most of it, so their regions share one fill: the drawing
 # fill, or the band's own where that is higher. The lanes count here with or without regions of
@@ -184,13 +205,37 @@ set south_height [expr {$south_area / ($fill * ($width - $channel))}]
 set middle_height [expr {$below_height - $south_height - [cell_area $cov] / ($fill * $width)}]
 set vertical [expr {$south_height + $::env(UNIT_REGION_LANES) * 2 * $middle_height}]
 set room [expr {$width * $below_height - $channel * ($vertical + $strip_area / ($fill * $middle_height))}]
+
+# The passage beside cal1 was 7% full in the first trial, so the covariance band reaches up into
+# it, towards the product read registers that it takes its words from. It keeps the macro clock
+# rings free.
+set passage_x0 [expr {[lindex [sram_box u_cal1] 2] + $halo + $channel}]
+set passage_x1 [expr {[lindex [sram_box u_prod3] 0] - $halo - $channel}]
+set passage_y0 [expr {$band_bottom - $channel}]
+set passage_y1 [expr {$product_y0 - $channel}]
+set passage_room [expr {max(0.0, ($passage_x1 - $passage_x0) * ($passage_y1 - $passage_y0))}]
+set room [expr {$room + $passage_room}]
+
+# The register file has the block's highest pin density, so the strip of the register file and
+# the scheduler is drawn at UNIT_REGION_STRIP_FILL where the band is fuller than that, and the
+# other units below the band share the room that it leaves.
 set fill [band_fill below $below_area $room]
+set strip_fill $::env(UNIT_REGION_STRIP_FILL)
+if {$strip_fill < $fill} {
+  set fill [band_fill below [expr {$below_area - $strip_area}] [expr {$room - $strip_area / $strip_fill}]]
+} else {
+  set strip_fill $fill
+}
 
 # COVARIANCE BAND
 # It stands across the core under the product SRAMs that it reads.
 set area [cell_area $cov]
-set height [expr {$area / ($fill * $width)}]
-region cov $west [expr {$band_bottom - $channel - $height}] $core_x1 [expr {$band_bottom - $channel}] $cov
+set height [expr {($area - $fill * $passage_room) / ($fill * $width)}]
+set passage {}
+if {$passage_room > 0} {
+  set passage [list [list $passage_x0 $passage_y0 $passage_x1 $passage_y1]]
+}
+region cov $west [expr {$band_bottom - $channel - $height}] $core_x1 [expr {$band_bottom - $channel}] $cov $passage
 set middle_y1 [expr {$band_bottom - 2 * $channel - $height}]
 
 # SOUTH BAND
@@ -220,15 +265,17 @@ if {$::env(UNIT_REGION_LANES)} {
   set room [expr {$width * ($height - $channel)}]
 }
 set middle_fill [band_fill middle [expr {$strip_area + $lane_total}] $room]
-set strip_width [expr {$strip_area / ($middle_fill * ($height - $channel))}]
+set strip_fill [expr {min($strip_fill, $middle_fill)}]
+set strip_width [expr {$strip_area / ($strip_fill * ($height - $channel))}]
 set strip_x0 [expr {$west + ($width - $strip_width) / 2}]
 set strip_x1 [expr {$strip_x0 + $strip_width}]
-set sched_height [expr {[cell_area $sched] / ($middle_fill * $strip_width)}]
+set sched_height [expr {[cell_area $sched] / ($strip_fill * $strip_width)}]
 region sched $strip_x0 [expr {$middle_y1 - $sched_height}] $strip_x1 $middle_y1 $sched
 region mrf $strip_x0 $middle_y0 $strip_x1 [expr {$middle_y1 - $sched_height - $channel}] $mrf
 
 if {$::env(UNIT_REGION_LANES)} {
-  set lane_width [expr {$lane_area / ($middle_fill * $lane_height)}]
+  set lane_fill [band_fill lanes $lane_area [expr {($width - 2 * $channel - $strip_width) / 2 * $lane_height}]]
+  set lane_width [expr {$lane_area / ($lane_fill * $lane_height)}]
   set index 0
   foreach lane [lsort -integer [dict keys $lanes]] {
     set y1 [expr {$middle_y1 - ($index / 2) * ($lane_height + $channel)}]

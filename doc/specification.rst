@@ -1489,23 +1489,24 @@ again from the area of the first synthesis of 2.0 and frozen at its RTL freeze.
 
   - the tone input registers, the packet decoder and the raw write path in the raw channel,
     west, at the tone pins;
-  - the ingest in the product channel, between the raw and product SRAMs, and in the west
-    corridor and the product passage, because the channel alone would be about 88% full;
-  - the covariance builder in a band under the product SRAMs;
+  - the ingest in the product channel, between the raw and product SRAMs, with the tie
+    cells and read registers of the product and calibration SRAMs, whose pins face it;
+  - the covariance builder in a band under the product SRAMs and in the passage beside
+    cal1;
   - the register file in a central strip, with the scheduler at its north end and a lane
     on each side;
   - the rooting engine and the selector in the south band between the register file and
     the result pins;
   - the result output stage (``res_data``, ``res_valid`` and the spare word) within 150 um
     of the result pins;
-  - the readout register at the west end of the raw channel and the hop halfway down the
-    west side in small regions of their own.
+  - the readout hop halfway down the west side in a small region of its own.
 
   Every region has a density bound, and the script stops when a region is fuller. At 63%
   over the whole core the SRAM band holds little logic besides its macros, so the units
-  below it need 71% of their room. The first trial ran with a bound of 72% and a
-  placement density of 0.76, and its global route overflowed (run record "Release 2.0:
-  floorplan and first trial"), so the band's share of the logic is still to be settled.
+  below it need 71% of their room. The register file's strip is drawn at 66% and the other
+  units below the band at 72%, with a bound of 72% and a placement density of 0.76. The
+  global route after the tree then overflows by 39 tracks, in the register file (run
+  record "Release 2.0: floorplan and first trial", Second trial).
 
 * The clock tree is built with the regions in place. In 1.0's trial with regions the tree
   came out with 3.4 ns of skew. The tree builder gives its buffers the region of their sinks

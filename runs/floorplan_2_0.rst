@@ -202,3 +202,94 @@ Not checked
   listed in ``tb/pending``.
 * The clock report here uses placement estimates; 1.0's figures above used extraction.
 * The fill bound of 72% and density of 0.76 are the trial's, and not justified beyond it.
+
+Second trial: the SRAM band's own cells
+---------------------------------------
+
+The second round of trials ran on the first trial's netlist from the floorplan to global
+routing after the tree, on commit ``e5da721`` with the changes of this section,
+``FLOW_THREADS=4``, each in a variant of its own. Placement is
+deterministic: a repeated trial gave the same regions and the same placed slack.
+
+We traced the overflow after the tree to the nets in each crowded gcell and to the cells
+that they join:
+
+* The raw rows' slot (x = 945 to 966 um, 138 + 249 tracks). About 150 buffered nets ran from
+  the top of the product channel to the bottom of the raw channel. They were the raw write
+  bus, because the ingest's ``a_word``, ``a_path`` and ``a_slot`` registers, which drive the
+  raw SRAMs, stood in the ingest region. The pattern meant to send them to the raw channel
+  (``u_ingest/raw_``) matches no name of 2.0.
+* The east end of the raw rows (tightest gcell at 1,728, 2,290 um, 201 tracks) and the
+  edges of cal0 and cal1 at the passage (116 tracks, horizontal). The ingest region fences
+  the whole product channel, so the 110 tie cells of each product and calibration SRAM, whose
+  pins face that channel, were pushed into the passage and the raw channel. Of the 178 nets of
+  each such SRAM's wrapper, about 120 were longer than 100 um (about 40 um for a raw SRAM),
+  and prod1's ties stood in the raw channel above raw3.
+* The corridor at the product channel (260 tracks). A fifth of its crowded nets belonged to
+  prod0's and prod2's own cells (ties and read registers), the rest to the ingest, the
+  controller and the readout.
+* The register file (about 15 tracks after the tree, about 1,700 in the router's fifth
+  iteration). Part of it is the gated clock nets of the register file itself.
+
+The fixes kept in the flow (``flow/unit_regions.tcl``, ``flow/config.mk``):
+
+* The tie cells and read registers of the product and calibration SRAMs join the ingest.
+* The raw write registers join the front region at the west end of the raw channel.
+* The register file and scheduler strip is drawn at 66% (``UNIT_REGION_STRIP_FILL``), the
+  lanes, the covariance band and the south band at 72%.
+* The covariance band has a second box in the passage beside cal1 (280 x 139 um), which held
+  7% of its area in cells.
+* The readout hop (``readout_hop_*``) has a region halfway down the west column. Left free,
+  its index and valid registers stood in the passages beside the calibration SRAMs, and the
+  output stage's loop through them was the worst placed path of several trials.
+
+.. code-block:: text
+
+   Region front      10.1  2351.4   326.7  2492.4 um,   1294 cells,  27664 um2, 62% full.
+   Region ingest     10.1  1931.8  1750.6  2072.8 um,  11466 cells, 157824 um2, 64% full.
+   Region hop        10.1  1006.0    84.5  1235.7 um,    149 cells,   5300 um2, 31% full.
+   Region cov       104.5  1589.7  1750.6  1783.1 um,  14356 cells, 256313 um2, 72% full.
+   Region cov        also  1034.2  1783.1  1313.9  1921.8 um.
+   Region mrf       620.9   260.6  1234.2  1398.5 um,  21016 cells, 460622 um2, 66% full.
+   Region lane0     104.5   260.6   610.9  1579.7 um,  31510 cells, 479896 um2, 72% full.
+
+==================================  ===========  ==========  ==========  ==========
+figure                              first trial  band fixed  final       aim
+==================================  ===========  ==========  ==========  ==========
+overflow at placement (tracks)      2,764        4           3           0
+placed setup slack (ns)             +0.211       +0.031      -0.004      >= -0.31
+overflow after the tree (tracks)    1,079        77          39          0
+builder's skew, CTS-0901 (ps)       316.7        1,181.8     762.6
+setup after global route (ns)       -1.120       -0.583      -1.496
+``make check``                      passes       passes      passes
+==================================  ===========  ==========  ==========  ==========
+
+.. image:: ../doc/images/placed_units_2_0_second.png
+   :width: 600
+
+"Band fixed" is the first two fixes with the strip fill and the covariance box. The 39 tracks
+left lie in the register file (x = 800 to 1,100 um, y = 800 to 1,000 um, 32 tracks) and by
+the output stage. No trial reached zero after the tree.
+
+Trials that were worse and were dropped:
+
+* The ingest kept out of the corridor and given the passage beside cal0 instead: 116 tracks at
+  placement, -1.22 ns placed. Its worst path ran from the raw write registers in the front
+  through the ingest's write strobes to the readout.
+* The calibration write registers of the packet decoder in the ingest, with the strip at 64%
+  and a 40 um output column: 462 and 284 tracks. Their inputs crossed the raw rows in the
+  slot and the corridor instead of their outputs. In a region of their own at the corridor's
+  end of the product channel: 680 tracks after the tree, crowded in the corridor and again in
+  the register file. Drawn at 62% that region did not legalise (DPL-0036).
+* A placement blockage in the dead-end passage beside cal0 under raw3: 206 tracks after the
+  tree, with the slot and the east end crowded again.
+* The strip at 64% with the 40 um output column and no other change: 40 tracks after the
+  tree, but -0.58 ns placed. A placement density of 0.72 on the final floorplan: 2 tracks at
+  placement, -0.83 ns placed and 46 tracks after the tree.
+
+The setup slack after global routing changed with the tree from trial to trial (-0.27 to
+-1.50 ns). On the final trial its worst path runs from raw0's clock pin to its read
+register. ``make clock-report`` at slow on that tree gives register latencies of 4.81 to
+6.92 ns (2.1 ns of skew, against 0.79 ns on the first trial), with the controller's
+registers by the corridor and raw0's clock pin latest. That is open for the clock tree.
+Detailed routing was not run.

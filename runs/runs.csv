@@ -39,3 +39,5 @@ synth_2_0,2,119222,,,synthesis,0.08 (estimate),,,,,2584669,synthesis_2_0.rst
 trial_2_0_place,2,119222,1740.5 x 2612.0,66.1,placement,0.211,0.000,-0.428,2764,,2333799,floorplan_2_0.rst
 trial_2_0_grt,2,119222,1740.5 x 2612.0,70.0,global route after the clock tree,-1.120,,,1079,,3175895,floorplan_2_0.rst
 first_pass_2_0,2,119222,1740.5 x 2612.0,70.0,routed ECO and sign-off,-0.302,-11.51,>=0 (sign-off),1079 (global),0,3175895,first_pass_2_0.rst
+trial2_2_0_place,2,119222,1740.5 x 2612.0,65.6,placement,-0.004,-0.004,-0.660,4,,2312239,floorplan_2_0.rst
+trial2_2_0_grt,2,119222,1740.5 x 2612.0,,global route after the clock tree,-1.496,,,39,,,floorplan_2_0.rst

@@ -70,10 +70,19 @@ export BLOCK_SDC = $(PROJECT_DIR)/constraints/belper_fpe.sdc
 # CTS_ARGS replaces the flow's own tree options, so the cluster size and the root distance are
 # repeated here. The cells' fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 250
+# The trunk of 2.0's first tree had a cell every 190 um, and its balancing chains were built of
+# the smallest buffers and inverters, which gave 4.9 ns of latency and 601 ps of slew at a
+# register. Cells of drive 4 and up with up to 400 um between them gave 3.0 ns and 192 ps on the
+# same placement. With an inverter of drive 4 as its root, the tree of the next placement had
+# that root 2.9 mm from the clock pin on an unbuffered wire (1.56 ns of slew). With the
+# strongest buffer as the root it had no such wire, and 2.6 to 3.1 ns of latency.
+export CTS_BUF_DISTANCE = 400
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+export CTS_ROOT_BUF = sg13g2_buf_16
 export CTS_MAX_SKEW = 0.15
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-	-distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW)
+	-distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW) -buf_list {$(CTS_BUF_LIST)} \
+	-root_buf $(CTS_ROOT_BUF)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_done.tcl
 export SRAM_CLOCK_TCL = $(PROJECT_DIR)/flow/sram_clock.tcl

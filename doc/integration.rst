@@ -289,7 +289,9 @@ The views of release 1.1 come from the ECO's layout (variant ``tone_tag``).
 with its work files in ``build/views_tone_tag/``. Its LEF, slow and fast Liberty, pin-order
 list and scan-chain description are committed in ``handoff/tone_tag/``, and the sign-off
 configuration of release 1.1 holds each to the rebuilt file. Those of 1.0 stay in
-``handoff/`` under the configuration of 1.0.
+``handoff/`` under the configuration of 1.0, in 1.0's commit. At the head of ``main``,
+``handoff/`` holds the views of release 2.0's second full pass, which is not a release: its
+outline (1,760.64 x 2,634.66 um of die) and its timing differ from 1.0's.
 
 .. list-table:: Views of release 1.1 against 1.0
    :header-rows: 1

@@ -1478,7 +1478,10 @@ scan flops and spare cells) and the SRAMs at 63%::
 which is how 1.0's core of 1,909.92 x 2,865.24 um follows from 2,777,237 um2 of cells and
 669,653 um2 of SRAMs. At the budget of 126,500 cells and 1.0's 17.4 um2 a cell, about
 2.20 mm2 of cells give a core of about 4.56 mm2, 1,745 x 2,615 um. The outline is taken
-again from the area of the first synthesis of 2.0 and frozen at its RTL freeze.
+again from the area of the first synthesis of 2.0 and frozen at its RTL freeze. The RTL
+froze at commit ``876a611`` with the outline of the first synthesis: core 1,740.48 x
+2,611.98 um, die 1,760.64 x 2,634.66 um (4,638,700 um2), which the frozen RTL's 119,470
+cells, scan flops, spares and SRAMs fill to 63.1%.
 
 * SRAMs. A row of two 256x64 macros and a 20 um slot is 1,589 um wide, so 1.0's 80 um west
   margin and 100 um passage no longer both fit beside it. The raw rows therefore stand

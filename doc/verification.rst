@@ -583,13 +583,20 @@ answer, on the routed netlist and on the synthesized one alike. Given the synthe
 stages as hints it named the cause: 16 compare points in the selector differed, all behind
 ``gain_bit``, the read of the 20-bit gain constant at index ``rotation + 4``. The 5-bit index
 reaches 31, and a read past bit 19 is x in the RTL. The selector reads the bit only in its
-gain phase, at indexes 4 to 19, but the check takes any start state, and under
-``golden_x: free`` the netlist must agree with every value that the x may take. The gain
+gain phase, at indexes 4 to 19, but the check takes any start state, and as the project
+runs it the netlist must agree with every value that the x may take. The gain
 constant is now padded to 32 bits with zeros. The bench and its figures are unchanged, and
 the check's own job, run by hand on the synthesized netlist of the padded RTL, then gave
 EQUIVALENT in 35 s with 4 threads, with or without the hints (1.1's routed netlist took
 48 s). The four-state check had not shown the x, because no reachable
-state reads past bit 19.
+state reads past bit 19. On the second full pass ``make equiv`` proved the routed netlist
+before and after the ECO in 25 and 26 s.
+
+Its negative test, ``make equiv-test``, no longer ends as it should. The changed gate, the
+first AND gate of the ingest's product logic, now feeds a byte partial product, and the
+check ended after 812 s with no answer (exit 2) where a difference (exit 1) is expected.
+``make equiv`` still fails on such a netlist, since only exit 0 passes. The miss is listed
+(README, Status of 2.0).
 
 Survivors of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~

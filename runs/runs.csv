@@ -41,3 +41,6 @@ trial_2_0_grt,2,119222,1740.5 x 2612.0,70.0,global route after the clock tree,-1
 first_pass_2_0,2,119222,1740.5 x 2612.0,70.0,routed ECO and sign-off,-0.302,-11.51,>=0 (sign-off),1079 (global),0,3175895,first_pass_2_0.rst
 trial2_2_0_place,2,119222,1740.5 x 2612.0,65.6,placement,-0.004,-0.004,-0.660,4,,2312239,floorplan_2_0.rst
 trial2_2_0_grt,2,119222,1740.5 x 2612.0,,global route after the clock tree,-1.496,,,39,,,floorplan_2_0.rst
+pass2_2_0_place,2,119470,1740.5 x 2612.0,66.2,placement,0.295,0.000,-0.624,5,,2340757,second_pass_2_0.rst
+pass2_2_0_grt,2,119470,1740.5 x 2612.0,70.0,global route after the clock tree,-0.113,,,90,,3184760,second_pass_2_0.rst
+pass2_2_0,2,119470,1740.5 x 2612.0,70.0,routed ECO and sign-off,0.109,0.000,0.028,90 (global),0,3184760,second_pass_2_0.rst

@@ -88,10 +88,10 @@ max = 4
 figure = "bench_lane_latency"
 max = 15
 
-# OUTLINE: frozen with the RTL. Releases 1.0 and 1.1 have a 3:2 core of 1,909.92 x
-# 2,865.24 um (63% with scan flops) in a die of 1,930.08 x 2,887.92 um. Release 2.0 takes
-# a smaller outline from its own cell area, which joins here at its RTL freeze; until then
-# the die may not grow.
+# OUTLINE: frozen with the RTL of release 2.0. The 3:2 core of 1,740.48 x 2,611.98 um
+# holds 63% with scan flops and spare cells; the die is 1,760.64 x 2,634.66 um
+# (4,638,688 um2). Releases 1.0 and 1.1 froze a die of 1,930.08 x 2,887.92 um.
 [[goal]]
 figure = "die_area_um2"
-max = 5574000
+min = 4638000
+max = 4639500

@@ -7,9 +7,10 @@ EQUIV_BUDGET ?= 1200
 EQUIV_WORK := $(shell realpath -m $(CURDIR)/build)/equiv/$(VARIANT)
 
 EQUIV_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-EQUIV_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(EQUIV_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+EQUIV_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+EQUIV_MACROS = $(EQUIV_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(EQUIV_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+EQUIV_LIBS = $(EQUIV_CELLS) $(EQUIV_MACROS)
 
 comma := ,
 empty :=
@@ -35,23 +36,13 @@ $(EQUIV_WORK)/in/net.v: $(RESULTS)/6_final.v
 		|| grep -q '^ *output .*scan_out' $@.new; then echo "scan_out is still a port of $@"; exit 1; fi
 	mv $@.new $@
 
-# The test input is the final netlist with one AND gate of the ingest product adder made an
-# OR gate. A gate this close to the product SRAM pins gives a short counterexample, where one
-# deep in the covariance builder ends with no answer.
-$(EQUIV_WORK)/in/changed.v: $(EQUIV_WORK)/in/net.v
-	awk 'function flush() { \
-			if (!done && statement ~ /u_ingest\/d_p/) { \
-				sub(/sg13g2_and2_1/, "sg13g2_or2_1", statement); \
-				print "changed:", statement > "/dev/stderr"; \
-				done = 1 \
-			} \
-			print statement; \
-			statement = "" \
-		} \
-		statement != "" { statement = statement "\n" $$0; if (/;$$/) flush(); next } \
-		/^ sg13g2_and2_1 \\u_ingest\// { statement = $$0; if (/;$$/) flush(); next } \
-		{ print } \
-		END { exit !done }' $< > $@.new || (echo "no gate to change in $<"; rm -f $@.new; exit 1)
+# The test input is the final netlist with one gate of the ingest changed. The gate is found
+# by structure: it drives only the D pin of a flop whose Q is an SRAM input or an output port,
+# so the change is at a compared pin one cycle later. A gate deep in the product multipliers
+# changes a register two stages from the pins, and the check ended with no answer on it.
+$(EQUIV_WORK)/in/changed.v: $(EQUIV_WORK)/in/net.v scripts/change_gate.py
+	python3 scripts/change_gate.py $< $@.new --scope u_ingest/ --liberty $(EQUIV_CELLS) \
+		$(addprefix --macro-liberty ,$(EQUIV_MACROS)) || (rm -f $@.new; exit 1)
 	mv $@.new $@
 
 # JOB
@@ -74,7 +65,7 @@ equiv_job = @printf '%s\n' \
 	> $(EQUIV_WORK)/$(1).yaml
 
 # Exit 0 is the only pass. Exit 2 is no answer and fails as well.
-equiv_run = cd $(EQUIV_WORK) && start=$$(date +%s) \
+equiv_run = mkdir -p $(LOGS) && cd $(EQUIV_WORK) && start=$$(date +%s) \
 	&& timeout $$(($(EQUIV_BUDGET) + 300)) $(EQUIVALENCE_TOOL) --config $(1).yaml > $(2) 2>&1; \
 	status=$$?; \
 	grep -E "Found difference|Verdict" $(2) | sed 's/^.*\[eqcheck\] //' | cut -c 1-400; \

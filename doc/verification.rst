@@ -592,11 +592,23 @@ EQUIVALENT in 35 s with 4 threads, with or without the hints (1.1's routed netli
 state reads past bit 19. On the second full pass ``make equiv`` proved the routed netlist
 before and after the ECO in 25 and 26 s.
 
-Its negative test, ``make equiv-test``, no longer ends as it should. The changed gate, the
-first AND gate of the ingest's product logic, now feeds a byte partial product, and the
-check ended after 812 s with no answer (exit 2) where a difference (exit 1) is expected.
-``make equiv`` still fails on such a netlist, since only exit 0 passes. The miss is listed
-(README, Status of 2.0).
+Its negative test, ``make equiv-test``, changes one gate of the ingest and passes only when
+the check reports a difference (exit 1). The gate used to be the first AND gate on a phasor
+net. After the product was split into byte partial products, that gate drove bit 0 of a low
+partial product, which reaches the product SRAM only through the rounding carry of the
+imaginary sum, at one value of its low 24 bits in 2^24. The check then compared no point,
+found no relation between the registers and ended after 812 s with no answer (exit 2).
+
+The gate is now picked by structure (``scripts/change_gate.py``). It must drive only the D
+pin of a flop, through at most one buffer, whose Q reaches an SRAM input or an output port
+through buffers alone. It becomes the gate with the same pins and the other function (AND
+and OR, NAND and NOR, AND-OR-invert and OR-AND-invert), and the script fails when no gate
+fits. On the routed netlist of the second pass it changes ``u_ingest/_19236_``, an
+OR-AND-invert gate at the D pin of ``prod_write_data[0]``, into an AND-OR-invert gate. At
+commit ``c29140e`` the check reported the difference at the product SRAM's ``A_DIN[0]``
+after 119 s, and ``make equiv`` proved the unchanged netlist in 27 s. With the unchanged
+netlist in place of the changed one, ``make equiv-test`` failed (run record "Release 2.0:
+the equivalence check's negative test").
 
 Survivors of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -103,7 +103,8 @@ difference (exit 1). On this netlist the gate is ``u_ingest/_11077_``, which now
 partial product one stage further from the SRAM pins than on 1.0's netlist, and the check
 ended after 812 s with no answer (exit 2, no relation found between the registers).
 ``make equiv`` would still fail on that netlist, since only exit 0 passes, but the test no
-longer shows the difference itself. It stays as it is and is listed as a miss.
+longer shows the difference itself. It stays as it is and is listed as a miss. (The gate is
+now picked by structure, run record "Release 2.0: the equivalence check's negative test".)
 
 Sign-off
 --------

@@ -15,7 +15,7 @@ include tools/equiv.mk
 include tools/views.mk
 include tools/census.mk
 
-.PHONY: synth floorplan place early check image units-image cts grt route gds extract timing eco eco-stage signoff test route-check fanout balance scan scan-shift equiv
+.PHONY: synth floorplan place early check image units-image cts grt congestion route gds extract timing eco eco-stage signoff test route-check fanout balance scan scan-shift equiv
 
 synth: $(NETLIST) $(NETLIST_SDC)
 
@@ -72,6 +72,24 @@ cts: synth
 # Global route alone, to judge a layout before detailed routing.
 grt: synth
 	$(FLOW) grt
+
+# Nets through the overfull gcells of the last global route, by the structure that drives them,
+# and the cell area in a window of the core (CONGESTION_WINDOW, in um) by the step that made it,
+# after placement, the clock tree and global routing.
+CONGESTION_REPORT ?= $(REPORTS)/congestion_post_recover_power.rpt
+CONGESTION_WINDOW ?= 800 600 1000 1300
+
+congestion:
+	LAYOUT_DB=$(RESULTS)/5_1_grt.odb CONGESTION_REPORT=$(CONGESTION_REPORT) timeout 900 \
+		$(LAYOUT_TOOL) -exit -no_splash scripts/congestion_nets.tcl > $(LOGS)/5_congestion.log 2>&1 \
+		|| (tail -5 $(LOGS)/5_congestion.log; exit 1)
+	sed -n '/^gcells/,$$p' $(LOGS)/5_congestion.log
+	for stage in 3_place 4_cts 5_1_grt; do \
+		LAYOUT_DB=$(RESULTS)/$$stage.odb WINDOW="$(CONGESTION_WINDOW)" timeout 900 \
+			$(LAYOUT_TOOL) -exit -no_splash scripts/cell_area.tcl > $(LOGS)/5_cell_area_$$stage.log 2>&1 \
+			|| { tail -5 $(LOGS)/5_cell_area_$$stage.log; exit 1; }; \
+		echo "$$stage"; sed -n '/^window/,$$p' $(LOGS)/5_cell_area_$$stage.log; \
+	done
 
 route: synth
 	$(FLOW) route

@@ -1,5 +1,5 @@
 Third route: data slew, clock tree and the routed ECO
-====================================================
+=====================================================
 
 The second route missed setup at the slow corner by 0.84 ns on 459 endpoints. Reading the
 worst paths in the sign-off slack report showed one cause behind most of them: after

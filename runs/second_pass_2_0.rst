@@ -32,13 +32,13 @@ Changes
   of drive 4 and up, at most 400 um apart, with ``sg13g2_buf_16`` at the root. On the first
   trial's placement (same netlist, only the tree step run again):
 
-  ==========================  ===========  ======================  ===============
-  tree                        latency      largest slew (register)  wire
-  ==========================  ===========  ======================  ===============
-  first pass                  4.56-4.88 ns  601 ps                  963 mm
-  drive 4 and up, 250 um      2.90-3.31 ns  152 ps                  967 mm
-  drive 4 and up, 400 um      2.46-3.05 ns  192 ps                  944 mm
-  ==========================  ===========  ======================  ===============
+  ==========================  ============  =========================  ===============
+  tree                        latency       largest slew (register)    wire
+  ==========================  ============  =========================  ===============
+  first pass                  4.56-4.88 ns  601 ps                     963 mm
+  drive 4 and up, 250 um      2.90-3.31 ns  152 ps                     967 mm
+  drive 4 and up, 400 um      2.46-3.05 ns  192 ps                     944 mm
+  ==========================  ============  =========================  ===============
 
   With an inverter of drive 4 as its root, the tree of the new netlist's first placement put
   that root 2.9 mm from the clock pin on an unbuffered wire, which the builder reported as

@@ -41,7 +41,7 @@ rotator lane 0 (``fpe_lane``)              29,712    29,224    29,250    28,588 
 rotator lane 1                             29,595    29,262    29,250    28,584    -
 top level, SRAM wrappers, ten SRAMs         1,575     1,366     1,400       719    -
 reserve                                    -         -         1,900     -         -
-total                                     159,677   158,608   126,500   119,232   -
+total                                      159,677   158,608   126,500   119,232   -
 =========================================  ========  ========  ========  ========  ========
 
 * Every unit is under its line but the rooting engine, 322 cells (2.4%) over. Its

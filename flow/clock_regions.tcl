@@ -130,6 +130,9 @@ if {$outside eq "NULL" && $clock_nets > 0} {
   }
   utl::info FLW 972 [format "Region outside_units: %d boxes and %d macro rings; cells given a region: %s; in a ring, kept in place: %d." \
     [llength $free] [llength $rings] [expr {[llength $counts] ? [join $counts {, }] : {none}}] $kept]
+  if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
+    source $::env(CLOCK_TRUNK_TCL)
+  }
 } else {
   # TREE CELLS BY REGION
   set tree {}

@@ -136,4 +136,18 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/unit_regions.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_regions.tcl
 export CLOCK_DONE_TCL := $(POST_CTS_TCL)
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_regions.tcl
+# The trunk is drawn over the unit regions, so it comes with them: a spine north from the clock
+# pin, a tap in every tile of at most CLOCK_TILE a side of a region, and the tree builder fills
+# in the levels behind the clock gates and below each tap. The taps are then balanced by delay
+# cells (run record "Release 2.0: clock tree").
+export CLOCK_TRUNK_TCL = $(PROJECT_DIR)/flow/clock_trunk.tcl
+export CLOCK_BALANCE_TCL = $(PROJECT_DIR)/flow/clock_balance.tcl
+export CLOCK_TILE = 600
+export CLOCK_SPINE_STEP = 500
+export CLOCK_TRUNK_CELL = sg13g2_buf_16
+export CLOCK_DELAY_CELL = sg13g2_buf_4
+export CLOCK_DELAY_STEP = 0.2            # first guess of one delay cell at slow, in ns
+# The SRAM taps are put 0.55 ns ahead of the registers, so that they stay at least the 0.45 ns
+# that flow/sram_clock.tcl asks ahead of the registers' mean.
+export CLOCK_SRAM_LEAD = 0.55
 endif

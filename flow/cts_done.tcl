@@ -5,6 +5,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
+if {[info exists ::env(CLOCK_BALANCE_TCL)]} {
+  source $::env(CLOCK_BALANCE_TCL)
+}
 source $::env(SRAM_CLOCK_TCL)
 estimate_parasitics -placement
 repair_timing_helper

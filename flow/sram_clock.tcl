@@ -7,6 +7,24 @@ set sram_moves 0
 estimate_parasitics -placement
 report_worst_slack -max
 
+# An SRAM whose clock already arrives SRAM_LEAD ahead of the registers' mean latency, as from
+# a tap of its own, stays where it is.
+set sram_names {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+    dict set sram_names [$inst getName] 1
+  }
+}
+set register_sum 0.0
+set register_count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![dict exists $sram_names [get_name [get_cells -of_objects $pin]]]} {
+    set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
+    incr register_count
+  }
+}
+set register_mean [expr {$register_sum / $register_count}]
+
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
     continue
@@ -14,6 +32,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   set clock_pin [$inst findITerm A_CLK]
   set leaf_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+  if {$register_mean - $leaf_arrival >= $sram_lead} {
+    puts [format "SRAM clock %s: %.3f ns, %.3f ns ahead of the registers, kept" $name $leaf_arrival [expr {$register_mean - $leaf_arrival}]]
+    continue
+  }
   set net [$clock_pin getNet]
   set inverted 0
   set tap NULL

@@ -136,10 +136,14 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/unit_regions.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_regions.tcl
 export CLOCK_DONE_TCL := $(POST_CTS_TCL)
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_regions.tcl
-# The trunk is drawn over the unit regions, so it comes with them: a spine north from the clock
-# pin, a tap in every tile of at most CLOCK_TILE a side of a region, and the tree builder fills
-# in the levels behind the clock gates and below each tap. The taps are then balanced by delay
-# cells (run record "Release 2.0: clock tree").
+# CLOCK_TRUNK = 1 draws the trunk over the unit regions: a spine north from the clock pin, a
+# tap in every tile of at most CLOCK_TILE a side of a region, the trees behind the clock gates
+# built first and the taps balanced by delay cells. It cut the latency at slow from 3.61 to
+# 2.74 ns at 0.397 ns of skew, but its trees behind the gates took 2.6 times the clock cell
+# area, and the global route then overflowed by 2,101 tracks in the register file against 90
+# (run record "Release 2.0: clock tree"), so the builder's own tree stays the default.
+export CLOCK_TRUNK ?= 0
+ifeq ($(CLOCK_TRUNK),1)
 export CLOCK_TRUNK_TCL = $(PROJECT_DIR)/flow/clock_trunk.tcl
 export CLOCK_BALANCE_TCL = $(PROJECT_DIR)/flow/clock_balance.tcl
 export CLOCK_TILE = 600
@@ -150,4 +154,5 @@ export CLOCK_DELAY_STEP = 0.2            # first guess of one delay cell at slow
 # The SRAM taps are put 0.55 ns ahead of the registers, so that they stay at least the 0.45 ns
 # that flow/sram_clock.tcl asks ahead of the registers' mean.
 export CLOCK_SRAM_LEAD = 0.55
+endif
 endif

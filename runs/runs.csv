@@ -44,3 +44,8 @@ trial2_2_0_grt,2,119222,1740.5 x 2612.0,,global route after the clock tree,-1.49
 pass2_2_0_place,2,119470,1740.5 x 2612.0,66.2,placement,0.295,0.000,-0.624,5,,2340757,second_pass_2_0.rst
 pass2_2_0_grt,2,119470,1740.5 x 2612.0,70.0,global route after the clock tree,-0.113,,,90,,3184760,second_pass_2_0.rst
 pass2_2_0,2,119470,1740.5 x 2612.0,70.0,routed ECO and sign-off,0.109,0.000,0.028,90 (global),0,3184760,second_pass_2_0.rst
+clock_builder_2_0,2,119470,1740.5 x 2612.0,70.1,global route after the clock tree,-0.113,,0.092,90,,3184760,clock_tree_2_0.rst
+clock_trunk_first_2_0,2,119470,1740.5 x 2612.0,72.4,clock tree,0.130,0.000,0.100,,,3291539,clock_tree_2_0.rst
+clock_trunk_2_0,2,119470,1740.5 x 2612.0,72.6,global route after the clock tree,-0.262,,-0.864,2101,,3300517,clock_tree_2_0.rst
+clock_trunk_buf48_2_0,2,119470,1740.5 x 2612.0,72.8,clock tree,0.020,0.000,0.100,,,3308966,clock_tree_2_0.rst
+clock_trunk_buf4_2_0,2,119470,1740.5 x 2612.0,73.2,clock tree (detailed placement failed),0.199,0.000,0.100,,,3325610,clock_tree_2_0.rst

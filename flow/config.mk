@@ -136,4 +136,23 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/unit_regions.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_regions.tcl
 export CLOCK_DONE_TCL := $(POST_CTS_TCL)
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_regions.tcl
+# CLOCK_TRUNK = 1 draws the trunk over the unit regions: a spine north from the clock pin, a
+# tap in every tile of at most CLOCK_TILE a side of a region, the trees behind the clock gates
+# built first and the taps balanced by delay cells. It cut the latency at slow from 3.61 to
+# 2.74 ns at 0.397 ns of skew, but its trees behind the gates took 2.6 times the clock cell
+# area, and the global route then overflowed by 2,101 tracks in the register file against 90
+# (run record "Release 2.0: clock tree"), so the builder's own tree stays the default.
+export CLOCK_TRUNK ?= 0
+ifeq ($(CLOCK_TRUNK),1)
+export CLOCK_TRUNK_TCL = $(PROJECT_DIR)/flow/clock_trunk.tcl
+export CLOCK_BALANCE_TCL = $(PROJECT_DIR)/flow/clock_balance.tcl
+export CLOCK_TILE = 600
+export CLOCK_SPINE_STEP = 500
+export CLOCK_TRUNK_CELL = sg13g2_buf_16
+export CLOCK_DELAY_CELL = sg13g2_buf_4
+export CLOCK_DELAY_STEP = 0.2            # first guess of one delay cell at slow, in ns
+# The SRAM taps are put 0.55 ns ahead of the registers, so that they stay at least the 0.45 ns
+# that flow/sram_clock.tcl asks ahead of the registers' mean.
+export CLOCK_SRAM_LEAD = 0.55
+endif
 endif

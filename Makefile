@@ -15,7 +15,7 @@ include tools/equiv.mk
 include tools/views.mk
 include tools/census.mk
 
-.PHONY: synth floorplan place early check image units-image cts grt congestion route gds extract timing eco eco-stage signoff test route-check fanout balance scan scan-shift equiv
+.PHONY: synth floorplan place early check image units-image cts grt congestion route gds extract timing eco eco-stage eco-check signoff test route-check route-timing fanout balance scan scan-shift equiv
 
 synth: $(NETLIST) $(NETLIST_SDC)
 
@@ -154,9 +154,18 @@ balance: $(FINAL_SPEF)
 		|| (grep -E "^(FAIL|Error|lane|  )" $(LOGS)/6_balance.log; exit 1)
 	grep -E "^(lane|  |ok)" $(LOGS)/6_balance.log
 
+ROUTE_DRC_REPORT ?= $(REPORTS)/5_route_drc.rpt
+
 route-check: gds
+	$(MAKE) --no-print-directory route-timing
+
+route-timing:
 	$(MAKE) --no-print-directory timing TIMING_RUNS="func-slow func-fast"
-	python3 scripts/route_check.py $(REPORTS) tb/pending
+	python3 scripts/route_check.py $(REPORTS) tb/pending $(ROUTE_DRC_REPORT)
+
+# The same check on the layout that the routed ECO writes, which is the one signed off.
+eco-check: eco
+	$(MAKE) --no-print-directory VARIANT=eco ROUTE_DRC_REPORT=$(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/eco/6_0_eco_drc.rpt route-timing
 
 # ROUTED ECO
 # The last misses of the routed layout are repaired on its own extraction, in a layout

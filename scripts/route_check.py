@@ -6,6 +6,7 @@ from pathlib import Path
 
 reports = Path(sys.argv[1])
 pending_file = Path(sys.argv[2]) if len(sys.argv) > 2 else Path("tb/pending")
+drc_report = Path(sys.argv[3]) if len(sys.argv) > 3 else reports / "5_route_drc.rpt"
 
 pending = []
 if pending_file.exists():
@@ -29,7 +30,6 @@ def figure(text, pattern, name):
 failures = 0
 
 # ROUTER DRC
-drc_report = reports / "5_route_drc.rpt"
 if not drc_report.exists():
     print(f"FAIL: {drc_report} is missing")
     sys.exit(1)

@@ -39,8 +39,6 @@ export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
 export MACRO_WEST_MARGIN = 80
 export SRAM_PASSAGE = 100
 export SRAM_SPACING = 20
-# Trial of 2.0's global route: the two SRAMs of a raw row SRAM_RAW_SLOT apart.
-export SRAM_RAW_SLOT ?= 20
 export SRAM_CHANNEL = 160
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
@@ -86,11 +84,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 	-distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW) -buf_list {$(CTS_BUF_LIST)} \
 	-root_buf $(CTS_ROOT_BUF)
 export SKIP_CTS_REPAIR_TIMING = 1
-# Trials of release 2.0's global route (run record "Release 2.0: global route overflow"), all
-# off here: clock gates split into local copies where they have more loads than
-# CLOCK_GATE_LOADS or loads spread wider than CLOCK_GATE_SPAN um (flow/clock_gates.tcl).
-export CLOCK_GATE_LOADS ?= 0
-export CLOCK_GATE_SPAN ?= 150
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_done.tcl
 export SRAM_CLOCK_TCL = $(PROJECT_DIR)/flow/sram_clock.tcl
 export HOLD_SLACK_MARGIN = 0.1
@@ -134,8 +127,6 @@ export UNIT_REGION_STRIP_FILL = 0.66
 # At the budget of 126,500 cells the units below the SRAM band fill about 62% of it, and 20 um
 # channels between their regions would take them to 66%, so neighbouring regions keep 10 um.
 export UNIT_REGION_CHANNEL = 10
-# Trial of 2.0's global route: free sites kept right of every register-file cell in global placement.
-export UNIT_REGION_STRIP_PADDING ?= 0
 export UNIT_REGION_LANES = 1
 ifeq ($(UNIT_REGIONS),1)
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/unit_regions.tcl

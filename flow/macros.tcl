@@ -9,7 +9,6 @@ set halo $::env(SRAM_HALO)
 set channel $::env(SRAM_CHANNEL)
 set passage $::env(SRAM_PASSAGE)
 set spacing $::env(SRAM_SPACING)
-set raw_slot $::env(SRAM_RAW_SLOT)
 set row_height 3.78
 set site_width 0.48
 
@@ -63,13 +62,10 @@ proc macro_width {inst} {
 # the corridor runs straight through all four rows, and their last SRAM stands against the east
 # edge with a passage west of it. The SRAM rows block Metal1 to Metal4, so the corridor and the
 # passage carry every signal between the channels and the rest of the core.
-# The two SRAMs of a raw row stand SRAM_RAW_SLOT apart. The slot between raw2 and raw3 is the
-# only way through the raw rows besides the corridor, for the words between the raw channel and
-# the east half of the product channel, and at two halos it overflowed in global routing.
 set raw_row [lindex $rows 0 1]
 set x [expr {floor(($core_x1 - [macro_width [dict get $srams [lindex $raw_row end]]]) / $site_width) * $site_width}]
 foreach name [lreverse [lrange $raw_row 0 end-1]] {
-  set x [expr {floor(($x - $raw_slot - [macro_width [dict get $srams $name]]) / $site_width) * $site_width}]
+  set x [expr {floor(($x - $spacing - [macro_width [dict get $srams $name]]) / $site_width) * $site_width}]
 }
 set west $x
 set corridor [expr {$west - $core_x0}]
@@ -93,8 +89,7 @@ foreach row $rows {
       set x $last
     }
     dict set places $name $x
-    set gap [expr {[string match u_raw* $name] ? $raw_slot : $spacing}]
-    set x [expr {ceil(($x + $width + $gap) / $site_width) * $site_width}]
+    set x [expr {ceil(($x + $width + $spacing) / $site_width) * $site_width}]
   }
 }
 utl::info FLW 906 [format "SRAM rows from x = %.2f um: west corridor %.1f um, passage %.1f um in the product rows." \

@@ -290,14 +290,3 @@ if {$::env(UNIT_REGION_LANES)} {
     incr index
   }
 }
-
-# REGISTER-FILE CLOCK ROOM
-# The clock tree adds about 9% of the register file's region in cells, against about 1% in the
-# lanes, because each of its 192 gated parts spreads over 420 x 640 um. Global placement
-# therefore keeps UNIT_REGION_STRIP_PADDING free sites right of every cell of the register file,
-# and the padding is cleared before legalisation, so that the tree finds the room among them.
-if {$::env(UNIT_REGION_STRIP_PADDING) > 0} {
-  set strip_cells [get_cells [lmap inst [[[ord::get_db_block] findGroup mrf] getInsts] {$inst getName}]]
-  set_placement_padding -instances $strip_cells -right $::env(UNIT_REGION_STRIP_PADDING)
-  utl::info FLW 961 "Register file: [llength $strip_cells] cells padded by $::env(UNIT_REGION_STRIP_PADDING) sites for global placement."
-}

@@ -192,7 +192,18 @@ What limits the latency
 
 A tree below 2.5 ns would need the gated trees built at the builder's own cost, or the
 register file's gates cloned so that each drives a smaller, nearer group, and the trunk's
-cells nearer the taps of the latest branches. Neither was tried.
+cells nearer the taps of the latest branches.
+
+Clock gate copies were tried later with the builder's tree, as trials of the global route
+(run record "Release 2.0: global route overflow", trials gc1 to gc3). Copies of the gates with
+more than 64 loads cut the lane gates' trees from 10 levels to 3, but the builder's latency
+rose to 3.01 to 3.34 ns, and with copies of the register file's gates as well (865 copies) to
+3.07 to 3.67 ns with 593 ps of skew, because a part's flops lie too far apart for a copy to
+drive them without a tree of its own. A Metal2 reserve of 40% moved placement so that the
+builder's tree came out at 2.28 to 2.52 ns with 242 ps, but the clock report read 0.632 ns of
+skew at slow and the routed layout missed timing (trial a1 there). The builder's tree of the
+second pass therefore stays, at 3.194 to 3.612 ns and 0.418 ns at slow. The aim of 2.5 ns is
+missed, limited by the register file's 192 gated parts and the lane gates' deep trees.
 
 Not checked
 -----------

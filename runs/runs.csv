@@ -49,3 +49,14 @@ clock_trunk_first_2_0,2,119470,1740.5 x 2612.0,72.4,clock tree,0.130,0.000,0.100
 clock_trunk_2_0,2,119470,1740.5 x 2612.0,72.6,global route after the clock tree,-0.262,,-0.864,2101,,3300517,clock_tree_2_0.rst
 clock_trunk_buf48_2_0,2,119470,1740.5 x 2612.0,72.8,clock tree,0.020,0.000,0.100,,,3308966,clock_tree_2_0.rst
 clock_trunk_buf4_2_0,2,119470,1740.5 x 2612.0,73.2,clock tree (detailed placement failed),0.199,0.000,0.100,,,3325610,clock_tree_2_0.rst
+overflow_gc1_2_0,2,119470,1740.5 x 2612.0,,global route after the clock tree,,,,172,,,route_overflow_2_0.rst
+overflow_gc2_2_0,2,119470,1740.5 x 2612.0,,global route after the clock tree,,,,64,,,route_overflow_2_0.rst
+overflow_gc3_2_0,2,119470,1740.5 x 2612.0,,global route after the clock tree,,,,341,,,route_overflow_2_0.rst
+overflow_a1_2_0,2,119470,1740.5 x 2612.0,,global route after the clock tree,-0.040,,,20,,,route_overflow_2_0.rst
+overflow_a1_route_2_0,2,119470,1740.5 x 2612.0,,flow's routed layout,-0.097,,-0.249,20 (global),0,,route_overflow_2_0.rst
+overflow_a2_2_0,2,119470,1740.5 x 2612.0,,global route after the clock tree,,,,138,,,route_overflow_2_0.rst
+overflow_a3_2_0,2,119470,1740.5 x 2612.0,,global route after the clock tree,-0.386,,,33,,,route_overflow_2_0.rst
+overflow_a4_2_0,2,119470,1740.5 x 2612.0,,global route after the clock tree,0.035,,,105,,,route_overflow_2_0.rst
+overflow_a5_2_0,2,119470,1740.5 x 2612.0,,global route after the clock tree,-0.617,,,192,,,route_overflow_2_0.rst
+overflow_c1_2_0,2,119470,1740.5 x 2612.0,,global route after the clock tree,-0.274,,,69,,,route_overflow_2_0.rst
+overflow_c2_2_0,2,119470,1740.5 x 2612.0,,global route after the clock tree,-0.284,,,154,,,route_overflow_2_0.rst

@@ -210,10 +210,12 @@ outline:
 	python3 scripts/outline.py $(OUTLINE_NETLIST)
 
 # Clock latency and skew at the slow, typical and fast corners in the functional mode, on the
-# layout after the tree with placement estimates, or on any DEF with CLOCK_DEF and its
-# extraction with CLOCK_SPEF (a stem, such as $(RESULTS)/6_final).
+# layout after the tree with placement estimates, or on an extracted layout with CLOCK_SPEF
+# (a stem, such as $(RESULTS)/6_final), which is read with the layout tool's database
+# CLOCK_DB, whose names match the SPEF.
 CLOCK_DEF ?= $(RESULTS)/4_cts.def
 CLOCK_SPEF ?=
+CLOCK_DB ?= $(RESULTS)/6_final.odb
 CLOCK_CORNERS = slow typ fast
 CLOCK_WORK ?= $(LOGS)
 CLOCK_THREADS ?= 4
@@ -224,8 +226,8 @@ $(RESULTS)/4_cts.def: $(RESULTS)/4_cts.odb
 clock-report: $(CLOCK_DEF)
 	mkdir -p $(CLOCK_WORK)
 	for corner in $(CLOCK_CORNERS); do \
-		LAYOUT_DEF=$(CLOCK_DEF) $(if $(CLOCK_SPEF),LAYOUT_SPEF=$(CLOCK_SPEF)_$$corner.spef) SDC=$(SDC) CLOCK_CORNER=$$corner \
-			timeout 1800 openroad -exit -no_splash -threads $(CLOCK_THREADS) scripts/clock_report.tcl > $(CLOCK_WORK)/clock_$$corner.log 2>&1 \
+		LAYOUT_DEF=$(CLOCK_DEF) $(if $(CLOCK_SPEF),LAYOUT_DB=$(CLOCK_DB) LAYOUT_SPEF=$(CLOCK_SPEF)_$$corner.spef) SDC=$(SDC) CLOCK_CORNER=$$corner \
+			timeout 1800 $(if $(CLOCK_SPEF),$(LAYOUT_TOOL),openroad) -exit -no_splash -threads $(CLOCK_THREADS) scripts/clock_report.tcl > $(CLOCK_WORK)/clock_$$corner.log 2>&1 \
 			|| { grep -E "^(FAIL|Error)" $(CLOCK_WORK)/clock_$$corner.log | head -20; exit 1; }; \
 		grep -E "^latency" $(CLOCK_WORK)/clock_$$corner.log; \
 	done

@@ -7,16 +7,23 @@ set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set corner $::env(CLOCK_CORNER)
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-  read_lef $sram/lef/$macro.lef
-}
 read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
 foreach macro $macros {
   read_liberty $sram/lib/${macro}_$sram_corner.lib
 }
-read_def $::env(LAYOUT_DEF)
+# An extracted layout is read from the layout tool's database, whose names match its SPEF. Read
+# from the DEF, a name with a slash in it is taken as a path through the hierarchy, and the SPEF
+# of every unit's nets went unread.
+if {[info exists ::env(LAYOUT_DB)] && $::env(LAYOUT_DB) ne ""} {
+  read_db $::env(LAYOUT_DB)
+} else {
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  foreach macro $macros {
+    read_lef $sram/lef/$macro.lef
+  }
+  read_def $::env(LAYOUT_DEF)
+}
 
 # PARASITICS
 # An extracted layout is read with its own corner's SPEF. A layout without one is estimated
@@ -24,6 +31,7 @@ read_def $::env(LAYOUT_DEF)
 if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
   read_spef $::env(LAYOUT_SPEF)
   set parasitics "SPEF"
+  report_parasitic_annotation
 } else {
   set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
   set platform_rc [open $platform/setRC.tcl]
@@ -94,7 +102,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 
 # REPORT
-puts "clock report: $corner corner, func mode, $parasitics, $::env(LAYOUT_DEF)"
+puts "clock report: $corner corner, func mode, $parasitics, [expr {[info exists ::env(LAYOUT_DB)] && $::env(LAYOUT_DB) ne {} ? $::env(LAYOUT_DB) : $::env(LAYOUT_DEF)}]"
 set failed 0
 foreach {label pins} [list registers $registers SRAMs $srams] {
   set range [latency_range $pins]

@@ -847,7 +847,10 @@ Clocks, reset and test
 * The SRAM clock pins are scheduled about 0.5 ns ahead of the flops, to give the read
   registers margin. Address and data inputs have over 0.7 ns of negative setup, so this
   costs nothing. In the layout each SRAM clock pin is moved to the nearest tap of the built
-  tree of the same polarity that is at least 0.45 ns ahead of its own leaf.
+  tree of the same polarity that is at least 0.45 ns ahead of its own leaf, unless its leaf
+  already arrives 0.45 ns ahead of the registers' mean latency. The leaf buffer that the move
+  leaves without a load stays in the layout (six ``sg13g2_buf_4`` and four ``sg13g2_buf_8`` in
+  2.0's).
 * Data slew is limited to 0.75 ns in the constraints, well under the library's 2.5 ns, so
   that long routed nets get buffered.
 * ``rst_n`` asserts asynchronously and releases through the two-flop synchroniser

@@ -3,28 +3,28 @@ Integration notes
 
 These notes are for placing ``belper_fpe`` in the chip. The block has one clock, no
 asynchronous domain and one reset, and every wide pin faces the baseband on the west edge.
-They describe release 1.0. Its release run (run record "Release 1.0") rebuilt the layout of
-the closing run byte for byte in the DEF and gave the same sign-off figures, so figures
-cited from the closing run hold for the release. Release 1.1 changes only the decoding of
-tagged tones, in metal alone, and the sections Tone tag, Spare cells and Hand-off views say
-what that means for the chip.
+They describe release 2.0, whose layout is that of its closing run (run record "Release
+2.0: closing run"), with 1.1's function in a smaller outline. Release 2.0's release run is
+still to be made. Releases 1.0 and 1.1 have the outline, pins, grid and figures given in
+their own commits' notes, and the section Tone tag says what 1.1 changed for the chip.
 
 Outline and pins
 ----------------
 
-* The die is 1,930.08 x 2,887.92 um and the core 1,909.92 x 2,865.24 um, a 3:2 rectangle
-  with the long edge west, sized for 63% with the scan flops counted. The outline is fixed
-  since RTL freeze.
+* The die is 1,760.64 x 2,634.66 um (4,638,700 um2) and the core 1,740.48 x 2,611.98 um, a
+  3:2 rectangle with the long edge west, sized for 63% with the scan flops counted. The
+  outline is fixed since 2.0's RTL freeze. Releases 1.0 and 1.1 had a die of 1,930.08 x
+  2,887.92 um.
 * The block is placed unrotated (R0), with its origin at the lower left corner of the die,
   so that the west edge faces the baseband. The abstract declares no symmetry. A mirrored
   block would have its pins off the west edge or in reverse order.
 * West edge, north to south, each bus LSB first: ``tone_valid``, ``tone_ready``,
   ``tone_header[7:0]``, ``tone_data[63:0]``, ``res_valid``, ``res_ready``, ``res_data[63:0]``.
-  The 74 tone pins stand beside the SRAM band at a 1.68 um pitch (y = 2,737.14 down to
-  2,614.50 um), and the 66 result pins further south at 3.36 um (y = 480.48 down to
-  262.08 um), all on Metal3.
+  The 74 tone pins stand beside the SRAM band's raw channel at a 1.68 um pitch (y = 2,483.88
+  down to 2,361.24 um), and the 66 result pins further south at 3.36 um (y = 448.56 down to
+  230.16 um), all on Metal3.
 * South edge, west to east: ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``,
-  ``scan_out[7:0]``, on Metal2 at a 3.84 um pitch from x = 928.80 to 997.92 um.
+  ``scan_out[7:0]``, on Metal2 at a 3.84 um pitch from x = 843.84 to 912.96 um.
 * The pin-order list gives the position, layer and size of every pin.
 * Signals use Metal1 to Metal5, and TopMetal1 carries only the supply straps. TopMetal2 is
   free for the chip.
@@ -42,11 +42,11 @@ full height of the die:
      - straps (centre x, um)
      - extent (y, um)
    * - ``VSS``
-     - 26, at 23.68 + 75.6 k (k = 0 to 25)
-     - 0 to 2,887.92
+     - 23, at 23.68 + 75.6 k (k = 0 to 22)
+     - 0 to 2,634.66
    * - ``VDD``
-     - 25, at 61.48 + 75.6 k (k = 0 to 24)
-     - 0 to 2,887.92
+     - 23, at 61.48 + 75.6 k (k = 0 to 22)
+     - 0 to 2,634.66
 
 The chip feeds these pins from TopMetal2 straps that run east to west across the block,
 with a TopVia2 array at every crossing of a strap with a pin of its own net:
@@ -59,7 +59,7 @@ with a TopVia2 array at every crossing of a strap with a pin of its own net:
    * - TopMetal2 straps
      - horizontal, 10 um wide, across the whole width of the block
    * - ``VDD`` straps
-     - centred at y = 320 + 360 k um (k = 0 to 7), in block coordinates
+     - centred at y = 320 + 360 k um (k = 0 to 6), in block coordinates
    * - ``VSS`` straps
      - centred 20 um below each ``VDD`` strap, so 10 um apart edge to edge
    * - pitch
@@ -96,21 +96,21 @@ between the levels, because their drops add:
      - 21.6 mV
      - package, pads, ring, TopMetal2 mesh and the TopVia2 arrays
 
-The block draws 128.4 mW in the workload at the typical corner (1.2 V), or 107.0 mA on each
-rail, 36.2 mW of it in the clock tree (sign-off power check of the closing run, run record
-"Closing run"). The SRAMs' 0.14 mW of it rests on their Liberty model and is an estimate.
-Fed at exactly the crossings above, the block's static drop in the same run is 1.42 mV
-(0.12%) on ``VDD`` and 1.56 mV (0.13%) on ``VSS``, inside its share. The activity comes
+The block draws 89.1 mW in the workload at the typical corner (1.2 V), or 74.2 mA on
+each rail, 24.2 mW of it in the clock tree (sign-off power check of 2.0's closing run;
+1.0 and 1.1 drew 128.4 mW). The SRAMs' 0.12 mW of it rests on their Liberty model and
+is an estimate. Fed at exactly the crossings above, the block's static drop in the same run
+is 2.03 mV (0.17%) on the worse rail, inside its share. The activity comes
 from a simulation without cell delays, so glitch power is left out, and no dynamic drop
 was analysed.
 
 Each strap should be fed from both of its ends. A 10 um TopMetal2 strap across the block
-has 2.8 ohms, and each of the eight on a net carries about 13.4 mA of the block's 107.0 mA.
-Fed from both ends it drops 4.7 mV in the middle, and fed from one end 19 mV, which would
-leave little of the chip's share for the rest. A TopVia2 array of five cuts has 0.44 ohms.
+has about 2.6 ohms, and each of the seven on a net carries about 10.6 mA of the block's
+74.2 mA. Fed from both ends it drops about 3.4 mV in the middle, and fed from one end
+four times as much. A TopVia2 array of five cuts has 0.44 ohms.
 
 TopMetal2 density (TM2.c and TM2.d) and any fill are the chip's. The block's layout has no
-metal fill, and its TopMetal1 straps cover 5.8% of the die, below the kit's minimum TopMetal1
+metal fill, and its TopMetal1 straps cover 5.7% of the die, below the kit's minimum TopMetal1
 density (TM1.c). The density rules were not run on the block (sign-off's ``decks.density``
 is off), so the chip's fill must bring every metal layer over the block up to the kit's
 densities.
@@ -154,29 +154,27 @@ Clock and reset
 ---------------
 
 ``clk`` enters on the south edge and reaches the registers through one tree, with the SRAM
-clock pins on taps about 0.5 ns ahead of their read registers. The sign-off run of the
-closing run gives the mean arrival at the registers and its spread over the 235 port
-registers as below. The chip's clock tree must allow for the
-insertion when it times the block's ports against its own registers.
+clock pins on taps about 0.4 ns ahead of the registers' mean. Sign-off in 2.0's closing run
+gives the mean arrival at the registers below, and the arrival at the port registers spreads
+by at most 0.14 ns from it (sign-off's port skew, the worst corner). The chip's clock tree
+must allow for the insertion when it times the block's ports against its own registers.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - mean clock arrival at the registers
-     - spread over the port registers
    * - slow (1.08 V, 125 C)
-     - 3.39 ns
-     - 0.21 ns
+     - 2.92 ns
    * - typical (1.20 V, 25 C)
-     - 2.16 ns
-     - 0.10 ns
+     - 1.85 ns
    * - fast (1.32 V, -40 C)
-     - 1.48 ns
-     - 0.04 ns
+     - 1.25 ns
 
-Over all sinks, with the early SRAM taps, the skew is 0.43 ns in the same run, and the
-clock slew is at most 61 ps at the typical corner.
+Over all 18,554 registers the arrival spans 2.746 to 3.351 ns at slow, 1.722 to 2.108 ns
+at typical and 1.149 to 1.423 ns at fast, and the SRAM clock pins 2.377 to 2.695 ns at slow
+(``make clock-report`` on the routed ECO with its extraction). The clock slew is at most
+71 ps at the typical corner.
 
 ``rst_n`` must be held low for at least 2 cycles of a running ``clk``. The block leaves
 reset on the second rising edge after ``rst_n`` rises, and ``tone_ready`` rises on the
@@ -185,7 +183,7 @@ reset on the second rising edge after ``rst_n`` rises, and ``tone_ready`` rises 
 Test
 ----
 
-Scan uses ``sg13g2_sdfrbp`` flops in 8 chains of 2,817 or 2,818 flops between
+Scan uses ``sg13g2_sdfrbp`` flops in 8 chains of 2,310 or 2,311 flops between
 ``scan_in[i]`` and ``scan_out[i]``, shifted at 25 MHz on ``clk`` with ``scan_en`` high.
 ``scan_en`` also opens every clock gate. The synchroniser and the spare flops are not
 scanned. The chain description (``make scan``, ``belper_fpe.scan.json``) gives each chain's
@@ -193,18 +191,18 @@ ports, length and flops in shift order, the first next to ``scan_in``.
 
 In scan shift (40 ns) the scan inputs and ``scan_en`` arrive 40% of the period after the
 clock, and the scan outputs must be taken 40% of the period before the next edge, from the
-reference register of the mode's SDC. Sign-off of the closing run gives the shift mode's
-data paths 20.8 ns of setup slack at the slow corner and 0.072 ns of hold slack at the
-fast corner. The smallest shift-mode slack that it prints, 2.648 ns, is the recovery of
-``rst_n`` at the synchroniser against its 3 ns bound, not a shift path. The chains were
-simulated in shift only (``make scan-shift`` of the closing run, ``SCAN SHIFT PASS``). No
+reference register of the mode's SDC. Sign-off of 2.0's closing run gives the shift mode
++0.400 ns of setup slack at the slow corner and +0.028 ns of hold slack at the fast
+corner. The chains were simulated in shift only (``make scan-shift`` of the closing run,
+``SCAN SHIFT PASS``). No
 capture cycle and no test pattern has been run.
 
 Spare cells
 -----------
 
-The core holds 66 groups of spare cells for metal-only ECOs, one in each tile of a grid of
-7 columns by 10 rows (the set is given in the specification, section Spare cells). Every name
+The core holds 66 groups of spare cells (660 cells, 8,862 um2) for metal-only ECOs, one in
+each tile of a grid of 7 columns by 10 rows (the set is given in the specification, section
+Spare cells). Every name
 starts with ``spare_`` and the tile, so an ECO finds them by pattern:
 
 .. list-table::
@@ -219,11 +217,11 @@ starts with ``spare_`` and the tile, so an ECO finds them by pattern:
    * - tie nets
      - ``spare_c<column>r<row>_low``, ``spare_c<column>r<row>_high``
 
-Column ``c`` spans x from 10.08 + 272.85 c um and row ``r`` spans y from 11.34 + 286.52 r um,
+Column ``c`` spans x from 10.08 + 248.64 c um and row ``r`` spans y from 11.34 + 261.20 r um,
 so the tile of a point is found by dividing its offset from the core corner by the tile
-size. A group starts within 35 um of its tile centre, or up to 130 um from it where an
-SRAM covers the centre (rows 7 and 8), and legalisation moved no cell by more than 38 um
-in the closing run. Row 8 has no group in columns 0, 1, 2 and 6.
+size. Row 8 lies in the SRAM band and has no group in columns 1, 2, 3 and 6. A group stands
+at the free row point nearest its tile's centre, and its distance from that centre was not
+measured for 2.0.
 
 In OpenROAD, ``get_cells spare_c3r4_*`` lists one group and ``get_cells spare_*_nand2_*``
 every spare NAND gate. A spare is still free while its inputs are on its tie nets, which
@@ -235,11 +233,11 @@ Then move its inputs from the tie net, connect its output, and route only the to
 nets. A spare flop is already a sink of the clock tree. Its ``RESET_B`` must go to the reset of the logic it joins, and it is not on a
 scan chain.
 
-Release 1.1 takes six gates of group ``c1r9``: ``spare_c1r9_nor2_0``, ``spare_c1r9_nor2_1``,
+In the layout of 1.0, release 1.1 took six gates of group ``c1r9``: ``spare_c1r9_nor2_0``, ``spare_c1r9_nor2_1``,
 ``spare_c1r9_nand2_0``, ``spare_c1r9_nand2_1``, ``spare_c1r9_inv_0`` and
 ``spare_c1r9_inv_1`` (specification, Release 1.1). ``spare_c1r9_buf_0`` and
-``spare_c1r9_flop_0`` stay free on the group's tie cells, and the other 65 groups are
-untouched. A later ECO that needs a full group must take another one.
+``spare_c1r9_flop_0`` stayed free on the group's tie cells. Release 2.0 has its own layout,
+with every group free.
 
 Hand-off views
 --------------
@@ -277,11 +275,11 @@ files and logs in ``build/views/``. The results folder that it reads can be name
      - ``belper_fpe.scan.json``
 
 The LEF, the slow and fast Liberty, the pin order and the scan chains are also kept in
-``handoff/``. Sign-off holds each of them to the rebuilt file, and the closing run found
+``handoff/``. Sign-off holds each of them to the rebuilt file, and 2.0's closing run found
 each equal.
 
-The layout has no tap cells. The physical netlist adds the fill cells and the 61 antenna
-diodes to the timing netlist (``make handoff`` of the closing run).
+The layout has no tap cells. The physical netlist adds the fill cells and the antenna
+diodes to the timing netlist.
 
 The views of release 1.1 come from the ECO's layout (variant ``tone_tag``).
 ``make tone-tag-handoff`` writes the same set of views as ``make handoff`` from
@@ -290,8 +288,8 @@ with its work files in ``build/views_tone_tag/``. Its LEF, slow and fast Liberty
 list and scan-chain description are committed in ``handoff/tone_tag/``, and the sign-off
 configuration of release 1.1 holds each to the rebuilt file. Those of 1.0 stay in
 ``handoff/`` under the configuration of 1.0, in 1.0's commit. At the head of ``main``,
-``handoff/`` holds the views of release 2.0's second full pass, which is not a release: its
-outline (1,760.64 x 2,634.66 um of die) and its timing differ from 1.0's.
+``handoff/`` holds the views of release 2.0's closing run, whose outline and timing differ
+from 1.0's.
 
 .. list-table:: Views of release 1.1 against 1.0
    :header-rows: 1
@@ -333,14 +331,15 @@ since ``scan_en`` is left free.
 * Clock-to-output and clock tree arcs are nominal, so the chip's own cell derate applies to
   them at the chip.
 * No arc includes clock uncertainty. The chip sets its own.
-* The pins' capacitance holds the block's own wire to the pin (up to 145 fF on
-  ``res_data`` and 133 fF on ``res_ready``), which the chip's timer adds to the load.
+* The pins' capacitance holds the block's own wire to the pin (up to 93 fF, on
+  ``tone_data[46]``, in 2.0's slow model), which the chip's timer adds to the load.
 
-In the slow model the clock tree arcs run from 2.9 to 3.7 ns at 0.1 ns of slew on ``clk``,
-and the chip's tree must allow for that insertion. The hold arcs at the input pins are
+In 2.0's slow model the clock tree arcs run from 2.26 ns (the earliest register) to 3.23 ns
+(the latest) at the sharpest slew of the table, and up to 3.47 ns at its slowest, and the
+chip's tree must allow for that insertion. The hold arcs at the input pins are
 about 2.5 to 2.7 ns at the slow corner for the same reason. ``rst_n`` has only a setup arc.
-In the closing run ``make handoff`` held the models to flat timing of the layout at four
-inputs and four outputs of each corner, and they agreed within 7 ps. How the models were
+In 2.0's closing run ``make handoff`` held the models to flat timing of the layout at four
+inputs and four outputs of each corner, and they agreed within 2.5 ps. How the models were
 built and checked is in run record "Hand-off views of the signed-off layout", which was
 made on the layout of commit ``431ea83``.
 

@@ -21,7 +21,7 @@ The change's own sign-off configuration includes the same locked limits as 1.0, 
 patched RTL and testbench as its design, compares the ECO's netlist with the patched RTL's
 own synthesis, and holds the layout to 1.0's routed database by its frozen table.
 
-We ran ``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release`` once from a clean checkout
+``make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--release`` ran once from a clean checkout
 of ``6d84714`` with an empty build folder. It built release 1.0 to its routed ECO, ran the
 ECO of 1.1 on it, passed the project checks of both, wrote the views of both, and ended
 with the sign-off command's release run of both configurations: **SIGNOFF PASS** for 1.0

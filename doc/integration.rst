@@ -3,10 +3,11 @@ Integration notes
 
 These notes are for placing ``belper_fpe`` in the chip. The block has one clock, no
 asynchronous domain and one reset, and every wide pin faces the baseband on the west edge.
-They describe release 2.0, whose layout is that of its closing run (run record "Release
-2.0: closing run"), with 1.1's function in a smaller outline. Release 2.0's release run is
-still to be made. Releases 1.0 and 1.1 have the outline, pins, grid and figures given in
-their own commits' notes, and the section Tone tag says what 1.1 changed for the chip.
+They describe release 2.0 (tag ``v2.0``), 1.1's function in a smaller outline. Its release
+run rebuilt the layout of its closing run byte for byte, so the figures of either run hold
+(run records "Release 2.0" and "Release 2.0: closing run"). Releases 1.0 and 1.1 have the
+outline, pins, grid and figures given in their own commits' notes, and the section Tone
+tag says what 1.1 changed for the chip.
 
 Outline and pins
 ----------------

@@ -9,9 +9,13 @@ is the hardware outside the lanes, which now shares its operators over the cycle
 solve leaves free, and with it the cell count, the outline, the power and the solve time.
 The RTL is frozen at commit ``876a611``, and its outline is fixed in ``flow/config.mk``.
 
-The figures below come from the closing run of 2.0 (run record "Release 2.0: closing run").
-The release run from a clean checkout is recorded in the run record "Release 2.0", which
-says how its figures compare.
+Release 2.0 is commit ``d8a85a3`` (tag ``v2.0``). One ``make signoff FLOW_THREADS=8
+SIGNOFF_FLAGS=--release`` from a clean checkout of it, with an empty build folder, built the
+layout from synthesis to the routed ECO, passed every project check, wrote the hand-off
+views and ended with the sign-off command's release run: **SIGNOFF PASS** with 31 checks
+passed and nothing pending, in 2 h 23 min (run record "Release 2.0"). Its layout and
+figures equal those of the closing run of 2.0 (run record "Release 2.0: closing run"), and
+the figures below come from it.
 
 What changed against 1.1
 ------------------------
@@ -102,8 +106,9 @@ What was run and what was not
   report at each corner).
 * The sign-off command's register check is not a full proof: 866 of its 57,574 compare
   points rest on 20,000 random cycles, as its own note says.
-* The kit's extra DRC rules are left out of a sign-off run of a block of this size. Whether
-  they were run on 2.0's layout on their own is in the run record "Release 2.0".
+* The kit's extra DRC rules are left out of a release run of a block of this size. They are
+  run on the release run's GDS on their own, and their result is in the run record "Release
+  2.0: the kit's extra DRC rules".
 * Not run: crosstalk analysis (coupling counts as capacitance only), scan capture and
   pattern generation (scan is simulated in shift only), and any check inside the SRAM
   macros, which the kit's decks treat as black boxes.

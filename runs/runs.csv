@@ -61,3 +61,4 @@ overflow_a5_2_0,2,119470,1740.5 x 2612.0,,global route after the clock tree,-0.6
 overflow_c1_2_0,2,119470,1740.5 x 2612.0,,global route after the clock tree,-0.274,,,69,,,route_overflow_2_0.rst
 overflow_c2_2_0,2,119470,1740.5 x 2612.0,,global route after the clock tree,-0.284,,,154,,,route_overflow_2_0.rst
 closing_2_0,2,119470,1740.5 x 2612.0,70.1,routed ECO and sign-off (closing run),0.109,0.000,0.028,109 (global),0,2518483,closing_2_0.rst
+release_2_0,2,119470,1740.5 x 2612.0,70.1,release run (d8a85a3 clean checkout),0.109,0.000,0.028,109 (global),0,2518483,release_2_0.rst

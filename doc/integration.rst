@@ -371,8 +371,10 @@ What the views leave out
   constraints, test protocol or patterns are delivered.
 * Coupling to the chip. The SPEF files hold the block's own wires. Wires that the chip
   routes over the block on TopMetal2, and its wires to the pins, are the chip's to add.
-* Checks inside the block that sign-off left out. The block's DRC ran without the kit's
-  extra rules and without the density rules, and the SRAMs were black boxes in its DRC and
-  LVS. The chip's own DRC and LVS over the merged GDS must cover them.
+* Checks inside the block that sign-off left out. The release run's DRC ran without the
+  kit's extra rules; a run of its own on the release commit's layout passed them with no
+  marker (run record "Release 2.0: the kit's extra DRC rules"). No run checked the density
+  rules, and the SRAMs were black boxes in DRC and LVS. The chip's own DRC and LVS over the
+  merged GDS must cover them.
 * A common fast corner for the SRAMs. The SRAMs' fast Liberty is characterised at -55 C and
   the cells' at -40 C, and the fast model mixes the two.

@@ -106,9 +106,10 @@ What was run and what was not
   report at each corner).
 * The sign-off command's register check is not a full proof: 866 of its 57,574 compare
   points rest on 20,000 random cycles, as its own note says.
-* The kit's extra DRC rules are left out of a release run of a block of this size. They are
-  run on the release run's GDS on their own, and their result is in the run record "Release
-  2.0: the kit's extra DRC rules".
+* The kit's extra DRC rules are left out of a release run of a block of this size. Run on
+  their own on the release commit's layout, with nothing else on the machine, every main
+  and extra rule script ended with no marker, in 2 h 32 min on 8 cores (run record "Release
+  2.0: the kit's extra DRC rules"). Density rules were not run.
 * Not run: crosstalk analysis (coupling counts as capacitance only), scan capture and
   pattern generation (scan is simulated in shift only), and any check inside the SRAM
   macros, which the kit's decks treat as black boxes.

@@ -124,8 +124,8 @@ Not checked
 -----------
 
 * The kit's extra DRC rules are left out of a release run at this size. They were run on
-  this run's GDS on their own afterwards (run record "Release 2.0: the kit's extra DRC
-  rules").
+  their own afterwards, on this commit's layout rebuilt with its DEF equal to this run's,
+  and ended with no marker (run record "Release 2.0: the kit's extra DRC rules").
 * The global route overflows by 109 tracks after repair in the register file, and clock
   insertion at slow is above the aim of 2.5 ns; both stay open (run records "Release 2.0:
   global route overflow" and "Release 2.0: clock tree").

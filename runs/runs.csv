@@ -62,3 +62,4 @@ overflow_c1_2_0,2,119470,1740.5 x 2612.0,,global route after the clock tree,-0.2
 overflow_c2_2_0,2,119470,1740.5 x 2612.0,,global route after the clock tree,-0.284,,,154,,,route_overflow_2_0.rst
 closing_2_0,2,119470,1740.5 x 2612.0,70.1,routed ECO and sign-off (closing run),0.109,0.000,0.028,109 (global),0,2518483,closing_2_0.rst
 release_2_0,2,119470,1740.5 x 2612.0,70.1,release run (d8a85a3 clean checkout),0.109,0.000,0.028,109 (global),0,2518483,release_2_0.rst
+drc_extra_2_0,2,119470,1740.5 x 2612.0,70.1,kit extra DRC rules on the release layout (d8a85a3 rebuilt),,,,,0,2518483,drc_extra_2_0.rst

@@ -15,7 +15,7 @@ include tools/equiv.mk
 include tools/views.mk
 include tools/census.mk
 
-.PHONY: synth floorplan place early check image units-image cts grt congestion route gds extract timing eco eco-stage eco-check signoff test route-check route-timing fanout balance scan scan-shift equiv
+.PHONY: synth floorplan place early check image units-image cts grt congestion route gds extract timing eco eco-stage eco-check eco-clock-trial clock-edges signoff test route-check route-timing fanout balance scan scan-shift equiv
 
 synth: $(NETLIST) $(NETLIST_SDC)
 
@@ -148,6 +148,11 @@ fanout:
 		> $(LOGS)/6_fanout.log 2>&1 || (grep -E "^(FAIL|Error)" $(LOGS)/6_fanout.log | head -20; exit 1)
 	grep -E "^(flops|largest|ok)" $(LOGS)/6_fanout.log
 
+clock-edges:
+	LAYOUT_DEF=$(FINAL_DEF) timeout 900 openroad -exit -no_splash scripts/check_clock_edges.tcl \
+		> $(LOGS)/6_clock_edges.log 2>&1 || (grep -E "^(FAIL|Error)" $(LOGS)/6_clock_edges.log | head -20; exit 1)
+	grep -E "^(sinks|ok)" $(LOGS)/6_clock_edges.log
+
 balance: $(FINAL_SPEF)
 	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(FINAL_SPEF) SDC=$(SDC) timeout 1800 \
 		$(LAYOUT_TOOL) -exit -no_splash -threads 4 scripts/check_balance.tcl > $(LOGS)/6_balance.log 2>&1 \
@@ -166,6 +171,7 @@ route-timing:
 # The same check on the layout that the routed ECO writes, which is the one signed off.
 eco-check: eco
 	$(MAKE) --no-print-directory VARIANT=eco ROUTE_DRC_REPORT=$(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/eco/6_0_eco_drc.rpt route-timing
+	$(MAKE) --no-print-directory VARIANT=eco clock-edges
 
 # ROUTED ECO
 # The last misses of the routed layout are repaired on its own extraction, in a layout
@@ -173,19 +179,30 @@ eco-check: eco
 eco: gds $(FINAL_SPEF)
 	$(MAKE) --no-print-directory VARIANT=eco BASE_RESULTS=$(RESULTS) eco-stage
 
+ECO_TCL ?= $(CURDIR)/flow/eco.tcl
+
 eco-stage:
 	mkdir -p $(RESULTS) $(LOGS)
 	cd $(BASE_RESULTS) && cp 1_2_yosys.v 1_2_yosys.sdc 5_route.sdc 6_1_fill.odb 6_1_fill.sdc $(RESULTS)/
-	$(FLOW) LAYOUT_PARASITICS=$(BASE_RESULTS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	$(FLOW) LAYOUT_PARASITICS=$(BASE_RESULTS) RUN_SCRIPT=$(ECO_TCL) \
 		RUN_LOG_NAME_STEM=6_0_eco run > $(LOGS)/6_0_eco.make.log 2>&1 || (tail -30 $(LOGS)/6_0_eco.log; exit 1)
 	grep -E "FLW-094" $(LOGS)/6_0_eco.log
 	$(FLOW) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(call layout_def,6_final)
 
+# The routed ECO again with a lower clock slew bound, at which its clock-pin step takes
+# registers on inverter leaves of the tree, and the clock edges of the layout it writes. It
+# runs outside CI and sign-off, in a layout variant of its own.
+ECO_TRIAL_SLEW = 0.11
+
+eco-clock-trial: gds $(FINAL_SPEF)
+	$(MAKE) --no-print-directory VARIANT=eco_clock_trial BASE_RESULTS=$(RESULTS) ECO_CLOCK_SLEW=$(ECO_TRIAL_SLEW) eco-stage
+	$(MAKE) --no-print-directory VARIANT=eco_clock_trial clock-edges
+
 # SIGN-OFF
 # Every project check runs even after one fails, and the sign-off command runs last, on the
 # layout that the routed ECO gives.
-PROJECT_CHECKS = timing fanout balance scan-shift equiv handoff
+PROJECT_CHECKS = timing fanout clock-edges balance scan-shift equiv handoff
 # A release is signed off with SIGNOFF_FLAGS="--release --record", which applies the release bars.
 SIGNOFF_FLAGS = --record
 

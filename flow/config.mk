@@ -105,14 +105,18 @@ export MAX_ROUTING_LAYER = Metal5
 # Decap cells break the kit's Metal1 rule M1.b, so only plain fill goes in.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# ROUTED ECO
+# A register clock pin above this slew at slow, in ns, gets a clock cell of its own.
+export ECO_CLOCK_SLEW ?= 0.15
+
 # RELEASE 2.0 FLOORPLAN
 # The raw rows stand against the east core edge, and the free width west of them is one
 # corridor through all four SRAM rows, at least SRAM_CORRIDOR wide.
 export SRAM_CORRIDOR = 100
 # Unit regions along the data flow, from 2.0's first layout on (UNIT_REGIONS = 1). They are
-# drawn at 62% of members' cell area and never over 65%: placement repair added 7.5% to the
-# cells of 1.0, and the placement density is 70%. Both placers keep other cells out of a
-# region, which is why cells that repair puts inside a region join its group
+# drawn at 62% of members' cell area at least and never over 72%, under the placement density
+# of 0.76, because placement repair added 7.5% to the cells of 1.0. Both placers keep other
+# cells out of a region, which is why cells that repair puts inside a region join its group
 # (flow/region_members.tcl).
 export UNIT_REGIONS ?= 1
 # At 63% over the whole core the SRAM band holds little logic besides its macros, so the units

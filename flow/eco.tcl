@@ -58,28 +58,42 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # CLOCK PINS
-# A register clock pin whose slew at the slow corner passes 150 ps, the sign-off bound at
-# typical, gets a buffer of its own beside it, fed from its leaf buffer's input. The tree
-# builder once hung a read register below an SRAM on a leaf 300 um away above it.
+# A register clock pin whose slew at the slow corner passes ECO_CLOCK_SLEW (150 ps, the
+# sign-off bound at typical) gets a cell of its own beside it, fed from its leaf's input. The
+# tree builder once hung a read register below an SRAM on a leaf 300 um away above it. The
+# new cell has the leaf's sense, a buffer for a buffer and an inverter for an inverter, so
+# the register keeps its clock edge, and a leaf of any other kind stops the ECO.
+set clock_slew $::env(ECO_CLOCK_SLEW)
 set clock_fixes 0
 foreach pin [get_pins -hierarchical */CLK] {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
   if {![string match sg13g2_*df* [[$inst getMaster] getName]]
-      || [get_property $pin slew_max] <= 0.15} {
+      || [get_property $pin slew_max] <= $clock_slew} {
     continue
   }
-  set leaf [[[$iterm getNet] getFirstOutput] getInst]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_clkbuf_$clock_fixes]
+  set driver [[$iterm getNet] getFirstOutput]
+  set leaf_master [expr {$driver eq "NULL" ? "none" : [[[$driver getInst] getMaster] getName]}]
+  if {[regexp {^sg13g2_buf_[0-9]+$} $leaf_master]} {
+    set master sg13g2_buf_4
+    set output X
+  } elseif {[regexp {^sg13g2_inv_[0-9]+$} $leaf_master]} {
+    set master sg13g2_inv_4
+    set output Y
+  } else {
+    utl::error FLW 943 "[$inst getName]/CLK: clock slew [format %.3f [get_property $pin slew_max]] ns on a leaf that is neither a buffer nor an inverter ($leaf_master)."
+  }
+  set leaf [$driver getInst]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_clkbuf_$clock_fixes]
   set net [odb::dbNet_create $block eco_clknet_$clock_fixes]
   $net setSigType CLOCK
   $buffer setLocation {*}[$inst getLocation]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-  [$buffer findITerm X] connect $net
+  [$buffer findITerm $output] connect $net
   $iterm disconnect
   $iterm connect $net
-  utl::info FLW 942 "[$inst getName]: clock slew [format %.3f [get_property $pin slew_max]] ns, own buffer from the input of [$leaf getName]."
+  utl::info FLW 942 "[$inst getName]: clock slew [format %.3f [get_property $pin slew_max]] ns, own $master from the input of [$leaf getName] ($leaf_master)."
   incr clock_fixes
 }
 repair_design -slew_margin 10 -cap_margin 10

@@ -29,7 +29,8 @@ proc place_line {names left edge pitch layer} {
 }
 
 # WEST EDGE
-# North to south in the baseband's order, LSB first, eight Metal3 tracks apart.
+# North to south in the baseband's order, LSB first, on Metal3: the tone pins four tracks
+# (1.68 um) apart and the result pins eight (3.36 um).
 set west [expr {double([$die xMin]) / $dbu}]
 set pitch [expr {8 * 0.42}]
 set tone_pitch [expr {4 * 0.42}]

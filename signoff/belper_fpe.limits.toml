@@ -78,6 +78,13 @@ figure = "solve_cycles_at_four_lanes"
 value = "bench_solve_cycles - 1000 * (4 - bench_lanes)"
 max = 12000
 
+# One 64-bit tone word per cycle. The bench counts the cycles in which a word is offered
+# while a slot can take it; only the interface's short bubbles (a freed slot's refill, a
+# non-tone word near the 287th tone) keep the share below 1.
+[[goal]]
+figure = "bench_tone_words_per_cycle"
+min = 0.99
+
 [[goal]]
 figure = "bench_lanes"
 min = 2

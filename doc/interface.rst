@@ -9,7 +9,10 @@ Ports
 -----
 
 Every port is synchronous to ``clk`` except ``rst_n``. A transfer takes place on a rising
-edge of ``clk`` where valid and ready are both 1. Every output comes straight from a flop.
+edge of ``clk`` where valid and ready are both 1. Once ``res_valid`` is 1 it stays 1, with
+``res_data`` unchanged, until the word is taken. The block takes a tone-stream word only in
+a transfer, so the sender may change or withdraw a word that has not been taken. Every
+output comes straight from a flop.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +98,8 @@ Tone-stream words
      - reserved, a bad word
      - none
 
-Header bits that a kind does not use are ignored. The baseband sets the tone tag on a tone
+Header bits that a kind does not use are ignored, and so are the payload bits that a
+configuration or procedure-end word does not use. The baseband sets the tone tag on a tone
 that it captured while its antenna switch was settling. Release 1.1 drops such a tone as a
 bad word, and release 1.0 ignores the tag, as in the table below.
 
@@ -114,8 +118,7 @@ bad word, and release 1.0 ignores the tag, as in the table below.
 
 Under release 1.1 a tagged tone is neither a tone nor a repeat. Its (channel, path) pair
 stays free, so the procedure is INCOMPLETE unless the same pair arrives again untagged, in
-which case it is solved and still carries the bad-word flag. The header bits that
-configuration and procedure-end words do not use stay ignored in both releases.
+which case it is solved and still carries the bad-word flag.
 
 .. list-table:: Tone word payload
    :header-rows: 1
@@ -199,7 +202,8 @@ other is being solved, reported and read out.
   other slot starts filling if it is free.
 * The solver takes the oldest queued slot as soon as it is idle.
 * A slot is freed when its result word and, if enabled, its readout have been accepted.
-  It then starts filling if no slot is filling.
+  It then starts filling if no slot is filling, and ``tone_ready`` rises within three
+  cycles.
 * Results leave in procedure order.
 
 ``tone_ready`` comes from a flop behind a two-entry skid buffer, so a word offered in the
@@ -211,18 +215,21 @@ While the other slot is queued or being solved, ``tone_ready`` also falls as soo
 distinct tones of the filling slot, counted together with every word in the skid buffer
 and the word being accepted, reach 287, and the skid buffer stops draining at 287 distinct
 tones. The 288th distinct tone of a queued procedure is therefore accepted at the port only
-when the solver can take that slot. Near that count ``tone_ready`` can fall for words that
+when the solver can take that slot, and the hold ends, with ``tone_ready`` 1 again, by the
+cycle in which the other procedure's result word is first valid. Near that count ``tone_ready`` can fall for words that
 turn out not to be new tones (a repeat, a configuration word, a tagged tone under release
-1.1), which costs a few cycles and never a word.
+1.1), which costs at most two cycles at a time and never a word.
 
 Otherwise the block accepts one word per cycle. The solve time of a procedure is counted
-from the cycle in which its last tone word is accepted to the cycle in which its result
-word is first valid.
+from the cycle in which its last tone word or, if later, its procedure-end word is accepted
+to the cycle in which its result word is first valid.
 
 Result stream
 -------------
 
-Each procedure gives one result word, optionally followed by its readout.
+Each procedure gives one result word, optionally followed by its readout. A result word
+that waits for the report ahead of it is offered within 6 cycles after that report's last
+word is accepted.
 
 .. list-table:: Result word
    :header-rows: 1
@@ -273,7 +280,9 @@ step exceeds 2,048 (Q1.18). Failed and unaccepted seeds never count.
 
 When the procedure's readout flag is 1 and its status is not INCOMPLETE, the result word
 is followed by the 288 raw tone words of the procedure, exactly as received, in
-path-major channel order: path 0 channels 0 to 71, then path 1, and so on.
+path-major channel order: path 0 channels 0 to 71, then path 1, and so on. The first raw
+word is offered at most four cycles after the result word is accepted, and an unstalled
+readout then gives one word a cycle.
 
 Shared resources
 ----------------

@@ -832,8 +832,8 @@ plus 1,000 for each lane removed.
 
 A procedure that arrives while the other slot is still being solved would wait for the
 whole earlier solve. The ingest therefore holds back the 288th distinct tone of a queued
-procedure until the solver can take its slot, so every procedure, queued or not, resolves
-within the bound counted from its last tone.
+procedure until the solver can take its slot, so every complete procedure, queued or not,
+resolves within the bound.
 
 Clocks, reset and test
 ----------------------
@@ -1328,7 +1328,7 @@ Result output (``fpe_out``)
    * The read side runs at most eight words ahead of the returned index. It waits while
      the spare word is full and ``res_data`` is held, and it leaves out one request each
      time the spare word fills, so that the spare word drains. A stall of one cycle then
-     costs one cycle, and a longer stall costs one replay of about eight cycles.
+     costs one cycle, and a longer stall costs one replay of at most eight cycles.
    * The raw word passes the return register by the raw SRAMs, a register at the west
      end of the raw channel (``readout_west_*``) and one halfway down the west side
      (``readout_hop_*``), all plain flops without enable. The round trip from a read

@@ -1,5 +1,11 @@
 // Covariance builder: lag sums of the calibrated products in two passes, normalisation and matrix load.
-module fpe_cov (
+module fpe_cov #(
+  // A path of the next procedure writes its macro at most 72 times, and a run of those writes
+  // refuses every read. The first read after the run reaches a frame three cycles later, so
+  // 19 words cover the frames of those 75 cycles and the run costs nothing. With fewer words
+  // the frames wait once the prefetch is used up, about one cycle for each refused read.
+  parameter int PREFETCH_DEPTH = fpe_pkg::PREFETCH_DEPTH
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
@@ -26,6 +32,8 @@ module fpe_cov (
   localparam int COLUMNS = 4;
   localparam int HISTORY = 8;
   localparam int LAST_CHANNEL = 71;
+  localparam int COUNT_W = $clog2(PREFETCH_DEPTH + 1);
+  localparam int INDEX_W = $clog2(PREFETCH_DEPTH);
 
   // Pair adder inputs of one read
   localparam logic [2:0] READ_NONE = 3'd0;
@@ -68,8 +76,8 @@ module fpe_cov (
   logic        read_left;
   logic [3:0]  request;
   logic        granted;
-  logic [1:0]  reserved;                       // granted words not yet taken by a frame
-  logic [1:0]  reserved_next;
+  logic [COUNT_W-1:0] reserved;                // granted words not yet taken by a frame
+  logic [COUNT_W-1:0] reserved_next;
   logic        request_next;
   logic        granted_d1;
   logic        granted_d2;
@@ -77,13 +85,12 @@ module fpe_cov (
   logic [1:0]  path_d2;
 
   // PREFETCH
+  logic [31:0] prefetch [PREFETCH_DEPTH];
   logic [31:0] prefetch_head;
-  logic [31:0] prefetch_next;
-  logic [1:0]  fifo_count;
+  logic [COUNT_W-1:0] fifo_count;
+  logic [INDEX_W-1:0] fifo_head;               // word that the next frame takes
+  logic [INDEX_W-1:0] fifo_tail;               // word that the next read fills
   logic        fifo_push;
-  logic        fifo_push_slot;
-  logic [1:0]  fifo_load;
-  logic [1:0]  fifo_clk;
 
   // FRAME ISSUE
   logic        active;
@@ -330,8 +337,9 @@ module fpe_cov (
   // requests, so each product SRAM is read at most every second cycle. The words of pass B
   // are read as soon as the prefetch has room, so pass B starts without a refill.
   assign granted = |(request & rd_grant);
-  assign reserved_next = reserved + {1'b0, granted} - {1'b0, word_take};
-  assign request_next = (state != IDLE) && read_left && !granted && (reserved_next < 2'd2);
+  assign reserved_next = reserved + COUNT_W'(granted) - COUNT_W'(word_take);
+  assign request_next = (state != IDLE) && read_left && !granted
+                        && (reserved_next < COUNT_W'(PREFETCH_DEPTH));
   assign rd_req = request;
 
   for (genvar p = 0; p < 4; p++) begin : g_address
@@ -345,7 +353,7 @@ module fpe_cov (
       read_second <= 1'b0;
       read_left <= 1'b0;
       request <= 4'd0;
-      reserved <= 2'd0;
+      reserved <= '0;
       granted_d1 <= 1'b0;
       granted_d2 <= 1'b0;
       path_d1 <= 2'd0;
@@ -361,7 +369,7 @@ module fpe_cov (
         read_second <= 1'b0;
         read_left <= 1'b1;
         request <= 4'd0;
-        reserved <= 2'd0;
+        reserved <= '0;
       end else begin
         reserved <= reserved_next;
         request <= {4{request_next}} & (4'd1 << read_path);
@@ -382,38 +390,57 @@ module fpe_cov (
   end
 
   // PREFETCH
+  // A circular buffer of clock-gated words. Each read fills the word at the tail, and each
+  // frame takes the word at the head.
   assign fifo_push = granted_d2;
-  assign fifo_push_slot = (fifo_count == 2'd2) || (fifo_count == 2'd1 && !word_take);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_count <= 2'd0;
-    end else if (run_start) begin
-      fifo_count <= 2'd0;
+      fifo_count <= '0;
+      fifo_head <= '0;
+      fifo_tail <= '0;
     end else begin
-      fifo_count <= fifo_count + {1'b0, fifo_push} - {1'b0, word_take};
+      if (run_start) begin
+        fifo_count <= '0;
+      end else begin
+        fifo_count <= fifo_count + COUNT_W'(fifo_push) - COUNT_W'(word_take);
+      end
+      if (fifo_push) begin
+        fifo_tail <= (fifo_tail == INDEX_W'(PREFETCH_DEPTH - 1)) ? '0 : fifo_tail + 1'b1;
+      end
+      if (word_take) begin
+        fifo_head <= (fifo_head == INDEX_W'(PREFETCH_DEPTH - 1)) ? '0 : fifo_head + 1'b1;
+      end
     end
   end
 
-  // Both words are held by clock gates. The head word takes the read data or the second word.
-  assign fifo_load[0] = word_take || (fifo_push && !fifo_push_slot);
-  assign fifo_load[1] = fifo_push && fifo_push_slot;
+  for (genvar w = 0; w < PREFETCH_DEPTH; w++) begin : g_prefetch
+    logic        word_clk;
+    logic [31:0] word;
 
-  for (genvar w = 0; w < 2; w++) begin : g_fifo_gate
     fpe_clock_gate u_gate (
       .clk(clk),
-      .enable(fifo_load[w]),
+      .enable(fifo_push && fifo_tail == INDEX_W'(w)),
       .test_enable(scan_en),
-      .gated_clk(fifo_clk[w])
+      .gated_clk(word_clk)
     );
+
+    always_ff @(posedge word_clk) begin
+      word <= rd_data[path_d2];
+    end
+
+    assign prefetch[w] = word;
   end
 
-  always_ff @(posedge fifo_clk[0]) begin
-    prefetch_head <= (fifo_push && !fifo_push_slot) ? rd_data[path_d2] : prefetch_next;
-  end
-
-  always_ff @(posedge fifo_clk[1]) begin
-    prefetch_next <= rd_data[path_d2];
+  // The head is chosen by compare, so a depth that is not a power of two reads no word
+  // past the end.
+  always_comb begin
+    prefetch_head = '0;
+    for (int w = 0; w < PREFETCH_DEPTH; w++) begin
+      if (fifo_head == INDEX_W'(w)) begin
+        prefetch_head = prefetch[w];
+      end
+    end
   end
 
   // FRAME ISSUE
@@ -422,7 +449,7 @@ module fpe_cov (
   // bits of all four product registers clear for the next pass. History words left over
   // from the previous path are issued too, but no window takes them either.
   assign frame_start = (state == PASS_A || state == PASS_B) && frames_left
-                       && (next_flush || fifo_count != 2'd0) && (!active || phase == 2'd3);
+                       && (next_flush || fifo_count != '0) && (!active || phase == 2'd3);
   assign word_take = frame_start && !next_flush;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -801,6 +828,9 @@ module fpe_cov (
   a_trace_aligned: assert property (@(posedge clk) disable iff (!rst_n)
                                     (state == TRACE && trace_count == 4'd4) |-> (head_phase == 2'd1));
   a_loads_apart: assert property (@(posedge clk) disable iff (!rst_n) !(norm_valid && norm_imag && second_pending));
-  a_reads_bounded: assert property (@(posedge clk) disable iff (!rst_n) !(fifo_push && fifo_count == 2'd2 && !word_take));
+  a_reads_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+                                    (reserved <= COUNT_W'(PREFETCH_DEPTH)) && (fifo_count <= reserved));
+  a_prefetch_room: assert property (@(posedge clk) disable iff (!rst_n)
+                                    !(fifo_push && fifo_count == COUNT_W'(PREFETCH_DEPTH) && !word_take));
 
 endmodule

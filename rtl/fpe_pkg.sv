@@ -7,6 +7,10 @@ package fpe_pkg;
   localparam int PAIRS = 4;             // disjoint slot pairs per round
   localparam int CONTEXTS = (PAIRS + LANES - 1) / LANES;
 
+  // At four lanes the solve has fewer spare cycles than the next procedure's colliding tones
+  // would cost, and only the deep prefetch of the covariance builder hides them.
+  localparam int PREFETCH_DEPTH = (LANES == 4) ? 19 : 2;
+
   // FORMATS
   localparam int OPW = 20;              // matrix and rotator operands
   localparam int CORDIC_W = 22;         // rotator datapath, two guard bits below the LSB

@@ -27,7 +27,7 @@ run cases bash tests/check_cases.sh
 # UNITS
 run lane bash tests/unit/lane/run.sh
 run solver bash tests/unit/solver/run.sh
-run cov bash tests/unit/cov/run.sh
+run cov bash tests/unit/cov/run.sh --depth 2 --depth 19
 run cov_mutants bash tests/unit/cov/run.sh --mutants
 run root bash tests/unit/root/run.sh
 run cmac bash tests/unit/cmac/run.sh

@@ -1,10 +1,18 @@
 `timescale 1ns / 1ps
 
-module cov_tb;
+module cov_tb #(
+  parameter int PREFETCH_DEPTH = fpe_pkg::PREFETCH_DEPTH
+);
 
   localparam int ENTRIES = 36;
   localparam int TIMEOUT = 20000;
   localparam int CYCLE_BOUND = 2385;           // start to cov_done with no refused read
+
+  // A run of 72 refused reads and the three cycles to the first frame after it span 19
+  // frames. A prefetch that deep hides the run. A shallower one may lose one cycle for each
+  // refused read, as the builder's rule allows.
+  localparam int HIDING_DEPTH = (72 + 3 + 3) / 4;       // 75 cycles, rounded up to frames
+  localparam int REFUSAL_COST = (PREFETCH_DEPTH >= HIDING_DEPTH) ? 0 : 1;
 
   logic              clk = 1'b0;
   logic              rst_n = 1'b0;
@@ -22,7 +30,9 @@ module cov_tb;
   logic [19:0]       load_re;
   logic [19:0]       load_im;
 
-  fpe_cov dut (
+  fpe_cov #(
+    .PREFETCH_DEPTH(PREFETCH_DEPTH)
+  ) dut (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -55,6 +65,12 @@ module cov_tb;
   int          burst_left = 0;
   int          burst_path = 0;
   int          protocol_errors = 0;
+  bit          aimed = 1'b0;
+  int          aim_wait = -1;
+  int          aim_left = 0;
+  int          aim_path = 0;
+  int          aims = 0;
+  int          refused_reads = 0;
 
   assign rd_grant = rd_req & ~busy;
 
@@ -74,6 +90,9 @@ module cov_tb;
         $display("PROTOCOL macro %0d read outside slot %0d at %h", p, slot, rd_addr[p]);
         protocol_errors++;
       end
+      if (rd_req[p] && !rd_grant[p]) begin
+        refused_reads++;
+      end
     end
   end
 
@@ -87,6 +106,29 @@ module cov_tb;
     end else if (refuse_percent > 0 && $urandom_range(999) == 0) begin
       burst_path <= $urandom_range(3);
       burst_left <= $urandom_range(72, 8);
+    end
+
+    // AIMED BURSTS
+    // The read of channel 36 finds the prefetch full. A run of 72 writes, as many as one path
+    // of the next procedure makes, then refuses every read of that macro. The run starts 0 to
+    // 3 cycles after the read, so over a vector it meets every phase of the frame.
+    if (aim_left > 0) begin
+      busy[aim_path] <= 1'b1;
+      aim_left <= aim_left - 1;
+    end else if (aim_wait == 0) begin
+      busy[aim_path] <= 1'b1;
+      aim_left <= 71;
+      aim_wait <= -1;
+    end else if (aim_wait > 0) begin
+      aim_wait <= aim_wait - 1;
+    end else if (aimed) begin
+      for (int p = 0; p < 4; p++) begin
+        if (granted_d1[p] && address_d1[p][6:0] == 7'd36) begin
+          aim_path <= p;
+          aim_wait <= aims % 4;
+          aims <= aims + 1;
+        end
+      end
     end
   end
 
@@ -193,6 +235,7 @@ module cov_tb;
   int    passed = 0;
   int    failed = 0;
   int    cycles;
+  int    bound;
   logic  done_seen;
   int    worst_cycles = 0;
   int    errors;
@@ -221,7 +264,9 @@ module cov_tb;
     while (read_vector(file) > 0) begin
       // SETUP
       slot = $urandom_range(1);
-      refuse_percent = (vector % 3 == 0) ? 0 : (vector % 3 == 1) ? 25 : 60;
+      refuse_percent = (vector % 4 < 2) ? 0 : (vector % 4 == 2) ? 25 : 60;
+      aimed = (vector % 4 == 1);
+      aims = 0;
       for (int p = 0; p < 4; p++) begin
         for (int n = 0; n < 72; n++) begin
           memory[p][{slot, 7'(n)}] = {x_im[p][n], x_re[p][n]};
@@ -233,6 +278,7 @@ module cov_tb;
       loads = 0;
       order_errors = 0;
       protocol_errors = 0;
+      refused_reads = 0;
 
       // START
       @(posedge clk);
@@ -281,15 +327,22 @@ module cov_tb;
       if (dut.scale_shift < 6'd16 && !want_zero) begin
         negative_shift_runs++;
       end
-      if (refuse_percent == 0 && cycles > CYCLE_BOUND) begin
-        $display("vector %0d: %0d cycles with no refused read, bound %0d", vector, cycles, CYCLE_BOUND);
+      bound = CYCLE_BOUND + REFUSAL_COST * refused_reads;
+      if (refuse_percent == 0 && cycles > bound) begin
+        $display("vector %0d: %0d cycles with %0d runs and %0d refused reads, bound %0d", vector,
+                 cycles, aims, refused_reads, bound);
+        errors++;
+      end
+      if (aimed && aims != 8) begin
+        $display("vector %0d: %0d runs of refused reads, expected one per path and pass", vector, aims);
         errors++;
       end
       if (cycles > worst_cycles) begin
         worst_cycles = cycles;
       end
-      $display("vector %0d slot %0d refuse %0d%%: %0d cycles, shift %0d, %s", vector, slot,
-               refuse_percent, cycles, int'(dut.scale_shift) - 15, errors == 0 ? "pass" : "FAIL");
+      $display("vector %0d slot %0d refuse %0d%%%s: %0d refused reads, %0d cycles, shift %0d, %s",
+               vector, slot, refuse_percent, aimed ? " and 8 runs of 72" : "", refused_reads, cycles,
+               int'(dut.scale_shift) - 15, errors == 0 ? "pass" : "FAIL");
       if (errors == 0) begin
         passed++;
       end else begin
@@ -299,8 +352,8 @@ module cov_tb;
       repeat ($urandom_range(5)) @(posedge clk);
     end
 
-    $display("zero-trace vectors %0d, vectors with s <= 0: %0d, worst cycles %0d",
-             zero_runs, negative_shift_runs, worst_cycles);
+    $display("prefetch depth %0d, zero-trace vectors %0d, vectors with s <= 0: %0d, worst cycles %0d",
+             PREFETCH_DEPTH, zero_runs, negative_shift_runs, worst_cycles);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) begin
       $fatal(1, "covariance unit test failed");

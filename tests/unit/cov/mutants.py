@@ -37,14 +37,34 @@ MUTANTS = {
         "sums wrap instead of saturating"),
     "frame_gap": (
         "fpe_cov.sv",
-        "&& (next_flush || fifo_count != 2'd0) && (!active || phase == 2'd3);",
-        "&& (next_flush || fifo_count != 2'd0) && !active;",
+        "&& (next_flush || fifo_count != '0) && (!active || phase == 2'd3);",
+        "&& (next_flush || fifo_count != '0) && !active;",
         "a cycle is lost between frames, so the schedule slips"),
     "trace_restart": (
         "fpe_cov.sv",
         "sum_left = (trace_count == 4'd0) ? '0 : pair_sum;",
         "sum_left = '0;",
         "the trace keeps only its last part"),
+    "full_mark_early": (
+        "fpe_cov.sv",
+        "&& (reserved_next < COUNT_W'(PREFETCH_DEPTH));",
+        "&& (reserved_next < COUNT_W'(PREFETCH_DEPTH - 1));",
+        "the prefetch stops one word short, so a run of 72 refused reads costs a frame"),
+    "full_mark_late": (
+        "fpe_cov.sv",
+        "&& (reserved_next < COUNT_W'(PREFETCH_DEPTH));",
+        "&& (reserved_next <= COUNT_W'(PREFETCH_DEPTH));",
+        "one read too many, whose word overwrites the word at the head"),
+    "refusal_ignored": (
+        "fpe_cov.sv",
+        "assign granted = |(request & rd_grant);",
+        "assign granted = |request;",
+        "a refused read is counted as granted, so its word is never read"),
+    "tail_no_wrap": (
+        "fpe_cov.sv",
+        "fifo_tail <= (fifo_tail == INDEX_W'(PREFETCH_DEPTH - 1)) ? '0 : fifo_tail + 1'b1;",
+        "fifo_tail <= fifo_tail + 1'b1;",
+        "the word after the last place is written where no frame takes it"),
 }
 
 

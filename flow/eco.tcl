@@ -106,6 +106,16 @@ if {[sta::worst_slack -max] < 0.02} {
 if {[sta::worst_slack -min] < 0.02} {
   repair_timing -hold -hold_margin 0.02
 }
+
+# A hold delay cell put at the driver's end of a long net, such as a hop of the raw readout,
+# drives the whole wire, so the design rules are repaired once more after the hold repair,
+# and hold is repaired again if that took a path below its margin.
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+  repair_design -slew_margin 10 -cap_margin 10
+  if {[sta::worst_slack -min] < 0.02} {
+    repair_timing -hold -hold_margin 0.02
+  }
+}
 eco_figures "after the repair, on estimated wires for the changed nets,"
 
 # PLACEMENT OF NEW AND RESIZED CELLS

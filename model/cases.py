@@ -29,6 +29,7 @@ class Case:
         self.words = []
         self.scenes = []
         self.after = None
+        self.timing = None
 
     def add(self, *words):
         for word in words:
@@ -390,8 +391,49 @@ def tone_tag():
     return case
 
 
+# Offer cycles of the four path bursts, counted from the acceptance of the first end word.
+# They meet the covariance builder's reads in its first pass.
+BURST_STARTS = (160, 460, 760, 1060)
+
+
+def collision_pair(order, starts, name="cov_bursts"):
+    """Procedure A, one clean path, then B in the given (channel, path) order. starts maps a
+    position in that order to its offer cycle after A's end word. B's last tone is its 288th
+    distinct tone, so it and B's end word wait at the port until the solver can take B."""
+    case = Case(name)
+    case.add(stream.settings(3, 8, 0))
+    first = channel.Scenario(1300, [(30.0, 1.0, 0.0)])
+    case.add(first.tone_words())
+    case.close(f"one path ({path_text(first)}), noise-free", first.truth())
+    head = len(case.words)
+    second = channel.Scenario(1301, [(64.0, 1.0, 0.0), (90.0, 0.5, 1.0)], snr_db=30)
+    case.add(second.tone_words(order=order))
+    case.close(f"2 paths ({path_text(second)}), SNR 30 dB, streamed during the solve of the procedure above",
+               second.truth())
+    case.timing = [0] * len(case.words)
+    for position, start in starts.items():
+        case.timing[head + position] = start
+    return case
+
+
+def cov_bursts():
+    order = [(n, p) for p in range(PATHS) for n in range(CHANNELS)]
+    return collision_pair(order, {CHANNELS * p: start for p, start in enumerate(BURST_STARTS)})
+
+
+# Path 0 meets the empty prefetch at the start of pass A, and paths 1 and 2 follow each
+# other across the builder's change from path 1 to path 2. This was the costliest input of
+# the search in tests/unit/bound/search.py at four lanes.
+RUN_STARTS = (4, 576, 648, 840)
+
+
+def cov_runs():
+    order = [(n, p) for p in range(PATHS) for n in range(CHANNELS)]
+    return collision_pair(order, {CHANNELS * p: start for p, start in enumerate(RUN_STARTS)}, "cov_runs")
+
+
 CASES = [workload, backpressure, config_mid, fullscale, phases, window, errors, near_anchor, reset, collision,
-         saturation, tone_tag]
+         saturation, tone_tag, cov_bursts, cov_runs]
 
 
 # OUTPUT
@@ -429,7 +471,13 @@ def emit(case, folder, suffix=""):
     write_hex(os.path.join(folder, f"stimulus{suffix}.hex"), [f"{h:02x}{d:016x}" for h, d in case.words])
     write_hex(os.path.join(folder, f"expected{suffix}.hex"), [f"{w:016x}" for w in expected])
     write_hex(os.path.join(folder, f"count{suffix}.hex"), [f"{len(case.words):x}", f"{len(expected):x}"])
-    return describe(case, procedures)
+    notes = describe(case, procedures)
+    if case.timing:
+        write_hex(os.path.join(folder, f"timing{suffix}.hex"), [f"{start:x}" for start in case.timing])
+        notes.append("timing.hex gives the cycle in which each word is first offered, counted from the acceptance"
+                     " of the latest procedure-end word (0: in the cycle after the word ahead of it is accepted)."
+                     " A word is never offered before the word ahead of it is accepted.")
+    return notes
 
 
 def main(argv):

@@ -37,6 +37,7 @@ run out_mutants bash tests/unit/out/run.sh --mutants
 
 # TOP LEVEL
 run bench bash tests/run_bench.sh
+run bound bash tests/unit/bound/run.sh
 run xcheck bash tests/run_xcheck.sh
 run xcheck_mutants bash tests/run_xcheck.sh --mutants
 

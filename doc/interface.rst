@@ -212,13 +212,16 @@ initialisation after reset, and whenever the skid buffer is full. The skid buffe
 draining when no slot is filling (both slots are queued, solving or reporting).
 
 While the other slot is queued or being solved, ``tone_ready`` also falls as soon as the
-distinct tones of the filling slot, counted together with every word in the skid buffer
-and the word being accepted, reach 287, and the skid buffer stops draining at 287 distinct
-tones. The 288th distinct tone of a queued procedure is therefore accepted at the port only
-when the solver can take that slot, and the hold ends, with ``tone_ready`` 1 again, by the
-cycle in which the other procedure's result word is first valid. Near that count ``tone_ready`` can fall for words that
-turn out not to be new tones (a repeat, a configuration word, a tagged tone under release
-1.1), which costs at most two cycles at a time and never a word.
+distinct tones of the filling slot, counted together with every word in the skid buffer,
+the word being accepted and, while ``tone_ready`` is 1, one more word that may arrive,
+reach 287, and the skid buffer stops draining at 287 distinct tones. The 288th distinct
+tone of a queued procedure is therefore accepted at the port only when the solver can take
+that slot, and the hold ends, with ``tone_ready`` 1 again, by the cycle in which the other
+procedure's result word is first valid. Near that count ``tone_ready`` can fall for words
+that turn out not to be new tones (a repeat, a configuration word, a tagged tone under
+release 1.1), which costs at most two cycles at a time and never a word. While the slot
+holds 286 distinct tones and no word is offered, ``tone_ready`` alternates between 1 and
+0, so a word offered then may wait one cycle.
 
 Otherwise the block accepts one word per cycle. The solve time of a procedure is counted
 from the cycle in which its last tone word or, if later, its procedure-end word is accepted
@@ -293,8 +296,11 @@ Shared resources
    * - requests that meet
      - outcome
    * - ingest write and covariance read on one product SRAM in one cycle
-     - the write goes first; the builder repeats its read next cycle. Its two-word
-       prefetch hides the delay, and ingest never stalls.
+     - the write goes first; the builder repeats its read next cycle, and ingest never
+       stalls. A refusal delays the result word only when the builder's prefetch is used
+       up, by one cycle. The next procedure's tones can therefore delay a result word by at
+       most 287 cycles at two and three lanes (two-word prefetch) and 144 at four lanes
+       (19 words), within the bound at each lane count (specification, Cycle budget).
    * - ingest write and readout read on one raw SRAM in one cycle
      - the write goes first; the readout repeats the read. Readout words keep their order.
    * - readout word and a result stream that holds two words under ``res_ready`` low

@@ -367,8 +367,18 @@ test holds the builder to this order.
      - 2,381
 
 The builder reads every product word twice, once a pass, and each product SRAM at most
-every second cycle through a two-word prefetch. It takes one word every four cycles, so a
-read refused by an ingest write costs at most one cycle.
+every second cycle, into a prefetch of ``PREFETCH_DEPTH`` words (package): two at two and
+three lanes, 19 at four. It takes one word every four cycles. Ingest writes win, and the
+builder repeats a refused read in the next cycle.
+
+* With two words, a read refused while the prefetch is used up costs one cycle, so a run
+  of writes to the macro being read costs about one cycle a tone.
+* With 19 words, a run of up to 72 writes (one path of the next procedure, which is all
+  that can meet one path's reads) costs nothing if it starts with the prefetch full,
+  because the first read after it reaches a frame within 75 cycles, 19 frames. Only a run
+  that meets an empty prefetch costs, about a cycle a tone. That happens at the start of
+  pass A, and right after a run that emptied the prefetch as the reads changed path, so
+  at most two runs of a procedure cost, 144 cycles at most.
 
 CORDIC rotator
 --------------
@@ -805,30 +815,74 @@ which change only with the next record (assertion ``a_record_kept``).
 Cycle budget
 ------------
 
-The bound is 12,000 cycles from a procedure's last tone to its result word at four lanes,
-plus 1,000 for each lane removed.
+The bound is 12,000 cycles at four lanes, plus 1,000 for each lane removed, counted from
+the cycle in which a procedure's last tone or, if later, its procedure-end word is
+accepted to the cycle in which its result word is first valid. The steps below are those
+of ``tests/step_cycles.sh`` on the workload (worst procedure, model order 3, eight sweeps)
+at each lane count. Only the Jacobi sweeps depend on the lane count. The collision line
+is the most that the next procedure's tones can add (Covariance builder), and the worst
+found is that of ``tests/unit/bound/search.py``, which plays about 1,300 timed inputs of
+the next procedure's tones at each lane count.
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - planned cycles (four lanes)
+     - two lanes
+     - three lanes
+     - four lanes
    * - ingest drain and slot hand-over
-     - 20
+     - 10
+     - 10
+     - 10
    * - covariance builder, normalisation and register-file load
-     - 1,300
+     - 2,381
+     - 2,381
+     - 2,381
+   * - hand-over to the solver
+     - 1
+     - 1
+     - 1
    * - Jacobi, 8 sweeps x 7 rounds
-     - 4,800
-   * - eigenvalue choice and noise-projector sums
-     - 300
-   * - Newton, 16 seeds x 6 iterations, seeds interleaved
-     - 3,000
+     - 3,755
+     - 3,699
+     - 3,643
+   * - start of the rooting engine, eigenvalue choice, noise-projector sums
+     - 243
+     - 243
+     - 243
+   * - Newton, 16 seeds x 6 iterations
+     - 5,495
+     - 5,495
+     - 5,495
    * - selection, distance and phase, result word
-     - 200
-   * - SRAM collisions from the next procedure
-     - 300
-   * - total
-     - 9,920
+     - 45
+     - 45
+     - 45
+   * - total without collisions
+     - 11,930
+     - 11,874
+     - 11,818
+   * - prefetch words
+     - 2
+     - 2
+     - 19
+   * - collisions with the next procedure, at most
+     - 287
+     - 287
+     - 144
+   * - total with collisions, at most
+     - 12,217
+     - 12,161
+     - 11,962
+   * - worst found
+     - 12,204
+     - 12,148
+     - 11,957
+   * - bound
+     - 14,000
+     - 13,000
+     - 12,000
 
 A procedure that arrives while the other slot is still being solved would wait for the
 whole earlier solve. The ingest therefore holds back the 288th distinct tone of a queued

@@ -330,14 +330,20 @@ Covariance builder unit test
 ``tests/unit/cov/run.sh`` drives ``fpe_cov`` alone against a model of the product SRAMs and
 their arbiter. It plays the vectors of ``python3 -m model.vectors cov`` (60 by default) after
 35 edge vectors from ``tests/unit/cov/vectors.py``, with the expected entries from
-``model.cov``. Every third vector runs without refused reads, and the others refuse 25% or
-60% of the reads, with bursts of 8 to 72 cycles on one macro. For each vector it checks:
+``model.cov``. A quarter of the vectors run without refused reads. A quarter refuse the
+macro being read for 72 cycles once per path and pass, starting 0 to 3 cycles after the read
+of channel 36, as a path of the next procedure can. The rest refuse 25% or 60% of the
+reads, with bursts of 8 to 72 cycles on one macro. The test runs at both prefetch depths,
+``--depth 2`` and ``--depth 19`` (``tests/run_unit.sh`` runs both). For each vector it
+checks:
 
 * every normalised entry and ``cov_zero`` against the model, and no load for a zero trace;
 * the load order of the pass tables (specification, Covariance builder), each index once,
   and the partner of a pair loaded in the next cycle with the same data;
-* at most 2,385 cycles from ``start`` to ``cov_done`` without refused reads (2,381 are
-  needed), so a schedule that slips by a frame fails;
+* at most 2,385 cycles from ``start`` to ``cov_done`` without refused reads and, at 19
+  words, with the eight runs of 72 (2,381 are needed), so a schedule that slips by a frame
+  fails; at two words the bound grows by one cycle for each refused read that the
+  testbench counts (2,914 cycles with 564 refused reads against 2,949);
 * no product SRAM read in two consecutive cycles and no read outside the slot.
 
 Saturation makes the order of additions part of the result, so the edge vectors saturate
@@ -382,16 +388,81 @@ Each check was seen to fail on a bad input, with seed 1 and 95 vectors:
      - 41
    * - ``--mutant frame_gap``
      - one idle cycle between frames
-     - 32 (on the cycle bound)
+     - 48 (on the cycle bound)
    * - ``--mutant trace_restart``
      - the trace keeps only its last part
      - 85
+   * - ``--mutant full_mark_early``
+     - the prefetch stops reading one word short of its depth
+     - 24 (on the cycle bound)
+   * - ``--mutant full_mark_late``
+     - one read too many, whose word overwrites the word at the head
+     - 83
+   * - ``--mutant refusal_ignored``
+     - a refused read is counted as granted, so its word is never read
+     - 71
+   * - ``--mutant tail_no_wrap``
+     - the tail pointer does not wrap, so a word is written where no frame takes it
+     - 94
 
 A mutant writes its fault into a copy of the RTL under ``build/`` (``tests/unit/cov/mutants.py``).
-``--mutants`` runs them all and fails if one passes or cannot be built, and
-``tests/run_unit.sh`` runs it. The ``no_saturation`` copy fails on 31 of the 35 edge vectors
+``--mutants`` runs them all at 19 words and fails if one passes or cannot be built, and
+``tests/run_unit.sh`` runs it. At two words ``tail_no_wrap`` is equivalent (a one-bit
+pointer wraps by itself), and ``full_mark_early`` (a one-word prefetch) still costs at most
+one cycle per refused read, so both pass there. The ``no_saturation`` copy fails on 31 of the 35 edge vectors
 (all the saturating ones) and on the 10 full-scale vectors of the model's set.
 ``--verilator`` runs the same test on Verilator and passes as well.
+
+Solve bound against the next procedure's tones
+----------------------------------------------
+
+``tests/unit/bound/run.sh`` (in ``tests/run_unit.sh``) builds the block at four and at two
+lanes, from a copy of ``rtl/`` with ``LANES`` set there, and plays two cases of the model
+with the words' offer cycles in ``timing.hex``. Procedure A is one clean path, at model
+order 3 and eight sweeps. Procedure B follows path-major while A is solved.
+
+* ``cov_bursts``: B's paths in four bursts, from 160, 460, 760 and 1,060 cycles after A's
+  end word, each meeting pass A's reads of its path.
+* ``cov_runs``: path 0 four cycles after A's end word, paths 1 and 2 back to back from
+  576, path 3 from 840. This was the costliest input of the search below at four lanes.
+
+The testbench fails when a result word differs from the model's, when a result word comes
+later than the bound (12,000 cycles plus 1,000 per lane removed, from the later of the last
+tone and the end word), when B's held 288th tone is taken before A's result word is valid,
+or when a word before the 288th tone is not taken in the cycle it is first offered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - case
+     - four lanes
+     - two lanes
+   * - two-word prefetch (rtl/ of ``d54abde``)
+     - ``cov_bursts``
+     - 12,080, fails
+     - 12,192
+   * - prefetch by lane count
+     - ``cov_bursts``
+     - 11,817
+     - 12,192
+   * - both
+     - ``cov_runs``
+     - 11,957
+     - 12,069
+
+``tests/unit/bound/search.py`` (about five minutes a lane count, outside CI) plays about
+1,300 inputs for B at each lane count: the bursts above, each path as one run from the
+first cycle after A's end word in several path orders, single runs and pairs of runs timed
+against each path's reads in both passes and tuned one cycle at a time, and 24 random
+orders. The worst it found is in the specification's cycle budget. It cannot prove that no
+worse input exists, and the 144 cycles of the budget rest on the argument given in the
+specification (Covariance builder).
+
+The search also found that ``tone_ready`` alternates while the filling slot holds 286
+distinct tones and no word is offered, because the hold counts a word that may arrive
+whenever ``tone_ready`` is 1. A word offered then waits one cycle. The interface now says
+so, and no testbench run checks that cycle.
 
 Unit tests of the tone ingest and the result output
 ---------------------------------------------------
@@ -684,12 +755,10 @@ outside the locked bench now catch both. The other two cannot change the ports.
   The mutant is equivalent at the ports and costs only clock power.
 
 * Mutant 23 (``fpe_cov``: ``fifo_count`` without its reset). This is mutant 6 of 1.0, and
-  its argument still holds for the reworked builder. Three places read the count:
-
-  - ``fifo_push_slot``, which matters only together with ``fifo_push``;
-  - the load enables of the two prefetch words, which also need ``fifo_push`` or
-    ``word_take``;
-  - ``frame_start``, which needs state ``PASS_A`` or ``PASS_B``.
+  its argument still holds for the builder's circular prefetch, in which only
+  ``frame_start`` reads the count (besides the assertions), and it needs state ``PASS_A``
+  or ``PASS_B``. The word clocks follow ``fifo_tail``, and the head and tail pointers have
+  their own reset.
 
   The builder leaves ``IDLE`` only on ``start``, which is the cycle of ``run_start``, and
   the count is cleared at that same edge. Until then ``fifo_push`` stays low, because

@@ -57,6 +57,7 @@ foreach net [$block getNets] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+
 # CLOCK PINS
 # A register clock pin whose slew at the slow corner passes ECO_CLOCK_SLEW (150 ps, the
 # sign-off bound at typical) gets a cell of its own beside it, fed from its leaf's input. The
@@ -103,6 +104,12 @@ repair_design -slew_margin 10 -cap_margin 10
 if {[sta::worst_slack -max] < 0.02} {
   repair_timing -setup -setup_margin 0.02 -skip_last_gasp
 }
+# Hold from the tone and result-ready inputs was repaired by the flow, before the tree, with
+# buffers. A delay cell that this repair put on res_ready made the block's timing model read
+# that pin 27 ps apart from flat timing, where every other port agrees within 5 ps, so these
+# paths are left out of this repair and judged by sign-off as they stand.
+set data_inputs [get_ports {tone_valid tone_header[*] tone_data[*] res_ready}]
+set_false_path -hold -from $data_inputs
 if {[sta::worst_slack -min] < 0.02} {
   repair_timing -hold -hold_margin 0.02
 }
@@ -116,6 +123,7 @@ if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count
     repair_timing -hold -hold_margin 0.02
   }
 }
+unset_path_exceptions -hold -from $data_inputs
 eco_figures "after the repair, on estimated wires for the changed nets,"
 
 # PLACEMENT OF NEW AND RESIZED CELLS

@@ -203,7 +203,9 @@ eco-clock-trial: gds $(FINAL_SPEF)
 # Every project check runs even after one fails, and the sign-off command runs last, on the
 # layout that the routed ECO gives.
 PROJECT_CHECKS = timing fanout clock-edges balance scan-shift equiv handoff
-# A release is signed off with SIGNOFF_FLAGS="--release --record", which applies the release bars.
+# By default the run renews the record of figures (runs/signoff.csv). A release is signed off
+# with SIGNOFF_FLAGS=--release, which applies the release bars and compares the figures with
+# the record, so the record is renewed in a run of its own first.
 SIGNOFF_FLAGS = --record
 
 signoff: eco

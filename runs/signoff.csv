@@ -4,20 +4,20 @@ belper_fpe,bench_lane_latency,13
 belper_fpe,bench_lanes,2
 belper_fpe,bench_solve_cycles,11930
 belper_fpe,bench_tone_words_per_cycle,0.9965
-belper_fpe,cell_area_um2,2.51848e+06
+belper_fpe,cell_area_um2,2.47672e+06
 belper_fpe,core_area_um2,4.5461e+06
 belper_fpe,die_area_um2,4.63869e+06
 belper_fpe,excepted_endpoints,8
 belper_fpe,exceptions,3
-belper_fpe,hold_slack_ns,0.028104
+belper_fpe,hold_slack_ns,0.022899
 belper_fpe,max_delays_ns,3
 belper_fpe,period_ns,6.25
-belper_fpe,power_mw,89.0857
-belper_fpe,setup_slack_ns,0.109222
+belper_fpe,power_mw,87.7284
+belper_fpe,setup_slack_ns,0.104827
 belper_fpe,solve_cycles_at_four_lanes,9930
-belper_fpe,synth_cells,119470
+belper_fpe,synth_cells,119813
 belper_fpe,timed_endpoints,79160
-belper_fpe,wire_length_um,8.81388e+06
+belper_fpe,wire_length_um,8.39917e+06
 tone_tag,bench_cov_cycles,1182
 tone_tag,bench_lane_latency,13
 tone_tag,bench_lanes,2

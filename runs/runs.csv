@@ -63,3 +63,7 @@ overflow_c2_2_0,2,119470,1740.5 x 2612.0,,global route after the clock tree,-0.2
 closing_2_0,2,119470,1740.5 x 2612.0,70.1,routed ECO and sign-off (closing run),0.109,0.000,0.028,109 (global),0,2518483,closing_2_0.rst
 release_2_0,2,119470,1740.5 x 2612.0,70.1,release run (d8a85a3 clean checkout),0.109,0.000,0.028,109 (global),0,2518483,release_2_0.rst
 drc_extra_2_0,2,119470,1740.5 x 2612.0,70.1,kit extra DRC rules on the release layout (d8a85a3 rebuilt),,,,,0,2518483,drc_extra_2_0.rst
+prefetch19_trial_2_1,2,121707,1740.5 x 2612.0,,global placement stopped: region below the SRAM band 74% (bound 72%),,,,,,,collisions_2_1.rst
+eco_slew_2_1,2,119813,1740.5 x 2612.0,,routed ECO of the new RTL (slew 18 pins over after hold repair),0.104,0.000,0.023,132 (global),0,,eco_2_1.rst
+eco_inputs_2_1,2,119813,1740.5 x 2612.0,,routed ECO with every input out of its hold repair,0.104,0.000,-0.015,132 (global),0,,eco_2_1.rst
+record_2_1,2,119813,1740.5 x 2612.0,69.2,routed ECO and record run (f24705f clean checkout),0.105,0.000,0.023,132 (global),0,2476720,eco_2_1.rst

@@ -204,8 +204,11 @@ module bound_tb;
              procedure_total, fpe_pkg::LANES, BOUND);
 
     // Reset for the interface's minimum of two cycles. The phasor initialisation follows.
-    @(negedge clk);
+    // rst_n falls ahead of the first rising edge, so that no assertion samples the random
+    // start state outside reset.
+    #0.5;
     rst_n = 1'b0;
+    @(negedge clk);
     repeat (RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
 

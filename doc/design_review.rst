@@ -15,6 +15,9 @@ pass), D2 (the first synthesis has 119,222 cells), D3 (the spare cells join the 
 they start in), D4 (the ingest region is 59% full), D6 (``tests/step_cycles.sh`` gives
 11,930 cycles) and D7 (``scripts/check_fanout.tcl`` on the tree's layout: 26 loads at
 most). D5's wire timing waits for a routed layout.
+G1 and G2 were found in release 2.0 after its release, and G3 to G7 come from a review of
+release 2.1's changes, which worked the next procedure's tones, the interface's new
+sentences and the routed ECO through concrete cases in simulation and by reading.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +217,55 @@ most). D5's wire timing waits for a routed layout.
        the clock-gate enables, against the limit of 32 loads.
      - The permute select is registered a cycle early in at least six copies.
      - ``make fanout`` on the placed register file and scheduler
+   * - G1
+     - high
+     - At four lanes procedure B's tones arrive path-major in four bursts of 72, each
+       meeting the covariance builder's reads of its path in procedure A's pass A. Each
+       tone of a burst refuses a read after the two-word prefetch is used, and A resolves
+       12,080 cycles after its end word, against 12,000.
+     - The prefetch holds 19 words at four lanes (two at two and three lanes), so a run that
+       finds it full costs nothing and at most 144 cycles remain.
+     - ``tests/unit/bound/run.sh`` (cases ``cov_bursts`` and ``cov_runs``), its search, the
+       covariance unit test at both depths (run record "Release 2.1: the next procedure's
+       tones against the covariance reads")
+   * - G2
+     - medium
+     - The routed ECO gives a register on an inverter leaf of the clock tree a buffer fed
+       from the inverter's input, which clocks it on the falling edge.
+     - The new cell has the leaf's sense, and any other leaf stops the ECO.
+     - ``make clock-edges``; ``make eco-clock-trial`` (run record "Release 2.1: layout of the
+       new RTL and its routed ECO")
+   * - G3
+     - medium
+     - With A's readout flag 1, B's tones are written to the raw SRAM that A's readout reads,
+       and raw word 2 comes 73 cycles after raw word 1 with ``res_ready`` held at 1, where
+       the interface said one word a cycle.
+     - The interface's readout sentence names the exception that its shared-resources table
+       already gives.
+     - reading of the interface against a simulation of the block
+   * - G4
+     - low
+     - ``res_ready`` low for 12,640 cycles while B is solved at four lanes: B's result word
+       is first valid 12,864 cycles after its end word.
+     - The specification and the interface say that a stall of the result stream adds to
+       the solve time.
+     - reading of the specification
+   * - G5
+     - low
+     - The 286th and 287th distinct tones offered back to back are both taken, where the
+       interface's count (the skid words, the word being accepted and one more) said that
+       the 287th waits.
+     - The interface counts the word that may be accepted once.
+     - reading of the interface against a simulation of the block
+   * - G6
+     - low
+     - The bound test's first rising edge came before reset, and with the simulator's seed 4
+       a scheduler assertion fired on the random start state.
+     - ``rst_n`` falls at 0.5 ns in the bound test.
+     - ``tests/unit/bound/run.sh`` with seeds 2 to 9
+   * - G7
+     - low
+     - The limits' figure ``solve_cycles_at_four_lanes`` is the two-lane solve less 2,000
+       (9,930), while the four-lane solve is 11,818.
+     - The README says what the figure is; the limits are locked.
+     - README, target table

@@ -212,9 +212,8 @@ initialisation after reset, and whenever the skid buffer is full. The skid buffe
 draining when no slot is filling (both slots are queued, solving or reporting).
 
 While the other slot is queued or being solved, ``tone_ready`` also falls as soon as the
-distinct tones of the filling slot, counted together with every word in the skid buffer,
-the word being accepted and, while ``tone_ready`` is 1, one more word that may arrive,
-reach 287, and the skid buffer stops draining at 287 distinct tones. The 288th distinct
+distinct tones of the filling slot, counted together with every word in the skid buffer
+and, while ``tone_ready`` is 1, the word that may be accepted in that cycle, reach 287, and the skid buffer stops draining at 287 distinct tones. The 288th distinct
 tone of a queued procedure is therefore accepted at the port only when the solver can take
 that slot, and the hold ends, with ``tone_ready`` 1 again, by the cycle in which the other
 procedure's result word is first valid. Near that count ``tone_ready`` can fall for words
@@ -225,7 +224,8 @@ holds 286 distinct tones and no word is offered, ``tone_ready`` alternates betwe
 
 Otherwise the block accepts one word per cycle. The solve time of a procedure is counted
 from the cycle in which its last tone word or, if later, its procedure-end word is accepted
-to the cycle in which its result word is first valid.
+to the cycle in which its result word is first valid. Cycles in which an earlier result or
+readout word waits for ``res_ready`` add to it.
 
 Result stream
 -------------
@@ -285,7 +285,8 @@ When the procedure's readout flag is 1 and its status is not INCOMPLETE, the res
 is followed by the 288 raw tone words of the procedure, exactly as received, in
 path-major channel order: path 0 channels 0 to 71, then path 1, and so on. The first raw
 word is offered at most four cycles after the result word is accepted, and an unstalled
-readout then gives one word a cycle.
+readout then gives one word a cycle, except where the next procedure's tones are written
+to the raw SRAM that it reads (Shared resources).
 
 Shared resources
 ----------------

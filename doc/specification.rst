@@ -887,7 +887,8 @@ the next procedure's tones at each lane count.
 A procedure that arrives while the other slot is still being solved would wait for the
 whole earlier solve. The ingest therefore holds back the 288th distinct tone of a queued
 procedure until the solver can take its slot, so every complete procedure, queued or not,
-resolves within the bound.
+resolves within the bound while the result stream takes each word when it is offered. A
+stall of ``res_ready`` delays the result words behind it by as long.
 
 Clocks, reset and test
 ----------------------

@@ -104,8 +104,8 @@ repair_design -slew_margin 10 -cap_margin 10
 if {[sta::worst_slack -max] < 0.02} {
   repair_timing -setup -setup_margin 0.02 -skip_last_gasp
 }
-# Hold from the tone and result-ready inputs was repaired by the flow, before the tree, with
-# buffers. A delay cell that this repair put on res_ready made the block's timing model read
+# Hold from the tone and result-ready inputs was repaired by the flow, after the tree and at
+# global routing, with buffers. A delay cell that this repair put on res_ready made the block's timing model read
 # that pin 27 ps apart from flat timing, where every other port agrees within 5 ps, so these
 # paths are left out of this repair and judged by sign-off as they stand.
 set data_inputs [get_ports {tone_valid tone_header[*] tone_data[*] res_ready}]

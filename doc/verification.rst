@@ -691,6 +691,11 @@ mutants over all modules (90%, one set aside and redrawn) and 19 of 20 in contro
 each one against the RTL. Two of them can change what the ports show, and project checks
 outside the locked bench now catch both. The other two cannot change the ports.
 
+On the RTL of 2.1, whose covariance builder changed, the same check (CI's ``mutants`` step
+on ``f24705f``) caught 27 of 30 mutants (90%, one set aside and redrawn) and 19 of 20 in
+control logic (95%). The survivors are mutants 1, 20, 23 and 95 below, as in 2.0, with
+mutant 23 now at ``rtl/fpe_cov.sv`` line 397.
+
 * Mutant 1 (``fpe_out``: ``request_valid`` resets to 1). After reset, the read side holds
   a request that no report made. Its ``request_path``, ``request_channel`` and
   ``request_index`` are the unreset values. The request is granted while reset is still

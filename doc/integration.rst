@@ -3,11 +3,11 @@ Integration notes
 
 These notes are for placing ``belper_fpe`` in the chip. The block has one clock, no
 asynchronous domain and one reset, and every wide pin faces the baseband on the west edge.
-They describe release 2.0 (tag ``v2.0``), 1.1's function in a smaller outline. Its release
-run rebuilt the layout of its closing run byte for byte, so the figures of either run hold
-(run records "Release 2.0" and "Release 2.0: closing run"). Releases 1.0 and 1.1 have the
-outline, pins, grid and figures given in their own commits' notes, and the section Tone
-tag says what 1.1 changed for the chip.
+They describe release 2.1 (tag ``v2.1``), which has 2.0's pins, outline and grid and a new
+layout of the changed RTL. Its release run rebuilt the layout of its record run byte for
+byte, so the figures of either run hold (run records "Release 2.1" and "Release 2.1: layout
+of the new RTL and its routed ECO"). Releases 1.0, 1.1 and 2.0 have the figures given in
+their own commits' notes, and the section Tone tag says what 1.1 changed for the chip.
 
 Outline and pins
 ----------------
@@ -97,17 +97,17 @@ between the levels, because their drops add:
      - 21.6 mV
      - package, pads, ring, TopMetal2 mesh and the TopVia2 arrays
 
-The block draws 89.1 mW in the workload at the typical corner (1.2 V), or 74.2 mA on
-each rail, 24.2 mW of it in the clock tree (sign-off power check of 2.0's closing run;
-1.0 and 1.1 drew 128.4 mW). The SRAMs' 0.12 mW of it rests on their Liberty model and
-is an estimate. Fed at exactly the crossings above, the block's static drop in the same run
-is 2.03 mV (0.17%) on the worse rail, inside its share. The activity comes
+The block draws 87.7 mW in the workload at the typical corner (1.2 V), or 73.1 mA on
+each rail, 23.5 mW of it in the clock tree (sign-off power check of 2.1's release run; 2.0
+drew 89.1 mW, 1.0 and 1.1 128.4 mW). The SRAMs' 0.12 mW of it rests on their Liberty model
+and is an estimate. Fed at exactly the crossings above, the block's static drop in the same
+run is 2.46 mV (0.21%) on the worse rail (``VSS``), inside its share. The activity comes
 from a simulation without cell delays, so glitch power is left out, and no dynamic drop
 was analysed.
 
 Each strap should be fed from both of its ends. A 10 um TopMetal2 strap across the block
-has about 2.6 ohms, and each of the seven on a net carries about 10.6 mA of the block's
-74.2 mA. Fed from both ends it drops about 3.4 mV in the middle, and fed from one end
+has about 2.6 ohms, and each of the seven on a net carries about 10.4 mA of the block's
+73.1 mA. Fed from both ends it drops about 3.3 mV in the middle, and fed from one end
 four times as much. A TopVia2 array of five cuts has 0.44 ohms.
 
 TopMetal2 density (TM2.c and TM2.d) and any fill are the chip's. The block's layout has no
@@ -155,9 +155,9 @@ Clock and reset
 ---------------
 
 ``clk`` enters on the south edge and reaches the registers through one tree, with the SRAM
-clock pins on taps about 0.4 ns ahead of the registers' mean. Sign-off in 2.0's closing run
+clock pins on taps about 0.4 ns ahead of the registers' mean. Sign-off in 2.1's release run
 gives the mean arrival at the registers below, and the arrival at the port registers spreads
-by at most 0.14 ns from it (sign-off's port skew, the worst corner). The chip's clock tree
+by at most 0.16 ns from it (sign-off's port skew, the worst corner). The chip's clock tree
 must allow for the insertion when it times the block's ports against its own registers.
 
 .. list-table::
@@ -166,16 +166,16 @@ must allow for the insertion when it times the block's ports against its own reg
    * - corner
      - mean clock arrival at the registers
    * - slow (1.08 V, 125 C)
-     - 2.92 ns
+     - 2.76 ns
    * - typical (1.20 V, 25 C)
-     - 1.85 ns
+     - 1.76 ns
    * - fast (1.32 V, -40 C)
-     - 1.25 ns
+     - 1.20 ns
 
-Over all 18,554 registers the arrival spans 2.746 to 3.351 ns at slow, 1.722 to 2.108 ns
-at typical and 1.149 to 1.423 ns at fast, and the SRAM clock pins 2.377 to 2.695 ns at slow
+Over all 18,556 registers the arrival spans 2.560 to 3.161 ns at slow, 1.599 to 2.063 ns
+at typical and 1.059 to 1.449 ns at fast, and the SRAM clock pins 2.081 to 2.511 ns at slow
 (``make clock-report`` on the routed ECO with its extraction). The clock slew is at most
-71 ps at the typical corner.
+69 ps at the typical corner.
 
 ``rst_n`` must be held low for at least 2 cycles of a running ``clk``. The block leaves
 reset on the second rising edge after ``rst_n`` rises, and ``tone_ready`` rises on the
@@ -184,7 +184,7 @@ reset on the second rising edge after ``rst_n`` rises, and ``tone_ready`` rises 
 Test
 ----
 
-Scan uses ``sg13g2_sdfrbp`` flops in 8 chains of 2,310 or 2,311 flops between
+Scan uses ``sg13g2_sdfrbp`` flops in 8 chains of 2,311 flops between
 ``scan_in[i]`` and ``scan_out[i]``, shifted at 25 MHz on ``clk`` with ``scan_en`` high.
 ``scan_en`` also opens every clock gate. The synchroniser and the spare flops are not
 scanned. The chain description (``make scan``, ``belper_fpe.scan.json``) gives each chain's
@@ -192,10 +192,10 @@ ports, length and flops in shift order, the first next to ``scan_in``.
 
 In scan shift (40 ns) the scan inputs and ``scan_en`` arrive 40% of the period after the
 clock, and the scan outputs must be taken 40% of the period before the next edge, from the
-reference register of the mode's SDC. Sign-off of 2.0's closing run gives the shift mode
-+0.400 ns of setup slack at the slow corner and +0.028 ns of hold slack at the fast
-corner. The chains were simulated in shift only (``make scan-shift`` of the closing run,
-``SCAN SHIFT PASS``). No
+reference register of the mode's SDC. Sign-off of 2.1's release run gives the shift mode
++1.806 ns of setup slack at the slow corner (on the reset input's bound; +20.355 ns on the
+register paths) and +0.023 ns of hold slack at the fast corner. The chains were simulated
+in shift only (``make scan-shift`` of the release run, ``SCAN SHIFT PASS``). No
 capture cycle and no test pattern has been run.
 
 Spare cells
@@ -222,7 +222,7 @@ Column ``c`` spans x from 10.08 + 248.64 c um and row ``r`` spans y from 11.34 +
 so the tile of a point is found by dividing its offset from the core corner by the tile
 size. Row 8 lies in the SRAM band and has no group in columns 1, 2, 3 and 6. A group stands
 at the free row point nearest its tile's centre, and its distance from that centre was not
-measured for 2.0.
+measured for 2.0 or 2.1.
 
 In OpenROAD, ``get_cells spare_c3r4_*`` lists one group and ``get_cells spare_*_nand2_*``
 every spare NAND gate. A spare is still free while its inputs are on its tie nets, which
@@ -237,8 +237,8 @@ scan chain.
 In the layout of 1.0, release 1.1 took six gates of group ``c1r9``: ``spare_c1r9_nor2_0``, ``spare_c1r9_nor2_1``,
 ``spare_c1r9_nand2_0``, ``spare_c1r9_nand2_1``, ``spare_c1r9_inv_0`` and
 ``spare_c1r9_inv_1`` (specification, Release 1.1). ``spare_c1r9_buf_0`` and
-``spare_c1r9_flop_0`` stayed free on the group's tie cells. Release 2.0 has its own layout,
-with every group free.
+``spare_c1r9_flop_0`` stayed free on the group's tie cells. Releases 2.0 and 2.1 have their
+own layouts, with every group free.
 
 Hand-off views
 --------------
@@ -276,7 +276,7 @@ files and logs in ``build/views/``. The results folder that it reads can be name
      - ``belper_fpe.scan.json``
 
 The LEF, the slow and fast Liberty, the pin order and the scan chains are also kept in
-``handoff/``. Sign-off holds each of them to the rebuilt file, and 2.0's closing run found
+``handoff/``. Sign-off holds each of them to the rebuilt file, and 2.1's release run found
 each equal.
 
 The layout has no tap cells. The physical netlist adds the fill cells and the antenna
@@ -289,8 +289,7 @@ with its work files in ``build/views_tone_tag/``. Its LEF, slow and fast Liberty
 list and scan-chain description are committed in ``handoff/tone_tag/``, and the sign-off
 configuration of release 1.1 holds each to the rebuilt file. Those of 1.0 stay in
 ``handoff/`` under the configuration of 1.0, in 1.0's commit. At the head of ``main``,
-``handoff/`` holds the views of release 2.0's closing run, whose outline and timing differ
-from 1.0's.
+``handoff/`` holds the views of release 2.1, whose outline and timing differ from 1.0's.
 
 .. list-table:: Views of release 1.1 against 1.0
    :header-rows: 1
@@ -332,15 +331,17 @@ since ``scan_en`` is left free.
 * Clock-to-output and clock tree arcs are nominal, so the chip's own cell derate applies to
   them at the chip.
 * No arc includes clock uncertainty. The chip sets its own.
-* The pins' capacitance holds the block's own wire to the pin (up to 93 fF, on
-  ``tone_data[46]``, in 2.0's slow model), which the chip's timer adds to the load.
+* The pins' capacitance holds the block's own wire to the pin (up to 96 fF, on
+  ``tone_data[35]``, in 2.1's slow model), which the chip's timer adds to the load.
 
-In 2.0's slow model the clock tree arcs run from 2.26 ns (the earliest register) to 3.23 ns
-(the latest) at the sharpest slew of the table, and up to 3.47 ns at its slowest, and the
-chip's tree must allow for that insertion. The hold arcs at the input pins are
-about 2.5 to 2.7 ns at the slow corner for the same reason. ``rst_n`` has only a setup arc.
-In 2.0's closing run ``make handoff`` held the models to flat timing of the layout at four
-inputs and four outputs of each corner, and they agreed within 2.5 ps. How the models were
+In 2.1's slow model the clock tree arcs run from 1.96 ns (the earliest clock pin) to 3.03 ns
+(the latest) at the sharpest slew of the table, and up to 3.27 ns at its slowest, and the
+chip's tree must allow for that insertion. The hold arcs at the input pins are large for the
+same reason (``res_ready``: 1.81 to 2.26 ns at the slow corner over the table). ``rst_n``
+has only a setup arc. In 2.1's release run ``make handoff`` held the models to flat timing
+of the layout at four inputs and four outputs of each corner, and they agreed within 5 ps.
+The scan inputs' paths carry hold delay cells of the routed ECO, and of them only
+``scan_in[0]`` is compared. How the models were
 built and checked is in run record "Hand-off views of the signed-off layout", which was
 made on the layout of commit ``431ea83``.
 
@@ -372,8 +373,8 @@ What the views leave out
 * Coupling to the chip. The SPEF files hold the block's own wires. Wires that the chip
   routes over the block on TopMetal2, and its wires to the pins, are the chip's to add.
 * Checks inside the block that sign-off left out. The release run's DRC ran without the
-  kit's extra rules; a run of its own on the release commit's layout passed them with no
-  marker (run record "Release 2.0: the kit's extra DRC rules"). No run checked the density
+  kit's extra rules, which have not been run on 2.1's layout (a run of its own passed them on
+  2.0's, run record "Release 2.0: the kit's extra DRC rules"). No run checked the density
   rules, and the SRAMs were black boxes in DRC and LVS. The chip's own DRC and LVS over the
   merged GDS must cover them.
 * A common fast corner for the SRAMs. The SRAMs' fast Liberty is characterised at -55 C and

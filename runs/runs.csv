@@ -67,3 +67,4 @@ prefetch19_trial_2_1,2,121707,1740.5 x 2612.0,,global placement stopped: region 
 eco_slew_2_1,2,119813,1740.5 x 2612.0,,routed ECO of the new RTL (slew 18 pins over after hold repair),0.104,0.000,0.023,132 (global),0,,eco_2_1.rst
 eco_inputs_2_1,2,119813,1740.5 x 2612.0,,routed ECO with every input out of its hold repair,0.104,0.000,-0.015,132 (global),0,,eco_2_1.rst
 record_2_1,2,119813,1740.5 x 2612.0,69.2,routed ECO and record run (f24705f clean checkout),0.105,0.000,0.023,132 (global),0,2476720,eco_2_1.rst
+release_2_1,2,119813,1740.5 x 2612.0,69.2,release run (179b537 clean checkout),0.105,0.000,0.023,132 (global),0,2476720,release_2_1.rst

@@ -79,7 +79,7 @@ What changed against 2.0
      - 11,930 cycles
    * - solve at four lanes, worst input found with the next procedure's tones
      - 12,092 cycles (bound 12,000)
-     - 11,957 cycles
+     - 11,959 cycles
    * - tone words per cycle, workload
      - 0.9965
      - 0.9965
@@ -95,7 +95,7 @@ What was run and what was not
 * The four-lane and three-lane builds were simulated (the locked testbench, the bound test
   and its search), not laid out.
 * The 144 cycles of the four-lane collision budget rest on an argument and on a search of
-  about 1,300 timed inputs per lane count, not on a proof. The worst input found leaves 43
+  about 1,300 timed inputs per lane count, not on a proof. The worst input found leaves 41
   cycles to the bound.
 * The kit's extra DRC rules were not run on 2.1's layout. They passed on 2.0's.
 * Not run, as for 2.0: crosstalk analysis, scan capture and pattern generation, and checks

@@ -822,7 +822,8 @@ of ``tests/step_cycles.sh`` on the workload (worst procedure, model order 3, eig
 at each lane count. Only the Jacobi sweeps depend on the lane count. The collision line
 is the most that the next procedure's tones can add (Covariance builder), and the worst
 found is that of ``tests/unit/bound/search.py``, which plays about 1,300 timed inputs of
-the next procedure's tones at each lane count.
+the next procedure's tones at each lane count, or at four lanes the 11,959 of a further
+search around its worst input (11,957, case ``cov_runs``).
 
 .. list-table::
    :header-rows: 1
@@ -878,7 +879,7 @@ the next procedure's tones at each lane count.
    * - worst found
      - 12,204
      - 12,148
-     - 11,957
+     - 11,959
    * - bound
      - 14,000
      - 13,000

@@ -83,7 +83,8 @@ Not checked
 
 * The 144 cycles rest on the argument above and on the search, which played about 1,300
   timed inputs per lane count. No proof covers every order and time.
-* The four-lane solve has 43 cycles to spare on the worst input found.
+* The four-lane solve has 43 cycles to spare on the worst input that the search found, and
+  41 on the 11,959 cycles that a later search around it found.
 * The search found that ``tone_ready`` alternates while the filling slot holds 286 distinct
   tones and no word is offered, so a word offered then waits one cycle. The interface now
   states it. No testbench run checks that cycle.

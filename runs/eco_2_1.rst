@@ -26,7 +26,8 @@ Flow figures
      - 49 tracks
    * - global route overflow after repair
      - 109 tracks
-     - 132 tracks on 127 gcell edges, all with free tracks
+     - 132 tracks on 127 gcell edges, all with free tracks; of the 125 gcells in the
+       congestion report, 86 in the register file and scheduler strip, 35 in the SRAM band
    * - detailed route markers
      - 0
      - 0
